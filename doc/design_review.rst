@@ -1,0 +1,179 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+=========================
+Nettle-PSE design review
+=========================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed against the statement of work before design work began.
+Each finding below was worked through with a concrete failing case. The table
+gives the case, its severity, the fix taken in the specification and the test
+or run that covers it. Bench runs are named by their plusargs (``test=NAME``)
+and sign-off checks by their group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With ``pk_tready`` only registered, a report entry is sent twice or
+       lost; an AHB read cannot answer in its first data-phase cycle, and an
+       idle-low ``hreadyout`` breaks zero-wait OKAY and the reset state.
+     - high
+     - Outputs from flops; the AHB response comes from the registered
+       address phase through the read mux; the handshake inputs drive the
+       boundary registers' load enables (interface section 4.1).
+     - ``test=@BP@`` (random ``pk_tready`` every cycle, no entry lost or
+       repeated); ``test=@AHB@`` (back-to-back transfers with IDLE between,
+       zero-wait OKAY); sign-off timing on the ``pk_*`` and ``h*`` budgets.
+   * - DR-2
+     - Noncoherent sums were always read, modified and written, so the first
+       search added onto uninitialised words and a second search onto the
+       first one's sums.
+     - high
+     - The first coherent period of a search writes the noncoherent sums
+       without reading (specification section 6.3).
+     - ``test=@TWO@`` (two searches in a row, each report against the
+       model); sign-off gatesim from random memory contents.
+   * - DR-3
+     - With coherent length 1 a separate noncoherent pass after step 8 ended
+       about 8,350 cycles after the segment started.
+     - high
+     - The noncoherent accumulation is folded into steps 5 and 8 of a
+       period's last segment (specification section 6.3).
+     - ``test=workload`` and ``test=@COH1@``, with the segment work time read
+       from PERF and held to 7,800 cycles.
+   * - DR-4
+     - Legs of 18 bits do not fit the 16x10 multipliers, and a product scaled
+       only by one quarter saturates at mid-level bins.
+     - medium
+     - Quarter scale and saturation right after the adds, multiply and round
+       at edge 8, product shift of one bit (specification sections 4.2 and
+       4.6).
+     - ``test=@SAT@`` (full-scale and saturating inputs, report bit-exact
+       against the model); the model's self-test of the passes.
+   * - DR-5
+     - Toggle crossings with separate resets: a fabric reset alone flips the
+       start toggle, a compute reset alone starts an unrequested search, a
+       START during the compute reset is lost though answered OKAY, and the
+       done toggle has the mirror fault.
+     - high
+     - Level crossings with a four-phase start handshake; no flop cleared by
+       the other domain's reset; START refused while the compute domain is
+       in reset (specification section 10, interface section 5).
+     - ``test=@RST@`` runs (each reset alone mid-search and in each cycle of a
+       start crossing, an access in the first cycle after each reset).
+   * - DR-6
+     - A START in the first cycle after reset used a quarter written before
+       the reset, so the report depended on the memory's start state.
+     - medium
+     - A search's first segment is two quarters whose first beat arrives
+       after the search was accepted (specification section 6.1).
+     - ``test=@FIRST@`` (START in the first cycle after reset at coherent and
+       noncoherent length 1); sign-off gatesim from random starts.
+   * - DR-7
+     - STATUS read right after START showed the previous search's idle and
+       done, and a configuration write or second START in that window could
+       reach a running search.
+     - medium
+     - BUSY set at the address phase of an accepted START; configuration
+       writes and START while busy get ERROR (interface section 4.3).
+     - ``test=@BUSY@`` (STATUS right after START, configuration write and
+       second START during a search get ERROR, report unchanged).
+   * - DR-8
+     - A 3:1 core with a 20 um margin gave a die of 2.93:1.
+     - medium
+     - The die is the 3:1 rectangle and the core lies 20 um inside
+       (specification section 11.1).
+     - The floorplan check in CI (die aspect, pin sides, macro orientation).
+   * - DR-9
+     - Vertical Metal5 stripes ran parallel to the SRAMs' vertical Metal4
+       supply columns, and horizontal TopMetal1 pins parallel to the top's
+       TopMetal2 straps.
+     - high
+     - Vertical TopMetal1 pins; horizontal Metal5 straps across each SRAM
+       band, tied to TopMetal1 (specification section 12).
+     - The floorplan check (every SRAM supply pin crossed by a Metal5
+       strap); sign-off grid, macros and ir on the routed layout.
+   * - DR-10
+     - A block that uses the whole 3% of drop leaves the chip top nothing.
+     - medium
+     - The grid is designed for 2% at the block's pins (specification
+       section 12).
+     - Sign-off ir with the workload's power.
+   * - DR-11
+     - Setting ``PEAK_DEPTH`` to come nearest 34,000 cells adds entries only
+       to reach a size.
+     - medium
+     - No change: every entry is a reported peak, and the depth is a
+       parameter of the specification and the model.
+     - The run record of the first synthesis; the bench checks every entry
+       against the model.
+   * - DR-12
+     - The plan gave 0.85 ns of SRAM input hold at the slow corner; the
+       Liberty gives 0.94 ns on the address and 1.07 ns on data.
+     - low
+     - Figures corrected; the SRAM clock advance is planned against them
+       (specification section 13).
+     - Sign-off hold at the slow and fast corners on every SRAM input pin.
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan found the cases below. Each held for the plan,
+and each is fixed in the specification and the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - Quarters ran freely from reset and no code chip was tied to them, so
+       the lag of a path depended on the quarter in which START happened to
+       land.
+     - high
+     - The first beat after a compute reset is frame chip 0; the code
+       generator is positioned at the frame chip of each search's first
+       segment (specification section 5.1).
+     - Every bench run against the model, which places the code by frame
+       phase; ``test=@TWO@`` starts its second search at another frame
+       phase.
+   * - DR-14
+     - After a fabric reset alone, a new START set busy while the old search
+       still ran; the old search's done then cleared the new busy bit and its
+       peaks were taken as the new result.
+     - high
+     - The compute domain's run level crosses to ``hclk``; BUSY includes it,
+       so START is refused until the old search ends, and DONE is raised only
+       for a search that the ``hclk`` domain requested.
+     - ``test=@RST@`` (fabric reset mid-search, START refused until the end,
+       no DONE for the old search).
+   * - DR-15
+     - Crossing flops cleared asynchronously by the other domain's reset
+       could start a search or raise done through reset-tree skew.
+     - high
+     - No flop is cleared by the other domain's reset; every crossing is a
+       level that a one-sided reset can only lower (specification section
+       10.4).
+     - ``test=@RST@`` sweeps; sign-off crossings on the final netlist.
+   * - DR-16
+     - A START during the compute reset got OKAY and was lost, leaving the
+       host waiting for an interrupt that never came.
+     - high
+     - START gets ERROR while CRESET reads 1; a START in the cycles before
+       CRESET shows the reset waits and runs after it (interface section 5).
+     - ``test=@RST@`` (START during the compute reset).

@@ -1,0 +1,198 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and outcomes seen from outside
+.. ===========================================================================
+
+==================================
+Nettle-PSE interface specification
+==================================
+
+1 Ports
+=======
+
+The macro has the ports below. Inputs are sampled and outputs are driven on
+the rising edge of the clock given.
+
+=============== ===== ====== ========= =============================================
+Port            Dir   Width  Clock     Function
+=============== ===== ====== ========= =============================================
+``clk``         in    1                compute clock, 117.5 MHz
+``rst_n``       in    1      async     compute reset, active low
+``hclk``        in    1                fabric clock, 50 MHz
+``hresetn``     in    1      async     fabric reset, active low
+``smp_tvalid``  in    1      ``clk``   sample beat valid
+``smp_tdata``   in    16     ``clk``   antenna 0 I [3:0], Q [7:4]; antenna 1 I
+                                       [11:8], Q [15:12]; 4-bit signed each
+``pk_tvalid``   out   1      ``clk``   peak report valid
+``pk_tready``   in    1      ``clk``   peak report ready
+``pk_tlast``    out   1      ``clk``   last entry of a report
+``pk_tdata``    out   40     ``clk``   energy [23:0], lag [32:24], tag [39:33]
+``hsel``        in    1      ``hclk``  AHB-Lite slave select
+``haddr``       in    8      ``hclk``  byte address
+``htrans``      in    2      ``hclk``  transfer type
+``hwrite``      in    1      ``hclk``  write
+``hsize``       in    3      ``hclk``  transfer size (every size acts as a word)
+``hwdata``      in    32     ``hclk``  write data
+``hready``      in    1      ``hclk``  bus ready
+``hreadyout``   out   1      ``hclk``  slave ready
+``hresp``       out   1      ``hclk``  response, 1 for ERROR
+``hrdata``      out   32     ``hclk``  read data
+``irq_done``    out   1      ``hclk``  done interrupt, level, high while DONE is set
+``scan_en``     in    1      static    scan shift enable, 0 in normal operation
+``test_mode``   in    1      static    test mode, 0 in normal operation
+``scan_in``     in    8      shift     scan chain inputs
+``scan_out``    out   8      shift     scan chain outputs
+=============== ===== ====== ========= =============================================
+
+2 Sample input
+==============
+
+The sample port is an AXI4-Stream slave with no ready signal. A beat is
+accepted at each rising edge of ``clk`` with ``smp_tvalid`` high while the
+compute domain is out of reset. The compute domain leaves reset at the second
+rising edge of ``clk`` after ``rst_n`` rises, so beats presented before then
+are dropped. The nominal rate is one beat per half chip (7.68 MHz, one beat
+every 15.3 cycles on average); faster beats are accepted but can cause an
+overrun during a search.
+
+The first accepted beat after a compute reset is frame chip 0 (beat 0). Beat
+``b`` lies at chip ``floor(b/2) mod 38,400`` of the frame, and lags are counted
+in half chips from that timing: a path whose code chip 0 arrives with beat
+``38,400*2*F + L`` for any frame ``F`` is reported at lag ``L``.
+
+3 Peak report
+=============
+
+The peak report is an AXI4-Stream master. A report has exactly ``PEAK_DEPTH``
+beats in descending order of energy (section 4.9 of the specification gives
+the order among equal energies), with ``pk_tlast`` on the last. Once
+``pk_tvalid`` is high, the beat stays unchanged until ``pk_tready`` is high
+at a rising edge, except when the compute domain is reset.
+
+============== ===========================================================
+Bits           Field
+============== ===========================================================
+23:0           noncoherent energy, unsigned
+32:24          lag in half chips, 0 to 511
+39:33          TAG of the search (SEARCH register)
+============== ===========================================================
+
+4 Register interface
+====================
+
+4.1 Transfers
+-------------
+
+The slave follows AHB-Lite. A transfer is taken when ``hsel``, ``hready`` and
+``htrans[1]`` are high at a rising edge of ``hclk`` (its address phase). Its
+data phase is the next cycle. Reads and accepted writes finish with zero wait
+states and an OKAY response. A refused write gets a two-cycle ERROR response:
+``hreadyout`` low and ``hresp`` high in the first cycle, both high in the
+second. A write updates its register at the end of its data phase. A START is
+decided, and takes effect, at the end of its address phase. ``haddr[1:0]`` and
+``hsize`` are ignored: every transfer acts on the whole word. While
+``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low.
+
+4.2 Registers
+-------------
+
+The register map is listed below. Reserved bits read 0 and ignore writes.
+Addresses not listed read 0 and ignore writes with OKAY.
+
+========= ========= ====== ========= ========================================================
+Address   Name      Access Reset     Fields
+========= ========= ====== ========= ========================================================
+0x00      START     W      (none)    a write of any value requests a search; reads 0
+0x04      STATUS    R/W1C  0x0       [0] BUSY, [1] DONE (write 1 to clear), [2] OK,
+                                     [3] OVERRUN, [4] CRESET
+0x08      CODE      R/W    0x0       [23:0] scrambling code number
+0x0C      SEARCH    R/W    0x0       [2:0] coherent length - 1, [11:8] noncoherent
+                                     length - 1, [22:16] TAG
+0x10      PILOT     R/W    0x0       [7:0] pilot sign of segment 0 to 7 of a coherent
+                                     period, 1 negates
+0x14      PERF      R      0x0       [12:0] largest segment work time of the last search,
+                                     [28:16] largest transform time, in ``clk`` cycles
+0x18      INFO      R      depth     [5:0] ``PEAK_DEPTH``
+========= ========= ====== ========= ========================================================
+
+The STATUS fields are listed below.
+
+=========== ===================================================================
+Field       Meaning
+=========== ===================================================================
+BUSY        a search is requested or running; set by an accepted START, low
+            again when the search has ended in the ``clk`` domain and that
+            has crossed to ``hclk``. It also reads 1 after a fabric reset while
+            a search of before the reset is still running.
+DONE        a requested search has ended. Cleared by writing 1, by an accepted
+            START and by a fabric reset.
+OK          the last search sent its whole report. Valid while DONE is set.
+OVERRUN     an overrun has occurred since the last search was accepted or the
+            compute domain was reset.
+CRESET      the compute domain is in reset.
+=========== ===================================================================
+
+``irq_done`` is high while DONE is set.
+
+4.3 Starting a search
+---------------------
+
+A search is configured by CODE, SEARCH and PILOT and requested by a write to
+START. A START is accepted when BUSY and CRESET both read 0, and otherwise
+gets ERROR and changes nothing. A write to CODE, SEARCH or PILOT while BUSY
+reads 1 gets ERROR and changes nothing. BUSY reads 1 from the data phase of an
+accepted START on, so a write in the next transfer is already refused.
+
+The search is accepted in the ``clk`` domain within a few cycles. Its first
+segment is made of the first two quarters (512 beats each, counted from beat
+0) that begin after that. The search ends after its report has been accepted,
+or at an overrun with no report, and DONE is raised about three ``hclk``
+cycles later.
+
+5 Outcomes of meeting requests
+==============================
+
+The table below gives the outcome wherever two requests meet on one address or
+resource, or a reset meets traffic.
+
+================================================= ==========================================================
+Case                                              Outcome
+================================================= ==========================================================
+START while BUSY                                  ERROR; the running search and the registers are unchanged
+START while CRESET                                ERROR; no request is made
+START in the cycles before CRESET shows a         OKAY; the request waits and the search runs after the
+compute reset                                     compute reset ends
+CODE, SEARCH or PILOT write while BUSY            ERROR; the register is unchanged
+STATUS write while BUSY                           OKAY; only DONE is affected
+START in the transfer after an accepted START     ERROR, because BUSY already reads 1
+Read of any register at any time                  OKAY, current value
+DONE cleared by a write in the cycle in which     DONE stays set; the new event is not lost
+a search ends
+STATUS read in the cycle in which a search ends   either the old or the new value; the order is free
+Overrun during an active search                   the search ends with no report, OVERRUN and DONE set, OK
+                                                  clear
+Quarter completes while no search is active       nothing
+Samples while ``rst_n`` is low, or in the two     dropped; beat 0 is the first beat after the compute reset
+cycles after it rises
+Compute reset during a search                     the search ends at once; a report in progress is cut off
+                                                  with ``pk_tvalid`` low; DONE set with OK clear
+Compute reset while the report waits on           as above: ``pk_tvalid`` falls with the reset; the beat is
+``pk_tready``                                     not sent again
+Fabric reset during a search                      the search continues and sends its report; DONE is not
+                                                  raised for it; BUSY reads 1 until it ends, so a new START
+                                                  is refused until then
+Fabric reset within four ``clk`` cycles of the    no search starts, or the search runs as in the row above
+capture of a START
+Fabric reset during a transfer                    the transfer is abandoned; registers take their reset values
+Access in the first cycle after ``hresetn``       handled normally; a START is accepted if the compute domain
+rises (after its two synchronizer edges)          is idle and out of reset
+Both resets together                              every register, flag and search is cleared; the next
+                                                  accepted beat is beat 0
+================================================= ==========================================================
+
+6 Reset lengths
+===============
+
+``rst_n`` must stay low for at least 4 ``clk`` cycles and ``hresetn`` for at
+least 4 ``hclk`` cycles, with both clocks running. The fabric domain leaves
+reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and
+transfers before then are ignored.

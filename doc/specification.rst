@@ -1,0 +1,671 @@
+.. ===========================================================================
+.. specification.rst : Nettle-PSE path searcher macro specification
+.. ===========================================================================
+
+=================================
+Nettle-PSE path searcher macro
+=================================
+
+1 Design
+========
+
+Nettle-PSE is the uplink path searcher of a WCDMA base-station receiver. It
+correlates the samples of two receive antennas against the long scrambling
+code of one user over a window of 512 lags at half-chip spacing, accumulates
+the correlations coherently and noncoherently, and reports the strongest lags
+of each search. The correlation is computed by overlap-save with 1,024-point
+transforms, so one segment of 1,024 samples yields 512 valid lags.
+
+The block is one flat hard macro, ``nettle_pse``, on IHP SG13G2. The compute
+clock ``clk`` runs at 117.5 MHz and carries the whole datapath, the sample
+input and the peak report. The fabric clock ``hclk`` runs at 50 MHz and
+carries the AHB-Lite register file and the done interrupt. The chip places
+four copies of the macro, one for each sector-carrier, in a strip between the
+antenna sample distributor (north) and the rake finger allocator (south).
+
+The ports, registers and every outcome that can be seen from outside are
+given in the interface specification. This document gives the arithmetic,
+the schedule, the memories, the clocking, the floorplan and the budgets that
+the implementation is built on.
+
+1.1 Main figures
+----------------
+
+The main figures of the block are listed below.
+
+=============================== ==========================================
+Figure                          Value
+=============================== ==========================================
+Compute clock                   117.5 MHz (8.510 ns) at slow, 1.08 V, 125 C
+Fabric clock                    50 MHz (20 ns), asynchronous to ``clk``
+Scan shift clock                25 MHz (40 ns) on both clock pins
+Sample rate                     7.68 MHz, one beat per half chip
+Search window                   512 lags at half-chip spacing
+Segment                         1,024 samples, advancing by 512
+Segment period                  7,833 ``clk`` cycles (512 beats)
+Segment work bound              7,800 ``clk`` cycles
+Transform bound                 1,350 ``clk`` cycles per 1,024 points
+Coherent length                 1 to 8 segments
+Noncoherent length              1 to 16 coherent periods
+Peak list depth                 ``PEAK_DEPTH``, 16 (8 to 32 accepted)
+Standard cells                  about 34,000, plus eight SRAM macros
+=============================== ==========================================
+
+2 Units
+=======
+
+The RTL has one module per file. The units and their jobs are listed below.
+
+=================== ====================================================
+Module              Function
+=================== ====================================================
+``nettle_pse``      top level: units, SRAM wrappers, reset synchronizers
+``smp_writer``      sample ring writer, beat and quarter counters
+``code_gen``        long scrambling code, two chips a cycle, frame phase
+``seg_sched``       search and segment sequencing, overrun, counters
+``fft_ctrl``        transform pass sequencing, bank addresses, twiddle index
+``fft_butterfly``   radix-4 butterfly, scaling, three twiddle multipliers
+``twiddle_rom``     10-bit twiddles, three a cycle
+``bank_xbar``       bank mapping, 4x4 read and write crossbars
+``spec_product``    four complex products a cycle against the code spectrum
+``coh_accum``       coherent sums with pilot signs, energies
+``ncoh_accum``      noncoherent sums
+``peak_sorter``     sorted list of ``PEAK_DEPTH`` entries, peak report port
+``ahb_regs``        AHB-Lite slave and register file
+``cfg_cdc``         start and status crossings between the two clocks
+``sram_sp_512x64``  wrapper of ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+``sram_tp_256x32``  wrapper of ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+``sram_tp_512x32``  wrapper of ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+``clock_gate``      wrapper of ``sg13g2_slgcp_1``, test enable on ``scan_en``
+``sync_2ff``        two-stage synchronizer
+``reset_sync``      reset synchronizer, asynchronous assert
+=================== ====================================================
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks are listed below. Each is specified at the slow corner with
+5% on-chip variation, early and late, on cells and nets.
+
+========= ========= ============ ================ ============================
+Clock     Period    Uncertainty  Source           Loads
+========= ========= ============ ================ ============================
+``clk``   8.510 ns  0.26 / 0.05  south-east pin   datapath, SRAMs, ports
+``hclk``  20 ns     0.60 / 0.05  south-east pin   register file, ``irq_done``
+========= ========= ============ ================ ============================
+
+The uncertainties are setup and hold. The clocks are asynchronous. Every path
+between them goes through a crossing of section 10 and is bounded by a
+maximum delay of one ``clk`` period.
+
+3.2 Resets
+----------
+
+``rst_n`` clears the ``clk`` domain and ``hresetn`` clears the ``hclk``
+domain. Each asserts asynchronously and is released through a ``reset_sync``
+in its own domain, two edges of its own clock after the pin rises. No flop
+is cleared by the other domain's reset. Both clocks must run while either
+reset is asserted.
+
+The minimum lengths below cover the synchronizers and handshakes that each
+reset must clear.
+
+=========== ========================= ==========================================
+Reset       Minimum low time          What it must cover
+=========== ========================= ==========================================
+``rst_n``   4 ``clk`` cycles          two reset synchronizer stages, two cycles
+                                      for the no-reset synchronizers to settle
+``hresetn`` 4 ``hclk`` cycles (80 ns) a start request caught in its 4-cycle
+                                      capture window reaches ``hclk`` as busy
+                                      (section 10.3) before the fabric leaves
+                                      reset
+together    the longer of the two     power-up
+=========== ========================= ==========================================
+
+3.3 Modes
+---------
+
+The two modes are selected by the static inputs ``test_mode`` and
+``scan_en``.
+
+========= ============= =========== ==============================================
+Mode      ``test_mode`` ``scan_en`` Behaviour
+========= ============= =========== ==============================================
+``func``  0             0           normal operation
+``shift`` 1             1           both clocks at 25 MHz, scan chains shift,
+                                    reset synchronizers bypassed, clock gates open
+========= ============= =========== ==============================================
+
+In ``shift`` the reset synchronizer outputs follow the reset pins directly,
+so the tester controls the resets. Capture at chip level is outside this
+specification.
+
+4 Arithmetic
+============
+
+All values are two's complement unless marked unsigned. ``sat(x, n)`` limits
+``x`` to the range of an ``n``-bit signed number. ``x >> k`` is an arithmetic
+shift right. "Round half up" of ``x / 2^k`` is ``(x + 2^(k-1)) >> k``.
+
+4.1 Points
+----------
+
+A point is a complex number of 16-bit I and Q, stored in one 32-bit bank word
+with I in bits 15:0 and Q in bits 31:16.
+
+A sample of 4-bit I and Q (``s_i``, ``s_q``, each from -8 to 7) enters the
+transform as the point ``(s_i * 4096, s_q * 4096)``.
+
+A code chip takes the values ``c_i, c_q`` in {+1, -1} and enters the code
+transform as the point ``(c_i * 8192, c_q * 8192)``.
+
+4.2 Radix-4 butterfly
+---------------------
+
+The butterfly takes four points ``a0`` to ``a3`` (``am`` is the point whose
+transform digit is ``m``) and gives four points ``out0`` to ``out3``. Every
+step is exact except where rounding is stated.
+
+1. Adds, first layer (17 bits): ``s0 = a0 + a2``, ``s1 = a0 - a2``,
+   ``s2 = a1 + a3``, ``s3 = a1 - a3``.
+2. Adds, second layer (18 bits), forward direction:
+   ``y0 = s0 + s2``, ``y2 = s0 - s2``, ``y1 = s1 - j*s3``, ``y3 = s1 + j*s3``.
+   The inverse direction exchanges ``y1`` and ``y3`` formulas, so that
+   ``y1 = s1 + j*s3`` and ``y3 = s1 - j*s3``. Here ``j*(x + j*y) = -y + j*x``.
+3. Quarter scale, each component:
+   ``z = sat((y + 2) >> 2, 16)`` (round half up, then saturate).
+4. Twiddle multiply on legs 1 to 3: ``p = z * w`` with the 10-bit twiddle
+   ``w`` of section 4.3 (``p_i = z_i*w_i - z_q*w_q``, ``p_q = z_i*w_q +
+   z_q*w_i``, 27 bits).
+5. Rounding, each component: ``out = sat((p + 256) >> 9, 16)``.
+
+Leg 0 always has the unity twiddle. A leg whose twiddle exponent is 0 has the
+unity twiddle too: its multiplier result is not used and ``out = z``
+exactly.
+
+4.3 Twiddles
+------------
+
+The twiddle of exponent ``e`` (0 to 767) in the forward direction is
+``w = (R(512*cos(2*pi*e/1024)), R(-512*sin(2*pi*e/1024)))``, where ``R``
+rounds to the nearest integer (no value falls on a half) and then limits to
+-512 .. 511, so that +512 becomes 511. The inverse direction uses the
+conjugate, ``(R(512*cos), R(+512*sin))``. Exponent 0 is the unity twiddle of
+section 4.2 and its table entry is never used.
+
+4.4 Transform passes
+--------------------
+
+A 1,024-point transform is five radix-4 passes over the points in the banks.
+A point address ``n`` (0 to 1,023) has the base-4 digits ``n4 n3 n2 n1 n0``.
+Each butterfly of a pass takes the four points that differ only in the pass
+digit ``d``; leg ``m`` is the point whose digit ``d`` is ``m``, and its
+output goes back to the same address (in place).
+
+=========== =============== ============= ====================================
+Direction   Pass ``p``      Digit ``d``   Twiddle exponent of leg ``k``
+=========== =============== ============= ====================================
+forward     0 to 4          ``4 - p``     ``k * J * 4^p``, ``J`` = the low
+                                          ``4 - p`` digits of ``n``, read as
+                                          a number (digits ``n(3-p)`` .. ``n0``)
+inverse     0 to 4          ``p``         ``k * J' * 4^p``, ``J'`` = the digits
+                                          ``n4`` .. ``n(p+1)`` read in reverse
+                                          order, ``n4`` least significant
+=========== =============== ============= ====================================
+
+All exponents are below 768. The forward transform takes its input in natural
+order and leaves bin ``f`` at the digit-reversed address ``rev(f)``. The
+inverse transform takes bin ``f`` at ``rev(f)`` and leaves its output in
+natural order. Including the quarter scale of each pass, the forward transform
+computes ``X[f] = (1/1024) * sum x[n] * exp(-2*pi*j*f*n/1024)`` and the inverse
+``x[n] = (1/1024) * sum X[f] * exp(+2*pi*j*f*n/1024)``, up to rounding and
+saturation. The last pass of each direction has only unity twiddles.
+
+Within a pass the butterflies are issued in increasing order of the address
+with the pass digit set to 0. The passes of one transform follow each other
+with no overlap: a pass starts reading after the previous pass has written
+its last point.
+
+4.5 Code spectrum
+-----------------
+
+The last pass of the code transform writes the spectrum to the spectrum words
+of ``u_spec_ncoh`` instead of the banks. Each output component ``out`` becomes
+one signed byte, ``sat((out + 4) >> 3, 8)``.
+
+4.6 Spectral product
+--------------------
+
+The last pass of each antenna's forward transform passes its outputs through
+the spectral product before they are written back. With the point ``z`` and
+the spectrum byte pair ``c`` of the same address,
+``p_i = z_i*c_i + z_q*c_q`` and ``p_q = z_q*c_i - z_i*c_q`` (the product with
+the conjugate of ``c``), and the result is ``sat((p + 1) >> 1, 16)`` in each
+component. This shift of one bit keeps the product of noise-like samples at
+five standard deviations below full scale.
+
+4.7 Coherent sums
+-----------------
+
+The inverse transform leaves the correlation at lag ``L`` (0 to 511) at
+address ``L``. Addresses 512 to 1,023 are circular lags and are dropped. For
+segment ``i`` of a coherent period (``i`` from 0), the pilot sign bit ``i``
+selects ``v = y`` (bit 0) or ``v = sat(-y, 16)`` (bit 1) in each component.
+The coherent sum of each antenna and lag is ``S = v`` in segment 0 and
+``S = sat(S + v, 16)`` in each later segment.
+
+4.8 Energies and noncoherent sums
+---------------------------------
+
+At the last segment of a coherent period the energy of each antenna and lag
+is ``E = (S_i^2 + S_q^2) >> 14``, unsigned, 18 bits (the largest value is
+131,072). The noncoherent sum of each lag, unsigned and 24 bits, starts from 0
+in the first coherent period of a search, and each period adds antenna 0's
+energy and then antenna 1's, saturating each addition at 16,777,215. At the
+largest lengths a sum reaches at most 32 times 131,072, so it cannot saturate.
+
+4.9 Peak list
+-------------
+
+After the last coherent period the lags are scanned in the order 0, 256, 1,
+257, 2, 258 and so on to 255, 511. The list keeps the ``PEAK_DEPTH`` entries
+of largest noncoherent sum in descending order. A lag enters the list behind
+every entry of equal or larger sum, so among equal sums the earlier scanned
+lag comes first. The report holds every entry of the list.
+
+5 Long scrambling code
+======================
+
+The code is the uplink long scrambling code of 3GPP TS 25.213, section
+4.3.2.2, for the 24-bit code number ``n`` of the CODE register. Two binary
+m-sequences of degree 25 are used.
+
+=============== ============================================ ==================================
+Sequence        Recursion                                    Initial state
+=============== ============================================ ==================================
+``x``           ``x(i+25) = x(i+3) xor x(i)``                ``x(0..23)`` = bits 0..23 of ``n``,
+                                                             ``x(24) = 1``
+``y``           ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1)     ``y(0..23) = 1``, ``y(24) = 0``
+                xor y(i)``
+=============== ============================================ ==================================
+
+With ``z(i) = x(i) xor y(i)`` and ``Z(i) = 1 - 2*z(i)``, the real sequences are
+``c1(i) = Z(i)`` and ``c2(i) = Z(i + 16,777,232)``. The shifted sequence is
+produced by fixed taps: ``c2`` uses ``x(i+4) xor x(i+7) xor x(i+18)`` and
+``y(i+4) xor y(i+6) xor y(i+17)``. Chip ``i`` of the complex code is
+``c_i = c1(i)`` and ``c_q = c1(i) * (-1)^i * c2(2*floor(i/2))``. The code restarts
+at chip 0 every frame of 38,400 chips.
+
+5.1 Frame phase
+---------------
+
+The first sample beat accepted after a compute reset is frame chip 0, and each
+beat is half a chip, so beat ``b`` lies at frame chip ``floor(b/2) mod 38,400``.
+Reported lags therefore refer to the frame timing defined by the compute
+reset, whatever quarter a search starts in.
+
+The code number arrives with each search, so the generator cannot run ahead
+of it. When a search is accepted, the generator loads the initial states of
+the new code number and steps eight chips a cycle from chip 0 to the first
+chip of the search's first code block, which takes at most 4,768 cycles and
+so ends within the quarter before that segment is ready. During the search it
+produces two chips a cycle, 256 chips a segment, so the blocks of successive
+segments follow each other. On reaching chip 38,400 it reloads the initial
+states and goes on at chip 0. The code block of the segment that starts at
+beat ``512*Q`` is chips ``256*Q mod 38,400`` to that plus 255.
+
+6 Segment schedule
+==================
+
+6.1 Quarters and segments
+-------------------------
+
+The sample ring holds four quarters of 512 beats. Quarter ``Q`` holds beats
+``512*Q`` to ``512*Q + 511`` (counted from the first beat after a compute
+reset) and lies in slot ``Q mod 4``. Segment ``Q`` is made of quarters ``Q``
+and ``Q + 1``. It becomes ready when the last word of quarter ``Q + 1`` has
+been written, and its work starts in the next cycle.
+
+A search is accepted in the ``clk`` domain as section 10.2 describes. Its
+first segment is made of the first two quarters whose first beat arrives after
+the search was accepted. With ``b`` beats accepted before the cycle of
+acceptance, the first quarter is ``ceil(b/512)``, so no sample from before a reset, an overrun or the
+start itself enters a search. The segments of a search follow each other with
+no gap, one every quarter. A search has ``coherent length * noncoherent
+length`` segments.
+
+6.2 Work of one segment
+-----------------------
+
+The work of one segment is the sequence below. Each load writes four points a
+cycle through the write crossbar.
+
+==== ========================================================== ===========
+Step Work                                                       Cycles
+==== ========================================================== ===========
+1    load the code block: 512 code points, then 512 zeros      256
+2    code transform; the last pass writes the spectrum          1,350 max
+3    load antenna 0 (1,024 samples of the segment)              256
+4    forward transform of antenna 0; last pass through the      1,350 max
+     spectral product
+5    inverse transform of antenna 0; last pass to the coherent  1,350 max
+     sums (and the partial noncoherent sums, section 6.3)
+6-8  the same for antenna 1                                     2,956 max
+==== ========================================================== ===========
+
+One pass takes 256 issue cycles plus the butterfly latency of 11 cycles from
+the first read to the last write, so one transform takes 5 x 267 = 1,335
+cycles. The whole segment, with the hand-overs between steps, must finish
+within 7,800 cycles of its start, against a segment period of 7,833 cycles.
+The work time of a segment runs from its first cycle to the cycle of its last
+memory write.
+
+The order of the spectrum words is the butterfly order of the last forward
+pass, so the product reads the spectrum word of the same address with no
+translation.
+
+6.3 Accumulation
+----------------
+
+In step 5 of a segment, the last inverse pass produces lag ``j`` and lag
+``j + 256`` of antenna 0 in one butterfly (legs 0 and 1). Lag ``j`` goes to
+``u_coh_lo`` and lag ``j + 256`` to ``u_coh_hi``, both at address ``j``;
+legs 2 and 3 are dropped. Step 8 does the same at address ``256 + j`` for
+antenna 1. Port A reads the old sum and port B writes the new one. The first
+segment of a coherent period writes without reading.
+
+In the last segment of a coherent period, step 5 also squares the new sums of
+antenna 0 (two energies a cycle), reads noncoherent word ``256 + j`` of
+``u_spec_ncoh``, and writes the partial sums of lags ``j`` and ``j + 256``
+over the spent antenna 0 coherent sums through port B. In step 8, port A reads
+the antenna 1 sum and port B reads the partial sum, and the final noncoherent
+word is written to ``u_spec_ncoh``. In the first coherent period of a search
+the old noncoherent sums are taken as 0 and not read.
+
+6.4 End of a search
+-------------------
+
+After the last segment, the sorter reads noncoherent words 256 to 511, one lag
+a cycle (512 cycles, in the order of section 4.9). The entries of the list are
+then sent on the peak report port in descending sum, with ``pk_tlast`` on the
+last. The search ends when the last entry has been accepted. The next search
+cannot reach its first segment earlier, because a search is accepted only
+when the previous one has ended.
+
+6.5 Overrun
+-----------
+
+An overrun occurs when a segment of an active search becomes ready while the
+work of the previous segment is still running. It can happen only when samples
+arrive faster than the nominal rate. The overrun ends the search with no
+report and sets the overrun flag, which stays set until the next search is
+accepted or the compute domain is reset. Quarters that complete while no
+search is running, or during the scan and the report, are not overruns.
+
+7 Transform engine
+==================
+
+7.1 Butterfly pipeline
+----------------------
+
+The pipeline below is the registered structure of the transform engine. Each
+side of the permutation network is exactly one cycle: a bank output register,
+a 4:1 selection and a register.
+
+====== ======================================================================
+Edge   Register
+====== ======================================================================
+0      bank read address sampled by the SRAMs
+1      bank output register at the bank pins
+2      read crossbar: 4:1 selection per leg, register next to the butterfly
+3      first add layer (17 bits)
+4      second add layer (18 bits)
+5      quarter scale, round half up, saturate to 16 bits
+6, 7   16x10 twiddle multipliers (16x8 spectral product in the product pass)
+8      rounding to 16 bits and saturation
+9      write crossbar: 4:1 selection, register at the bank pins
+10     bank write
+====== ======================================================================
+
+The read of a butterfly is issued at edge 0 and its write lands at edge 10, so
+a pass ends 11 cycles after its last read issue. The architecture bounds this
+latency at 12 cycles, and two edges remain for repipelining.
+
+7.2 Bank mapping
+----------------
+
+Point ``n`` lies in bank ``(n4 + n3 + n2 + n1 + n0) mod 4`` at word
+``n >> 2`` (``n9..n2`` as bits). The four points of any butterfly and the four
+consecutive points of a load differ in one digit, so they lie in four
+different banks. Leg ``m`` of a butterfly whose other digits sum to ``s``
+lies in bank ``(s + m) mod 4``, so both crossbars are rotations by ``s``.
+
+8 Memories
+==========
+
+8.1 Instances
+-------------
+
+The block contains exactly eight SRAMs. The BIST inputs are tied inactive and
+``A_DLY`` and ``B_DLY`` are tied to 1.
+
+=============== ======================================= ============== =====================
+Instance        Macro                                   Size (um)      Ports used
+=============== ======================================= ============== =====================
+``u_smp_buf``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34 one port, read/write
+``u_bank0..3``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``     702.83 x 136.97 A read, B write
+``u_spec_ncoh`` ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34 one port, read/write
+``u_coh_lo``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77 A read, B read/write
+``u_coh_hi``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77 A read, B read/write
+=============== ======================================= ============== =====================
+
+The macro area is 0.987 mm2.
+
+8.2 Memory maps
+---------------
+
+``u_smp_buf`` holds the sample ring. Word ``{slot[1:0], antenna, beat[8:3]}``
+holds eight consecutive samples of one antenna, sample ``k`` (``beat[2:0] =
+k``) in bits ``8k+3 .. 8k`` (I) and ``8k+7 .. 8k+4`` (Q). Both words of a
+group of eight beats are written in the cycles after the eighth beat. A load
+reads one word every second cycle, so the writer always finds a free cycle.
+
+Each bank word holds one point (section 4.1) at the mapping of section 7.2.
+
+``u_spec_ncoh`` words 0 to 255 hold the code spectrum. Word ``w`` holds the
+points ``4w`` to ``4w + 3`` of the digit-reversed spectrum, point ``4w + k``
+in bits ``16k+7 .. 16k`` (I) and ``16k+15 .. 16k+8`` (Q). Words 256 to 511
+hold the noncoherent sums: word ``256 + w`` holds lag ``w`` in bits 23:0 and
+lag ``w + 256`` in bits 47:24, and bits 63:48 are zero.
+
+``u_coh_lo`` holds lags 0 to 255 and ``u_coh_hi`` lags 256 to 511. Address
+``{antenna, j}`` holds the coherent sum of lag ``j`` (or ``j + 256``) as a
+point. During the last segment of a coherent period, antenna 0's words hold
+the partial noncoherent sums in bits 23:0 from step 5 on.
+
+No memory content from before a search is read by it, so the result does not
+depend on the memories' start state.
+
+9 Register file
+===============
+
+The register file is in the ``hclk`` domain. The registers are listed in the
+interface specification. The configuration registers are stable whenever the
+compute domain reads them, because writes to them are refused while a search
+is requested or running.
+
+10 Crossings
+============
+
+10.1 Signals
+------------
+
+Every signal between the clocks crosses as a level. The crossings are listed
+below. Synchronizers are ``sync_2ff`` instances with no reset, and each
+source flop is reset only by its own domain.
+
+=============== ============= ============ =============================================
+Signal          From          To           Scheme
+=============== ============= ============ =============================================
+``start_req``   ``hclk``      ``clk``      synchronizer, level of a four-phase handshake
+configuration   ``hclk``      ``clk``      qualified, captured on the synchronized request
+``run``         ``clk``       ``hclk``     synchronizer, acknowledge and busy level
+``result_ok``   ``clk``       ``hclk``     synchronizer, level
+``overrun``     ``clk``       ``hclk``     synchronizer, level
+``creset``      ``clk``       ``hclk``     synchronizer, compute domain in reset
+performance     ``clk``       ``hclk``     qualified, captured when ``run`` falls
+=============== ============= ============ =============================================
+
+10.2 Start handshake
+--------------------
+
+An accepted START raises ``start_req`` in the ``hclk`` domain. The ``clk``
+domain accepts a request when it sees ``start_req`` high, has no search
+running, and has seen ``start_req`` low since its last acceptance or reset
+(after a compute reset a high request counts as new). It then captures the
+configuration and watches ``start_req`` for four more cycles. If the request
+stays high, the search starts and ``run`` rises. If it falls (a fabric reset),
+the capture is dropped and no search starts. The ``hclk`` domain lowers
+``start_req`` when it sees ``run`` high.
+
+10.3 End of a search
+--------------------
+
+The ``clk`` domain sets ``result_ok`` when the last report entry is accepted
+and lowers ``run`` eight cycles later. An overrun or a compute reset lowers
+``run`` with ``result_ok`` low. ``result_ok`` is cleared when the next search
+is accepted. The ``hclk`` domain raises DONE when it sees ``run`` fall after a
+search that it requested, and takes the performance counters at the same time.
+
+10.4 Resets of one domain
+-------------------------
+
+No flop is cleared by the other domain's reset, and every crossing is a level
+that a reset of one side can only lower. A fabric reset alone therefore
+cannot start a search: the falling request either drops a capture or is
+ignored as the return phase of the handshake. A compute reset alone cannot
+raise DONE unless a search was requested or running, and then it reports that
+search as ended with no report.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline is a 3:1 rectangle with its long edges north and south. Its size is
+fixed at RTL freeze from a starting utilization of 46%, defined as the
+standard-cell area after scan replacement plus the SRAM area, over the core
+area. The die is the 3:1 rectangle and the core lies 20 um inside it.
+
+With the plan's estimate of 0.69 mm2 of cells and 0.987 mm2 of macros, the
+core area is 1.677 / 0.46 = 3.65 mm2. The die width ``W`` then follows from
+``(W - 40) * (W/3 - 40) = 3.65 mm2``, which gives a die of about 3,390 x
+1,130 um and a core of about 3,350 x 1,090 um. The outline at RTL freeze
+replaces these figures with the frozen netlist's area.
+
+11.2 Macro rows
+---------------
+
+The SRAMs form two rows that face each other across a logic band. The north
+row is in orientation R0 with its pins facing south, and the south row is
+mirrored (MX) with its pins facing north. Each macro touches its core edge.
+
+========= =================================================================
+Row       Macros, west to east (x from the core's west edge, um)
+========= =================================================================
+north R0  ``u_smp_buf`` 0, ``u_bank0`` 844, ``u_bank1`` 1,587, ``u_spec_ncoh`` 2,350
+south MX  ``u_coh_lo`` 119, ``u_bank2`` 844, ``u_bank3`` 1,587, ``u_coh_hi`` 2,330
+========= =================================================================
+
+The four banks form a 2x2 block in the middle, so that the permutation
+network, the butterfly and the product sit in the band between their pin
+edges, about 816 um high. Channels between macros are 40 to 60 um wide and
+are covered by soft placement blockages. The south pins enter through a
+channel of about 330 um at the east end. The scripts find macros and pins by
+query and compute these positions from the core size.
+
+11.3 Pins
+---------
+
+The sample port is on the north edge, over the channel west of ``u_bank0``.
+The peak report, the AHB-Lite port, the interrupt, the clocks, the resets and
+the test ports are on the south edge, in the east channel.
+
+12 Power grid
+=============
+
+The grid has Metal1 followpins and vertical TopMetal1 stripes over the whole
+core, which are the block's supply pins, so that the top's horizontal
+TopMetal2 straps cross every one of them. Each SRAM's supply pins are
+vertical Metal4 columns (``VDD!`` in the lower band, ``VDDARRAY!`` in the
+upper band, ``VSS!`` full height), and each macro gets horizontal Metal5
+straps across each band, tied up to TopMetal1. TopMetal2 belongs to the top.
+Signals route on Metal2 to Metal5.
+
+The static drop limit is 3% of the supply on each rail. The grid is designed
+for 2% at the block's pins, which leaves the top 1%, and the integration notes
+give the measured figure.
+
+13 Clock tree
+=============
+
+The ``clk`` root enters at the south-east channel. The register tree is
+balanced with clusters of at most 8 sinks, the library's fanout limit. The
+SRAM clock pins hang on an early branch, because the SRAM read paths are
+setup-critical (clock-to-Q of 5.3 ns for the 256-word macros and 6.4 to
+6.7 ns for the 512-word macros at the slow corner) and their inputs need 0.94
+ns of hold on the address and 1.07 ns on data and bit mask at the slow corner
+(0.41 ns at the fast corner). The planned advance is 0.3 to 0.8 ns at the slow
+corner, set from the placed timing. Capture registers of SRAM outputs sit at
+the macro pins with no logic in between.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
+the test enable on ``scan_en``. The ``hclk`` tree serves about 300 registers
+at the east end.
+
+14 Scan
+=======
+
+Every flop is a scan flop. There are eight chains: chains 0 to 6 on ``clk``
+of about 720 flops each, and chain 7 on ``hclk``. No chain mixes clocks, so no
+lockup latches are needed, and no chain ends on a synchronizer's first stage.
+Flops are swapped after the floorplan and stitched by location after global
+placement. ``scan_en`` gets a buffer tree. The scan ports stand in the RTL,
+with ``scan_out`` tied low until stitching.
+
+15 Budgets
+==========
+
+15.1 Ports
+----------
+
+The port budgets are counted from the mean clock arrival at the port
+registers.
+
+============= ========== ============= ============ =========== ==================
+Ports         Clock      Input delay   Output delay Load        Driver
+============= ========== ============= ============ =========== ==================
+``smp_*``     ``clk``    3.4 ns        (none)       (none)      ``sg13g2_buf_2``
+``pk_*``      ``clk``    3.8 ns        3.8 ns       10 fF       ``sg13g2_buf_2``
+``h*``        ``hclk``   10 ns         10 ns        20 fF       ``sg13g2_buf_2``
+``irq_done``  ``hclk``   (none)        10 ns        20 fF       (none)
+``scan_*``    shift      8 ns          8 ns         10 fF       ``sg13g2_buf_2``
+``clk, hclk`` (clock)    (none)        (none)       (none)      ``sg13g2_buf_8``
+============= ========== ============= ============ =========== ==================
+
+Outputs come from flops, except ``hrdata``, ``hreadyout`` and ``hresp``, which
+come from the registered address phase through the read mux and keep 9.4 ns of
+the 20 ns period. Data inputs go straight into flops. ``pk_tready`` drives the
+load enable of the report register and keeps 4.45 ns, and the AHB controls
+(``hsel``, ``htrans``, ``hready``) drive the address-phase registers' enables
+and keep 9.4 ns.
+
+15.2 Throughput
+---------------
+
+The testbench's workload run measures the largest segment work time and the
+largest transform time. The limits are 7,800 and 1,350 cycles.
