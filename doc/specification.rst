@@ -157,10 +157,14 @@ A point is a complex number of 16-bit I and Q, stored in one 32-bit bank word
 with I in bits 15:0 and Q in bits 31:16.
 
 A sample of 4-bit I and Q (``s_i``, ``s_q``, each from -8 to 7) enters the
-transform as the point ``(s_i * 4096, s_q * 4096)``.
+transform as the point ``(s_i * 4096, s_q * 4096)``. Point ``n`` (0 to
+1,023) of an antenna's transform in segment ``Q`` is its sample of beat
+``512*Q + n``.
 
 A code chip takes the values ``c_i, c_q`` in {+1, -1} and enters the code
-transform as the point ``(c_i * 8192, c_q * 8192)``.
+transform as the point ``(c_i * 8192, c_q * 8192)``. Chip ``m`` (0 to 255) of
+the segment's code block (section 5.1) is placed at points ``2m`` and
+``2m + 1``, and points 512 to 1,023 are zero.
 
 4.2 Radix-4 butterfly
 ---------------------
@@ -250,11 +254,12 @@ five standard deviations below full scale.
 4.7 Coherent sums
 -----------------
 
-The inverse transform leaves the correlation at lag ``L`` (0 to 511) at
-address ``L``. Addresses 512 to 1,023 are circular lags and are dropped. For
-segment ``i`` of a coherent period (``i`` from 0), the pilot sign bit ``i``
-selects ``v = y`` (bit 0) or ``v = sat(-y, 16)`` (bit 1) in each component.
-The coherent sum of each antenna and lag is ``S = v`` in segment 0 and
+The inverse transform leaves the correlation ``y`` at lag ``L`` (0 to 511)
+at address ``L``. Addresses 512 to 1,023 are circular lags and are dropped.
+For segment ``i`` of a coherent period (``i`` from 0), the pilot sign bit
+``i`` selects ``v = y`` (bit 0) or ``v = sat(-y, 16)`` (bit 1) in each
+component. Pilot bits from the coherent length up are not used. The coherent
+sum of each antenna and lag is ``S = v`` in segment 0 and
 ``S = sat(S + v, 16)`` in each later segment.
 
 4.8 Energies and noncoherent sums
@@ -294,10 +299,13 @@ Sequence        Recursion                                    Initial state
 
 With ``z(i) = x(i) xor y(i)`` and ``Z(i) = 1 - 2*z(i)``, the real sequences are
 ``c1(i) = Z(i)`` and ``c2(i) = Z(i + 16,777,232)``. The shifted sequence is
-produced by fixed taps: ``c2`` uses ``x(i+4) xor x(i+7) xor x(i+18)`` and
-``y(i+4) xor y(i+6) xor y(i+17)``. Chip ``i`` of the complex code is
-``c_i = c1(i)`` and ``c_q = c1(i) * (-1)^i * c2(2*floor(i/2))``. The code restarts
-at chip 0 every frame of 38,400 chips.
+produced by fixed taps, ``c2(i) = 1 - 2*(x(i+4) xor x(i+7) xor x(i+18) xor
+y(i+4) xor y(i+6) xor y(i+17))``, because ``D`` raised to the shift and
+reduced modulo the characteristic polynomial of the recursion is
+``D^18 + D^7 + D^4`` for ``x`` and ``D^17 + D^6 + D^4`` for ``y``. Chip ``i``
+of the complex code is ``c_i = c1(i)`` and
+``c_q = c1(i) * (-1)^i * c2(2*floor(i/2))``. The code restarts at chip 0 every
+frame of 38,400 chips.
 
 5.1 Frame phase
 ---------------
@@ -346,7 +354,7 @@ cycle through the write crossbar.
 ==== ========================================================== ===========
 Step Work                                                       Cycles
 ==== ========================================================== ===========
-1    load the code block: 512 code points, then 512 zeros      256
+1    load the code block: 512 code points, then 512 zeros       256
 2    code transform; the last pass writes the spectrum          1,350 max
 3    load antenna 0 (1,024 samples of the segment)              256
 4    forward transform of antenna 0; last pass through the      1,350 max
@@ -452,15 +460,15 @@ lies in bank ``(s + m) mod 4``, so both crossbars are rotations by ``s``.
 The block contains exactly eight SRAMs. The BIST inputs are tied inactive and
 ``A_DLY`` and ``B_DLY`` are tied to 1.
 
-=============== ======================================= ============== =====================
-Instance        Macro                                   Size (um)      Ports used
-=============== ======================================= ============== =====================
-``u_smp_buf``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34 one port, read/write
-``u_bank0..3``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``     702.83 x 136.97 A read, B write
-``u_spec_ncoh`` ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34 one port, read/write
-``u_coh_lo``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77 A read, B read/write
-``u_coh_hi``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77 A read, B read/write
-=============== ======================================= ============== =====================
+=============== ======================================= =============== =====================
+Instance        Macro                                   Size (um)       Ports used
+=============== ======================================= =============== =====================
+``u_smp_buf``   ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34  one port, read/write
+``u_bank0..3``  ``RM_IHPSG13_2P_256x32_c2_bm_bist``     702.83 x 136.97  A read, B write
+``u_spec_ncoh`` ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34  one port, read/write
+``u_coh_lo``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77  A read, B read/write
+``u_coh_hi``    ``RM_IHPSG13_2P_512x32_c2_bm_bist``     685.49 x 219.77  A read, B read/write
+=============== ======================================= =============== =====================
 
 The macro area is 0.987 mm2.
 

@@ -1,0 +1,48 @@
+{
+  "top": "nettle_pse",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_sp_512x64.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/sram_tp_512x32.sv",
+    "rtl/smp_writer.sv",
+    "rtl/code_gen.sv",
+    "rtl/twiddle_rom.sv",
+    "rtl/fft_butterfly.sv",
+    "rtl/bank_xbar.sv",
+    "rtl/fft_ctrl.sv",
+    "rtl/spec_product.sv",
+    "rtl/coh_accum.sv",
+    "rtl/ncoh_accum.sv",
+    "rtl/peak_sorter.sv",
+    "rtl/ahb_regs.sv",
+    "rtl/cfg_cdc.sv",
+    "rtl/seg_sched.sv",
+    "rtl/nettle_pse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "nettle_pse_tb",
+    "files": ["tb/nettle_pse_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/pse_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_segment_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
