@@ -96,7 +96,8 @@ decided, and takes effect, at the end of its address phase. ``haddr[1:0]`` and
 -------------
 
 The register map is listed below. Reserved bits read 0 and ignore writes.
-Addresses not listed read 0 and ignore writes with OKAY.
+Addresses not listed read 0 and ignore writes with OKAY, and so do writes to
+PERF and INFO.
 
 ========= ========= ====== ========= ========================================================
 Address   Name      Access Reset     Fields
@@ -177,6 +178,8 @@ Compute reset during a search                     the search ends at once; a rep
                                                   with ``pk_tvalid`` low; DONE set with OK clear
 Compute reset while the report waits on           as above: ``pk_tvalid`` falls with the reset; the beat is
 ``pk_tready``                                     not sent again
+Compute reset within eight ``clk`` cycles after   the report was complete; DONE is set and OK may read
+the last report beat was accepted                 either value
 Fabric reset during a search                      the search continues and sends its report; DONE is not
                                                   raised for it; BUSY reads 1 until it ends, so a new START
                                                   is refused until then
