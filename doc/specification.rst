@@ -47,7 +47,7 @@ Segment work bound              7,800 ``clk`` cycles
 Transform bound                 1,350 ``clk`` cycles per 1,024 points
 Coherent length                 1 to 8 segments
 Noncoherent length              1 to 16 coherent periods
-Peak list depth                 ``PEAK_DEPTH``, 16 (8 to 32 accepted)
+Peak list depth                 ``PEAK_DEPTH`` = 8 (8 to 32 accepted)
 Standard cells                  about 34,000, plus eight SRAM macros
 =============================== ==========================================
 
@@ -55,6 +55,10 @@ Standard cells                  about 34,000, plus eight SRAM macros
 =======
 
 The RTL has one module per file. The units and their jobs are listed below.
+The sorter depth ``PEAK_DEPTH`` is the parameter that moves area most. It was
+planned at 16 and set to 8 after the first synthesis, which gave 35,998
+standard cells at 16 entries and 34,212 at 8, without buffers and ties; 8
+comes nearest the planned 34,000.
 
 =================== ====================================================
 Module              Function

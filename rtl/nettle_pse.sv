@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module nettle_pse #(
-  parameter int PEAK_DEPTH = 16
+  parameter int PEAK_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
