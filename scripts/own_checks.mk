@@ -1,0 +1,167 @@
+# =============================================================================
+# own_checks.mk : own checks of the final layout
+# =============================================================================
+
+OWN_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+
+ifeq ($(filter %flow/config.mk,$(MAKEFILE_LIST)),)
+include flow/config.mk
+endif
+include tools/own_checks_tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
+PYTHON       ?= python3
+
+# -----------------------------------------------------------------------------
+# Layout under check
+# -----------------------------------------------------------------------------
+
+# OWN_STAGE names the flow's results to check. A stage without a netlist of
+# its own gets one written from its DEF.
+OWN_BUILD   ?= build/own
+OWN_RESULTS ?= $(FLOW_BUILD)/results
+OWN_STAGE   ?= 6_final
+OWN_DEF     ?= $(OWN_RESULTS)/$(OWN_STAGE).def
+OWN_SPEF    ?= $(OWN_RESULTS)/$(OWN_STAGE).spef
+OWN_NETLIST ?= $(or $(wildcard $(OWN_RESULTS)/$(OWN_STAGE).v),$(OWN_BUILD)/netlist/$(OWN_STAGE).v)
+
+OWN_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+OWN_LAYOUT_ENV = LAYOUT_LEFS="$(strip $(OWN_LEFS))" PLATFORM_DIR=$(PLATFORM_DIR)
+
+# -----------------------------------------------------------------------------
+# Deliberately wrong inputs
+# -----------------------------------------------------------------------------
+
+# With OWN_BAD=1 every check reads a wrong input and must fail: one scan
+# flop's enable tied low, resets never asserted, a die cut to 2.7 to 1, the
+# placed layout without its clock tree, and a clock-path slew limit of 50 ps.
+OWN_BAD_DIR = $(OWN_BUILD)/bad
+
+ifeq ($(OWN_BAD),1)
+SCAN_NETLIST = $(OWN_BAD_DIR)/scan_enable_cut.v
+RESET_CYCLES = 0
+OUTLINE_DEF  = $(OWN_BAD_DIR)/narrow_die.def
+TREE_DEF     = $(OWN_RESULTS)/3_place.def
+TREE_SPEF    =
+SLEW_SDC     = $(OWN_BAD_DIR)/clock_slew_limit.sdc
+else
+SCAN_NETLIST = $(OWN_NETLIST)
+RESET_CYCLES = 4
+OUTLINE_DEF  = $(OWN_DEF)
+TREE_DEF     = $(OWN_DEF)
+TREE_SPEF    = $(OWN_SPEF)
+SLEW_SDC     =
+endif
+
+# -----------------------------------------------------------------------------
+# Verdicts
+# -----------------------------------------------------------------------------
+
+# $(call own_verdict,NAME,LOG,STATUS): the check's own PASS or FAIL line. A
+# tool that ended without one, or a PASS with a non-zero status, fails.
+define own_verdict
+line=$$(grep -E "^(PASS|FAIL) $(1)( |\$$)" $(2) | tail -n 1); \
+if [ "$(3)" = 0 ] && [ "$${line%% *}" = PASS ]; then echo "$$line"; \
+elif [ "$${line%% *}" = FAIL ]; then echo "$$line"; exit 1; \
+else echo "FAIL $(1) the tool ended with status $(3) and no verdict (124 is the time limit), see $(2)"; exit 1; fi
+endef
+
+# $(call own_input,NAME,FILE): fails the check when its input is missing.
+own_input = test -f $(2) || { echo "FAIL $(1) no input $(2)"; exit 1; }
+
+# $(call own_netlist,NAME): writes the netlist of a stage that has none.
+ifneq ($(filter $(OWN_BUILD)/netlist/%,$(OWN_NETLIST)),)
+define own_netlist
+$(call own_input,$(1),$(OWN_DEF)); mkdir -p $(dir $(OWN_NETLIST)); \
+$(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_NETLIST=$(OWN_NETLIST) \
+    $(call layout_check,scripts/write_netlist.tcl,$(OWN_NETLIST:.v=.log)) \
+    || { echo "FAIL $(1) no netlist written from $(OWN_DEF) (see $(OWN_NETLIST:.v=.log))"; exit 1; }
+endef
+else
+own_netlist = true
+endif
+
+OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS)
+
+# Every check runs, and the target fails if one of them does.
+own-checks:
+	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) $(OWN_CHECK_TARGETS)
+
+own-checks-bad:
+	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) OWN_BAD=1 $(OWN_CHECK_TARGETS)
+
+# -----------------------------------------------------------------------------
+# Scan shift through every chain
+# -----------------------------------------------------------------------------
+
+# The wrong netlist has the first scan flop's enable tied low, so that flop
+# captures its data input while the chain shifts.
+own-scan-shift:
+	@mkdir -p $(OWN_BUILD)/scan $(OWN_BAD_DIR)
+	@$(call own_netlist,scan_shift)
+	@$(call own_input,scan_shift,$(OWN_NETLIST))
+	@$(if $(filter 1,$(OWN_BAD)),awk '!cut && /^ *sg13g2_sdf/ { flop = 1 } \
+	    flop && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)"); flop = 0; cut = 1 } \
+	    { print }' $(OWN_NETLIST) > $(SCAN_NETLIST),true)
+	@$(PYTHON) scripts/scan_chains.py $(SCAN_NETLIST) --args $(OWN_BUILD)/scan/chains.args \
+	    --report $(OWN_BUILD)/scan/chains.txt > $(OWN_BUILD)/scan/chains.log 2>&1 \
+	    || { grep "^FAIL" $(OWN_BUILD)/scan/chains.log \
+	         || echo "FAIL scan_shift the chain trace ended without a verdict, see $(OWN_BUILD)/scan/chains.log"; exit 1; }
+	@$(call netlist_simulation,scan_shift_tb,$(SCAN_NETLIST) scripts/scan_shift_tb.sv, \
+	    -f $(OWN_BUILD)/scan/chains.args,$(OWN_BUILD)/scan/simulation.log); \
+	    status=$$?; $(call own_verdict,scan_shift,$(OWN_BUILD)/scan/simulation.log,$$status)
+
+# -----------------------------------------------------------------------------
+# Control outputs after the shortest resets
+# -----------------------------------------------------------------------------
+
+own-reset-x:
+	@mkdir -p $(OWN_BUILD)/reset
+	@$(call own_netlist,reset_x)
+	@$(call own_input,reset_x,$(OWN_NETLIST))
+	@$(call netlist_simulation,reset_x_tb,$(OWN_NETLIST) scripts/reset_x_tb.sv, \
+	    +reset_cycles=$(RESET_CYCLES),$(OWN_BUILD)/reset/simulation.log); \
+	    status=$$?; $(call own_verdict,reset_x,$(OWN_BUILD)/reset/simulation.log,$$status)
+
+# -----------------------------------------------------------------------------
+# Utilization and outline
+# -----------------------------------------------------------------------------
+
+own-utilization:
+	@mkdir -p $(OWN_BUILD)/outline $(OWN_BAD_DIR)
+	@$(call own_input,utilization,$(OWN_DEF))
+	@$(if $(filter 1,$(OWN_BAD)),awk '/^DIEAREA/ { $$7 = int($$7 * 0.9) } { print }' $(OWN_DEF) > $(OUTLINE_DEF),true)
+	@$(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OUTLINE_DEF) \
+	    $(call layout_check,scripts/check_utilization.tcl,$(OWN_BUILD)/outline/utilization.log); \
+	    status=$$?; $(call own_verdict,utilization,$(OWN_BUILD)/outline/utilization.log,$$status)
+
+# -----------------------------------------------------------------------------
+# Clock trees at the slow and fast corners
+# -----------------------------------------------------------------------------
+
+own-clock-tree:
+	@mkdir -p $(OWN_BUILD)/clock
+	@$(call own_input,clock_tree,$(TREE_DEF))
+	@failed=0; for corner in slow fast; do \
+	    log=$(OWN_BUILD)/clock/tree_$$corner.log; \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(TREE_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=func \
+	        $(call layout_check,scripts/check_clock_tree.tcl,$$log); \
+	    status=$$?; ( $(call own_verdict,clock_tree_$$corner,$$log,$$status) ) || failed=1; \
+	done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Clock tree slew in each mode and corner
+# -----------------------------------------------------------------------------
+
+own-clock-slew:
+	@mkdir -p $(OWN_BUILD)/clock $(OWN_BAD_DIR)
+	@$(call own_input,clock_slew,$(OWN_DEF))
+	@$(if $(SLEW_SDC),echo 'set_max_transition -clock_path 0.050 [all_clocks]' > $(SLEW_SDC),true)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	    log=$(OWN_BUILD)/clock/slew_$${mode}_$$corner.log; \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=$$mode \
+	        LAYOUT_EXTRA_SDC="$(SLEW_SDC)" $(call layout_check,scripts/check_clock_slew.tcl,$$log); \
+	    status=$$?; ( $(call own_verdict,clock_slew_$${mode}_$$corner,$$log,$$status) ) || failed=1; \
+	done; done; exit $$failed
