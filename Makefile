@@ -5,6 +5,8 @@
 .DEFAULT_GOAL := place
 
 include flow/flow.mk
+include model/model.mk
+include tb/bench.mk
 
 # The project's own checks beside the sign-off command.
 -include scripts/own_checks.mk
