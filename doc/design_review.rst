@@ -32,8 +32,9 @@ and sign-off checks by their group.
      - Outputs from flops; the AHB response comes from the registered
        address phase through the read mux; the handshake inputs drive the
        boundary registers' load enables (interface section 4.1).
-     - ``test=@BP@`` (random ``pk_tready`` every cycle, no entry lost or
-       repeated); ``test=@AHB@`` (back-to-back transfers with IDLE between,
+     - ``test=coh1`` and ``test=ncoh16`` (random ``pk_tready`` every
+       cycle), ``test=coh8`` and ``test=saturate`` (long stalls), no entry
+       lost, repeated or changed while held; ``test=ahb`` (back-to-back transfers with IDLE between,
        zero-wait OKAY); sign-off timing on the ``pk_*`` and ``h*`` budgets.
    * - DR-2
      - Noncoherent sums were always read, modified and written, so the first
@@ -42,7 +43,7 @@ and sign-off checks by their group.
      - high
      - The first coherent period of a search writes the noncoherent sums
        without reading (specification section 6.3).
-     - ``test=@TWO@`` (two searches in a row, each report against the
+     - ``test=twosearch`` (two searches in a row, each report against the
        model); sign-off gatesim from random memory contents.
    * - DR-3
      - With coherent length 1 a separate noncoherent pass after step 8 ended
@@ -50,7 +51,7 @@ and sign-off checks by their group.
      - high
      - The noncoherent accumulation is folded into steps 5 and 8 of a
        period's last segment (specification section 6.3).
-     - ``test=workload`` and ``test=@COH1@``, with the segment work time read
+     - ``test=workload`` and ``test=coh1``, with the segment work time read
        from PERF and held to 7,800 cycles.
    * - DR-4
      - Legs of 18 bits do not fit the 16x10 multipliers, and a product scaled
@@ -59,7 +60,7 @@ and sign-off checks by their group.
      - Quarter scale and saturation right after the adds, multiply and round
        at edge 8, product shift of one bit (specification sections 4.2 and
        4.6).
-     - ``test=@SAT@`` (full-scale and saturating inputs, report bit-exact
+     - ``test=saturate`` (full-scale and saturating inputs, report bit-exact
        against the model); the model's self-test of the passes.
    * - DR-5
      - Toggle crossings with separate resets: a fabric reset alone flips the
@@ -70,16 +71,19 @@ and sign-off checks by their group.
      - Level crossings with a four-phase start handshake; no flop cleared by
        the other domain's reset; START refused while the compute domain is
        in reset (specification section 10, interface section 5).
-     - ``test=@RST@`` runs (each reset alone mid-search and in each cycle of a
-       start crossing, an access in the first cycle after each reset).
+     - ``test=fabric_reset``, ``test=compute_reset`` and
+       ``test=both_resets`` (each reset alone mid-search and swept over the
+       start and end crossings, an access in the first cycle after each
+       reset, both resets at their minimum lengths).
    * - DR-6
      - A START in the first cycle after reset used a quarter written before
        the reset, so the report depended on the memory's start state.
      - medium
      - A search's first segment is two quarters whose first beat arrives
        after the search was accepted (specification section 6.1).
-     - ``test=@FIRST@`` (START in the first cycle after reset at coherent and
-       noncoherent length 1); sign-off gatesim from random starts.
+     - ``test=ahb`` (START from the first cycle after a compute reset at
+       coherent and noncoherent length 1, refused while CRESET reads 1, then
+       exactly one search with the model's report); ``test=both_resets``; sign-off gatesim from random starts.
    * - DR-7
      - STATUS read right after START showed the previous search's idle and
        done, and a configuration write or second START in that window could
@@ -87,8 +91,9 @@ and sign-off checks by their group.
      - medium
      - BUSY set at the address phase of an accepted START; configuration
        writes and START while busy get ERROR (interface section 4.3).
-     - ``test=@BUSY@`` (STATUS right after START, configuration write and
-       second START during a search get ERROR, report unchanged).
+     - ``test=twosearch`` (configuration writes and a second START right
+       after START and in mid-search get ERROR, registers unchanged); every
+       run reads BUSY in the transfer right after each START.
    * - DR-8
      - A 3:1 core with a 20 um margin gave a die of 2.93:1.
      - medium
@@ -150,8 +155,8 @@ and each is fixed in the specification and the design.
        generator is positioned at the frame chip of each search's first
        segment (specification section 5.1).
      - Every bench run against the model, which places the code by frame
-       phase; ``test=@TWO@`` starts its second search at another frame
-       phase.
+       phase; ``test=twosearch`` starts its second search at another frame
+       phase, and ``test=overrun`` runs a search after the frame wrap.
    * - DR-14
      - After a fabric reset alone, a new START set busy while the old search
        still ran; the old search's done then cleared the new busy bit and its
@@ -160,8 +165,8 @@ and each is fixed in the specification and the design.
      - The compute domain's run level crosses to ``hclk``; BUSY includes it,
        so START is refused until the old search ends, and DONE is raised only
        for a search that the ``hclk`` domain requested.
-     - ``test=@RST@`` (fabric reset mid-search, START refused until the end,
-       no DONE for the old search).
+     - ``test=fabric_reset`` (fabric reset mid-search, START refused until
+       the end, no DONE for the old search).
    * - DR-15
      - Crossing flops cleared asynchronously by the other domain's reset
        could start a search or raise done through reset-tree skew.
@@ -169,11 +174,13 @@ and each is fixed in the specification and the design.
      - No flop is cleared by the other domain's reset; every crossing is a
        level that a one-sided reset can only lower (specification section
        10.4).
-     - ``test=@RST@`` sweeps; sign-off crossings on the final netlist.
+     - ``test=fabric_reset`` and ``test=compute_reset`` sweeps; sign-off
+       crossings on the final netlist.
    * - DR-16
      - A START during the compute reset got OKAY and was lost, leaving the
        host waiting for an interrupt that never came.
      - high
      - START gets ERROR while CRESET reads 1; a START in the cycles before
        CRESET shows the reset waits and runs after it (interface section 5).
-     - ``test=@RST@`` (START during the compute reset).
+     - ``test=compute_reset`` and ``test=ahb`` (START during the compute
+       reset).

@@ -559,8 +559,10 @@ No flop is cleared by the other domain's reset, and every crossing is a level
 that a reset of one side can only lower. A fabric reset alone therefore
 cannot start a search: the falling request either drops a capture or is
 ignored as the return phase of the handshake. A compute reset alone cannot
-raise DONE unless a search was requested or running, and then it reports that
-search as ended with no report.
+raise DONE unless the ``hclk`` domain has requested a search that is still
+running, and then it reports that search as ended with no report. A search
+left running from before a fabric reset was not requested by the present
+``hclk`` state, so its end raises no DONE, whatever ends it.
 
 11 Floorplan
 ============
@@ -579,7 +581,28 @@ core area is 1.677 / 0.46 = 3.65 mm2. The die width ``W`` then follows from
 1,130 um and a core of about 3,350 x 1,090 um. The outline at RTL freeze
 replaces these figures with the frozen netlist's area.
 
-11.2 Macro rows
+11.2 Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at the sorter depth of 8. Its synthesized netlist has
+577,239 um2 of standard cells once every flop is counted as its scan twin,
+and the eight SRAMs cover 986,572 um2. At 46% the core area is
+1,563,811 / 0.46 = 3,399,587 um2. The outline that follows is listed below,
+with the core's corners placed on the site grid at least 20 um inside the die.
+
+=================== ========================= ===================
+Figure              Value                     Ratio
+=================== ========================= ===================
+Die                 3,273.81 x 1,091.27 um    3.000 : 1
+Die area            3,572,610.64 um2
+Core                3,233.28 x 1,047.06 um    from (20.16, 22.68)
+Core area           3,385,438 um2             46.2% at synthesis
+=================== ========================= ===================
+
+The clock trees, repair buffers and scan fill the core to about 48% by the
+same definition on the routed layout.
+
+11.3 Macro rows
 ---------------
 
 The SRAMs form two rows that face each other across a logic band. The north
@@ -600,7 +623,7 @@ are covered by soft placement blockages. The south pins enter through a
 channel of about 330 um at the east end. The scripts find macros and pins by
 query and compute these positions from the core size.
 
-11.3 Pins
+11.4 Pins
 ---------
 
 The sample port is on the north edge, over the channel west of ``u_bank0``.
