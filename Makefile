@@ -16,10 +16,15 @@ include tb/bench.mk
 # -----------------------------------------------------------------------------
 
 # The layout is rebuilt to GDS first. The own checks run even where the
-# sign-off command fails, and a missing own-checks target fails the run.
+# sign-off command fails, and a missing own-checks target fails the run. The
+# command's status waits in a file, so that make -n never starts it.
+# SIGNOFF_ARGS adds options, such as --record after a change of the figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: gds
-	status=0; \
-	signoff run signoff/nettle_pse.toml --out build/signoff -j $(FLOW_CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+	mkdir -p build
+	signoff run signoff/nettle_pse.toml --out build/signoff -j $(FLOW_CORES) $(SIGNOFF_ARGS); \
+	    echo $$? > build/signoff.status
+	$(MAKE) --no-print-directory own-checks
+	exit $$(cat build/signoff.status)

@@ -70,3 +70,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # The chains survive it, with inverter pairs on some scan nets.
 export PLACE_DENSITY     ?= 0.60
 export GPL_TIMING_DRIVEN  = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+
+# These settings have a file of their own, so that a change to them restarts
+# the flow at the clock tree and not at the floorplan.
+include $(FLOW_DIR)/closure.mk

@@ -1,5 +1,5 @@
 # =============================================================================
-# flow.mk : synthesis, floorplan and placement targets
+# flow.mk : layout flow targets from synthesis to GDS
 # =============================================================================
 
 include flow/config.mk
@@ -42,21 +42,37 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO)
                    flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 GPLACE_KEY    := $(call key,$(FLOORPLAN_KEY) $(PLACE_DENSITY),flow/pins.tcl flow/scan_stitch.tcl)
 PLACE_KEY     := $(call key,$(GPLACE_KEY),flow/write_def.tcl)
+CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN), \
+                   flow/closure.mk flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
+GRT_KEY       := $(call key,$(CTS_KEY),flow/fastroute.tcl)
+ROUTE_KEY     := $(call key,$(GRT_KEY),flow/closure.mk)
+FINAL_KEY     := $(call key,$(ROUTE_KEY),flow/closure.mk)
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 GPLACE_STAMP    := $(STAMPS)/gplace.$(GPLACE_KEY)
 PLACE_STAMP     := $(STAMPS)/place.$(PLACE_KEY)
+CTS_STAMP       := $(STAMPS)/cts.$(CTS_KEY)
+GRT_STAMP       := $(STAMPS)/grt.$(GRT_KEY)
+ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_KEY)
+FINAL_STAMP     := $(STAMPS)/final.$(FINAL_KEY)
+
+# A stage removes its own stamps and those of every later stage.
+LATER_STAMPS = $(addprefix $(STAMPS)/,$(addsuffix .*,$(1)))
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place place-report ci-flow equiv early check-floorplan
+.PHONY: synth floorplan place cts grt route gds place-report cts-report final-report ci-flow equiv early check-floorplan
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+grt: $(GRT_STAMP)
+route: $(ROUTE_STAMP)
+gds: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
 	rm -f $(STAMPS)/*
@@ -67,20 +83,44 @@ $(SYNTH_STAMP):
 	touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -f $(STAMPS)/floorplan.* $(STAMPS)/gplace.* $(STAMPS)/place.*
+	rm -f $(call LATER_STAMPS,floorplan gplace place cts grt route final)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(GPLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(STAMPS)/gplace.* $(STAMPS)/place.*
+	rm -f $(call LATER_STAMPS,gplace place cts grt route final)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(PLACE_STAMP): $(GPLACE_STAMP)
-	rm -f $(STAMPS)/place.*
+	rm -f $(call LATER_STAMPS,place cts grt route final)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	VIEW_DB=$(RESULTS)/3_place.odb VIEW_DEF=$(RESULTS)/3_place.def \
 	    $(call layout_script,flow/write_def.tcl,$(FLOW_OUT)/logs/3_place_def.log)
+	touch $@
+
+$(CTS_STAMP): $(PLACE_STAMP)
+	rm -f $(call LATER_STAMPS,cts grt route final)
+	$(ORFS) do-4_1_cts do-4_cts
+	touch $@
+
+# Global routing is where changes are judged, before the long detailed route.
+$(GRT_STAMP): $(CTS_STAMP)
+	rm -f $(call LATER_STAMPS,grt route final)
+	$(ORFS) do-5_1_grt
+	touch $@
+
+$(ROUTE_STAMP): $(GRT_STAMP)
+	rm -f $(call LATER_STAMPS,route final)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# The final stage writes the DEF that sign-off reads, and the GDS is streamed
+# from it with the kit's cell and SRAM layouts merged in.
+$(FINAL_STAMP): $(ROUTE_STAMP)
+	rm -f $(call LATER_STAMPS,final)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
 	touch $@
 
 # Setup slack at the slow corner and hold slack at the fast one, by group.
@@ -88,6 +128,20 @@ place-report: $(PLACE_STAMP)
 	REPORT_DB=$(RESULTS)/3_place.odb REPORT_FILE=$(FLOW_OUT)/reports/3_place_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/3_place_groups.log)
 	cat $(FLOW_OUT)/reports/3_place_groups.rpt
+
+# The same after the clock tree (placement parasitics) and on the final layout
+# (extracted parasitics).
+cts-report: $(CTS_STAMP)
+	REPORT_DB=$(RESULTS)/4_cts.odb REPORT_TREE=1 REPORT_FILE=$(FLOW_OUT)/reports/4_cts_groups.rpt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/4_cts_groups.log)
+	cat $(FLOW_OUT)/reports/4_cts_groups.rpt
+
+final-report: $(FINAL_STAMP)
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_TREE=1 REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_groups.log)
+	cat $(FLOW_OUT)/reports/6_final_groups.rpt
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -115,3 +169,17 @@ check-floorplan: $(PLACE_STAMP)
 	CHECK_DB=$(RESULTS)/3_place.odb CHECK_TARGETS="$(FLOORPLAN_TARGETS)" \
 	    $(call layout_script,scripts/check_floorplan.tcl,$(FLOW_OUT)/logs/3_place_check.log)
 	grep -E "^(Check|FAIL|PASS|Outline|Straps|Chains)" $(FLOW_OUT)/logs/3_place_check.log
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# OpenROAD draws the final DEF, since the router's own database is not
+# readable there.
+IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+
+.PHONY: layout-image
+layout-image: $(FINAL_STAMP)
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	    > $(FLOW_OUT)/logs/6_layout_image.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/6_layout_image.log; exit 1; }

@@ -1,5 +1,5 @@
 # =============================================================================
-# report_groups.tcl : placed slack by group of paths
+# report_groups.tcl : slack by group of paths
 # =============================================================================
 
 define_corners slow fast
@@ -10,9 +10,23 @@ foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
 read_db $::env(REPORT_DB)
+
+# Behind the tree the clocks are propagated, and the port budgets count from
+# the mean arrival at the registers.
+if {[info exists ::env(REPORT_TREE)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed design is timed on its extracted parasitics, read for each corner.
+if {[info exists ::env(REPORT_SPEF)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Groups

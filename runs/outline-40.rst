@@ -2,9 +2,9 @@
 .. outline-40.rst : floorplan check on a wrong utilization
 .. ===========================================================================
 
-===============================================
+================================================
 Run outline-40: floorplan check on a bad outline
-===============================================
+================================================
 
 1 Run
 =====

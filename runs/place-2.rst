@@ -2,9 +2,9 @@
 .. place-2.rst : timing-driven global placement
 .. ===========================================================================
 
-==========================================
+===========================================
 Run place-2: timing-driven global placement
-==========================================
+===========================================
 
 1 Change
 ========

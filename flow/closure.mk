@@ -1,0 +1,35 @@
+# =============================================================================
+# closure.mk : clock tree, routing and finishing settings of nettle_pse
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+
+# The library's fanout limit of 8 binds the clock nets too.
+export CTS_CLUSTER_SIZE = 8
+
+# SRAM clock pins ahead of the mean register arrival at the slow corner, in ns.
+export SRAM_CLOCK_ADVANCE ?= 0.80
+
+# -----------------------------------------------------------------------------
+# Timing repair after the tree and at global route
+# -----------------------------------------------------------------------------
+
+# The SRAM inputs need about 1 ns of hold at the slow corner and 0.41 ns at the
+# fast one. The margin is 0.1 ns because sign-off, on extracted parasitics,
+# reads about 0.04 ns less hold there than the repair's estimates.
+export HOLD_SLACK_MARGIN  ?= 0.10
+export SETUP_SLACK_MARGIN ?= 0.00
+
+# -----------------------------------------------------------------------------
+# Routing and fill
+# -----------------------------------------------------------------------------
+
+# Decap cells break rule M1.b of the kit's deck, so the rows get plain fill.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
