@@ -60,6 +60,10 @@ planned at 16 and set to 8 after the first synthesis, which gave 35,998
 standard cells at 16 entries and 34,212 at 8, without buffers and ties; 8
 comes nearest the planned 34,000.
 
+The RTL is frozen at this depth, and the outline of section 11.2 follows from
+its netlist. A later change of the RTL needs a reason from a report, a review
+finding or a failing test.
+
 =================== ====================================================
 Module              Function
 =================== ====================================================

@@ -7,10 +7,11 @@ Mutant survivors
 
 The mutant draw of the sign-off command was run on the bench three times
 (``make mutants`` at commit d84acc9, the CI run at 0de920c, and the whole
-sign-off run on the routed layout). All three passed the bars, with 27 of 30
-mutants caught over all modules (90%) and 19 of 20 in control logic (95%).
-The first draw left a fourth survivor, shown below, which the bench now
-catches.
+sign-off run signoff-2 on the routed layout). All three passed the bars. The
+first two caught 27 of 30 mutants over all modules (90%) and 19 of 20 in
+control logic (95%). Their fourth survivor, mutant 31 below, is caught by the
+bench since its crossing sweeps were extended, and signoff-2 caught 28 of 30
+(93%) and 19 of 20 (95%).
 
 ======== =================================================== ===========================
 Mutant   Change                                              Outcome

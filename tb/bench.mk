@@ -25,7 +25,7 @@ cases-current: model
 # -----------------------------------------------------------------------------
 
 ci: cases-current
-	signoff run signoff/nettle_pse.toml --only lock,design,bench,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+	signoff run signoff/nettle_pse.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
