@@ -183,3 +183,9 @@ layout-image: $(FINAL_STAMP)
 	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	    > $(FLOW_OUT)/logs/6_layout_image.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/6_layout_image.log; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+include flow/views.mk

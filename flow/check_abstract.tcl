@@ -1,0 +1,165 @@
+# =============================================================================
+# check_abstract.tcl : abstract LEF against the final layout
+# =============================================================================
+
+read_db $::env(CHECK_DB)
+read_lef $::env(CHECK_LEF)
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set master [[ord::get_db] findMaster [$block getName]]
+
+# The supplies leave the block on the TopMetal1 stripes of the core grid.
+set supply_layer TopMetal1
+
+set failed 0
+proc verdict {name problems text} {
+    if {[llength $problems]} {
+        set ::failed 1
+        set problems [lsort -unique $problems]
+        puts "FAIL $name [join [lrange $problems 0 9] {; }]"
+    } else {
+        puts "PASS $name $text"
+    }
+}
+
+proc microns {value} {
+    format %.3f [expr {double($value) / $::dbu}]
+}
+
+proc box_text {box} {
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+if {$master eq "NULL" || $master eq ""} {
+    puts "FAIL lef_size no macro [$block getName] in $::env(CHECK_LEF)"
+    exit 1
+}
+
+# -----------------------------------------------------------------------------
+# Size
+# -----------------------------------------------------------------------------
+
+set problems {}
+if {[$die xMin] != 0 || [$die yMin] != 0} {
+    lappend problems "the die starts at ([microns [$die xMin]], [microns [$die yMin]]), not at the origin"
+}
+if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
+    lappend problems "macro [microns [$master getWidth]] x [microns [$master getHeight]] um,\
+        die [microns [$die dx]] x [microns [$die dy]] um"
+}
+verdict lef_size $problems "[microns [$master getWidth]] x [microns [$master getHeight]] um, equal to the die"
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+
+# Every port must be a pin of the same direction, use, layers and shapes, and
+# the macro must have no other pin.
+set problems {}
+set signal_pins 0
+set signal_layers {}
+set supply_shapes {}
+set supply_problems {}
+foreach bterm [$block getBTerms] {
+    set name  [$bterm getName]
+    set mterm [$master findMTerm $name]
+    if {$mterm eq "NULL" || $mterm eq ""} {
+        lappend problems "port $name has no pin"
+        continue
+    }
+    if {[$mterm getIoType] ne [$bterm getIoType] || [$mterm getSigType] ne [$bterm getSigType]} {
+        lappend problems "pin $name is [$mterm getIoType] [$mterm getSigType],\
+            port [$bterm getIoType] [$bterm getSigType]"
+    }
+
+    set port_shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend port_shapes [box_text $box]
+        }
+    }
+    set pin_shapes {}
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            lappend pin_shapes [box_text $box]
+        }
+    }
+    if {[lsort $pin_shapes] ne [lsort $port_shapes]} {
+        lappend problems "pin $name has [llength $pin_shapes] shapes that differ from the port's [llength $port_shapes]"
+    }
+
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        lappend supply_shapes $name [llength $pin_shapes]
+        foreach shape $pin_shapes {
+            if {[lindex $shape 0] ne $supply_layer} {
+                lappend supply_problems "supply pin $name has a shape on [lindex $shape 0]"
+            }
+        }
+    } else {
+        incr signal_pins
+        foreach shape $pin_shapes {
+            lappend signal_layers [lindex $shape 0]
+        }
+    }
+}
+foreach mterm [$master getMTerms] {
+    if {[$block findBTerm [$mterm getName]] eq "NULL"} {
+        lappend problems "pin [$mterm getName] is no port of the layout"
+    }
+}
+verdict lef_pins $problems "$signal_pins signal pins on [join [lsort -unique $signal_layers] {, }],\
+    each equal to its port in direction, layer and shape"
+
+set problems $supply_problems
+set kinds {}
+foreach bterm [$block getBTerms] {
+    lappend kinds [$bterm getSigType]
+}
+foreach kind {POWER GROUND} {
+    if {$kind ni $kinds} {
+        lappend problems "no [string tolower $kind] pin"
+    }
+}
+verdict lef_supply $problems "[join [lmap {name count} $supply_shapes { format "%s (%d shapes)" $name $count }] { and }]\
+    on $supply_layer"
+
+# -----------------------------------------------------------------------------
+# Obstructions
+# -----------------------------------------------------------------------------
+
+# Each routing layer up to the supply layer is blocked over the whole die, and
+# the layers above are left to the top.
+set tech  [[ord::get_db] getTech]
+set limit [[$tech findLayer $supply_layer] getRoutingLevel]
+set problems {}
+set covered {}
+foreach box [$master getObstructions] {
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$die dx] && [$box yMax] >= [$die dy]} {
+        lappend covered [[$box getTechLayer] getName]
+    }
+    set level [[$box getTechLayer] getRoutingLevel]
+    if {$level > $limit} {
+        lappend problems "obstruction on [[$box getTechLayer] getName]"
+    }
+}
+set blocked {}
+set free {}
+foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getRoutingLevel] <= $limit} {
+        if {[$layer getName] ni $covered} {
+            lappend problems "[$layer getName] is not blocked over the whole die"
+        }
+        lappend blocked [$layer getName]
+    } else {
+        lappend free [$layer getName]
+    }
+}
+verdict lef_obstructions $problems "[lindex $blocked 0] to [lindex $blocked end] blocked over the die,\
+    [join $free {, }] free"
+
+if {$failed} {
+    exit 1
+}
