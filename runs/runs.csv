@@ -10,3 +10,4 @@ route-2,2026-12-23,uncommitted,GDS (port buffers),1.075,0.000,0.071,0,0,1621149
 antenna-1,2026-12-23,uncommitted,GDS (SRAM diodes tried and dropped),1.425,0.000,0.075,0,0,1627334
 signoff-2,2026-12-24,uncommitted,sign-off of route-2 (SIGNOFF PASS),1.019,0.000,0.062,0,0,1621149
 views-1,2026-12-24,uncommitted,hand-off views (all checks passed),1.075,0.000,0.072,n/a,n/a,1621149
+signoff-3,2026-12-24,16160f7,clean checkout to GDS and whole sign-off (SIGNOFF PASS),1.019,0.000,0.062,0,0,1621149
