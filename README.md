@@ -48,6 +48,10 @@ corners. `signoff/pending` is empty. The RTL is frozen at a sorter depth of 8
 (`runs/synth-depth.rst`), and the outline at RTL freeze is given in section
 11.2 of the specification: a die of 3,273.81 x 1,091.27 um, 3,572,610.64 um2.
 
+The block is flat, with no hardened partition inside it, so there is no
+hierarchy to time flat: the sign-off timing above is already the whole
+block's.
+
 Open items and known weaknesses:
 
 - The hand-off views (`make views`, `runs/views-1.rst`) have no timing model
