@@ -427,6 +427,37 @@ report and sets the overrun flag, which stays set until the next search is
 accepted or the compute domain is reset. Quarters that complete while no
 search is running, or during the scan and the report, are not overruns.
 
+6.6 Load states
+---------------
+
+The block's power follows three load states. In the sustained state a
+search is in its segments. One segment becomes ready every 7,833 cycles and
+its work starts in the next cycle, so the transform passes issue in
+25 x 256 = 6,400 cycles of every segment period (81.7%), and the loads and
+hand-overs of section 6.2 fill most of the rest. A search of 128 segments
+(coherent length 8, noncoherent length 16) stays in this state for all but
+its scan and report, about 530 cycles, and each copy of the block on the
+chip can stay in it as long as searches follow each other. In the idle state
+no search runs, both clocks run and samples keep arriving, so only the
+sample writer, the clock trees and the registers without a clock gate draw
+power. The transition states, the sample fill before a search's first
+segment and the scan and report after its last, are short against a search
+of useful length.
+
+The power and supply figures of the block are taken at the sustained load.
+The testbench's workload run holds one search of three coherent periods of
+two segments, and its second coherent period is the sustained window. The
+window opens in the cycle in which that period's first segment becomes ready
+and closes in the cycle in which the next period's first segment becomes
+ready, two segment periods (133.3 us) later, so every cycle in it belongs to
+the work of one of two segments or to a hand-over. It leaves out the first
+coherent period, which reads no old noncoherent sums, and the last, which is
+followed by the scan and the report. The idle window is the quarter (512
+beats) that follows the end of the search. The run prints the ends of both
+windows in ns (``FIGURE sustained_from_ns``, ``sustained_to_ns``,
+``idle_from_ns``, ``idle_to_ns``). The average over the whole run is kept as
+a second figure, since it depends on the length of the search.
+
 7 Transform engine
 ==================
 

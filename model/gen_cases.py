@@ -75,8 +75,11 @@ def two_searches():
 
 def build_cases():
     return [
+        # Three coherent periods of two segments. The second is the sustained window of the
+        # power analysis: neither the search's first (no old noncoherent sums read) nor its
+        # last (followed by the scan and the report).
         Case("workload",
-             [model.Search(0x2C41D7, 2, 2, 0b10, 0x11, 1)],
+             [model.Search(0x2C41D7, 2, 3, 0b10, 0x11, 1)],
              [[Path(45, 0.9, 30, 0.7, -60), Path(262, 0.6, 135, 0.8, 10), Path(407, 0.45, -100, 0.5, 75)]],
              seed=1),
         Case("coh1",

@@ -6,6 +6,12 @@
 # TopMetal1 stripes.
 include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_base.toml", "signoff/power_straps.toml"]
 
+# Power, drop and the models' energy are taken at the sustained load, over
+# the window that the workload run prints.
+[power]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
+
 # Own checks of the layout, each seen to fail on a planted fault
 
 # Scan shift: the first scan flop's enable tied low in the final netlist

@@ -6,3 +6,8 @@
 # to the top only at its two ends. Run with --only ir.
 include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_base.toml", "signoff/power_ends.toml"]
 name = "nettle_pse-end_feed"
+
+# At the sustained load, as the main configuration
+[power]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
