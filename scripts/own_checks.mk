@@ -34,7 +34,8 @@ OWN_LAYOUT_ENV = LAYOUT_LEFS="$(strip $(OWN_LEFS))" PLATFORM_DIR=$(PLATFORM_DIR)
 
 # With OWN_BAD=1 every check reads a wrong input and must fail: one scan
 # flop's enable tied low, resets never asserted, a die cut to 2.7 to 1, the
-# placed layout without its clock tree, and a clock-path slew limit of 50 ps.
+# placed layout without its clock tree, a clock-path slew limit of 50 ps, and
+# TopMetal1 stripes at a hundredth of their width.
 OWN_BAD_DIR = $(OWN_BUILD)/bad
 PLACED_DEF  = $(OWN_RESULTS)/3_place.def
 
@@ -45,6 +46,7 @@ OUTLINE_DEF  = $(OWN_BAD_DIR)/narrow_die.def
 TREE_DEF     = $(PLACED_DEF)
 TREE_SPEF    =
 SLEW_SDC     = $(OWN_BAD_DIR)/clock_slew_limit.sdc
+DENSITY_DEF  = $(OWN_BAD_DIR)/thin_stripes.def
 else
 SCAN_NETLIST = $(OWN_NETLIST)
 RESET_CYCLES = 4
@@ -52,6 +54,7 @@ OUTLINE_DEF  = $(OWN_DEF)
 TREE_DEF     = $(OWN_DEF)
 TREE_SPEF    = $(OWN_SPEF)
 SLEW_SDC     =
+DENSITY_DEF  = $(OWN_DEF)
 endif
 
 # $(call cut_scan_enable,NETLIST,OUTPUT): the first scan flop's enable tied
@@ -71,6 +74,17 @@ endef
 # $(call narrow_die,DEF,OUTPUT): the die's upper x edge moved in by a tenth.
 define narrow_die
 awk '/^DIEAREA/ { $$7 = int($$7 * 0.9); cut = 1 } { print } END { exit !cut }' $(1) > $(2)
+endef
+
+# $(call thin_stripes,DEF,OUTPUT): every TopMetal1 stripe and pin shape
+# drawn at a hundredth of its width about the same centre line.
+define thin_stripes
+awk '/^(PINS|SPECIALNETS) / { section = $$1 } /^END (PINS|SPECIALNETS)/ { section = "" } \
+    section == "SPECIALNETS" { for (i = 1; i < NF; i++) if ($$i == "TopMetal1") { $$(i + 1) = int($$(i + 1) / 100); thin++; break } } \
+    section == "PINS" && $$2 == "LAYER" && $$3 == "TopMetal1" { \
+        if ($$9 - $$5 < $$10 - $$6) { middle = int(($$5 + $$9) / 2); half = int(($$9 - $$5) / 200); $$5 = middle - half; $$9 = middle + half } \
+        else { middle = int(($$6 + $$10) / 2); half = int(($$10 - $$6) / 200); $$6 = middle - half; $$10 = middle + half } } \
+    { print } END { exit !thin }' $(1) > $(2)
 endef
 
 # -----------------------------------------------------------------------------
@@ -101,10 +115,11 @@ else
 own_netlist = true
 endif
 
-OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew
+OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew \
+                    own-current-density
 
 OWN_FAULT_TARGETS = own-fault-scan-enable-cut own-fault-resets-tied-off own-fault-narrow-die \
-                    own-fault-no-clock-tree
+                    own-fault-no-clock-tree own-fault-current-density
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_FAULT_TARGETS)
 
@@ -170,6 +185,20 @@ own-clock-tree:
 	    status=$$?; ( $(call own_verdict,clock_tree_$$corner,$$log,$$status) ) || failed=1; \
 	done; exit $$failed
 
+# What the SRAM paths allow of the SRAM branch's advance, at each corner. This
+# is a report beside the clock-tree check, which holds the advance itself to
+# its window.
+.PHONY: sram-window
+sram-window:
+	@mkdir -p $(OWN_BUILD)/clock
+	@$(call own_input,sram_window,$(OWN_DEF))
+	@failed=0; for corner in slow fast; do \
+	    log=$(OWN_BUILD)/clock/sram_window_$$corner.log; \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=func \
+	        $(call layout_check,scripts/sram_window.tcl,$$log); \
+	    status=$$?; ( $(call own_verdict,sram_window,$$log,$$status) ) || failed=1; \
+	done; exit $$failed
+
 # -----------------------------------------------------------------------------
 # Clock tree slew in each mode and corner
 # -----------------------------------------------------------------------------
@@ -184,6 +213,22 @@ own-clock-slew:
 	        LAYOUT_EXTRA_SDC="$(SLEW_SDC)" $(call layout_check,scripts/check_clock_slew.tcl,$$log); \
 	    status=$$?; ( $(call own_verdict,clock_slew_$${mode}_$$corner,$$log,$$status) ) || failed=1; \
 	done; done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Supply current density
+# -----------------------------------------------------------------------------
+
+# Each folder holds the current files of one sign-off run of the static IR
+# analysis, and every one of them is judged against the final DEF.
+OWN_IR_DIRS ?= build/signoff/ir build/signoff-end-feed/ir
+
+own-current-density:
+	@mkdir -p $(OWN_BUILD)/power $(OWN_BAD_DIR)
+	@$(call own_input,current_density,$(OWN_DEF))
+	@$(if $(filter 1,$(OWN_BAD)),$(call thin_stripes,$(OWN_DEF),$(DENSITY_DEF)),true)
+	@$(PYTHON) scripts/check_current_density.py --def $(DENSITY_DEF) --lef $(OWN_LEFS) --ir $(OWN_IR_DIRS) \
+	    --report $(OWN_BUILD)/power/current_density.txt > $(OWN_BUILD)/power/current_density.log 2>&1; \
+	    status=$$?; $(call own_verdict,current_density,$(OWN_BUILD)/power/current_density.log,$$status)
 
 # -----------------------------------------------------------------------------
 # Faults planted in place
@@ -219,3 +264,9 @@ own-fault-no-clock-tree:
 	@$(call own_input,clock_tree,$(PLACED_DEF))
 	@cp $(PLACED_DEF) $(OWN_DEF)
 	@rm -f $(OWN_SPEF)
+
+own-fault-current-density:
+	@$(own_fault_copy)
+	@$(call own_input,current_density,$(OWN_DEF))
+	@$(call thin_stripes,$(OWN_DEF),$(OWN_DEF).fault)
+	@mv $(OWN_DEF).fault $(OWN_DEF)

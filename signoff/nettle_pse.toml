@@ -52,3 +52,12 @@ patch = "tests/faults/clock_slew_limit.patch"
 command = "make -f scripts/own_checks.mk own-clock-slew OWN_THREADS=2"
 says = "pin edges over the clock-path limit"
 needs = ["build/flow/results/6_final.def", "build/flow/results/6_final.spef"]
+
+# Current density: every TopMetal1 stripe drawn at a hundredth of its width
+# in the final DEF, judged with this run's currents
+[[fault]]
+name = "thin_stripes"
+build = "make -f scripts/own_checks.mk own-fault-current-density OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-current-density OWN_IR_DIRS=build/signoff/ir"
+says = "FAIL current_density over the limit on TopMetal1"
+needs = ["build/flow/results/6_final.def", "build/signoff/ir/VDD.current.csv", "build/signoff/ir/VSS.current.csv"]
