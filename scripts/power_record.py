@@ -16,9 +16,19 @@ parser.add_argument("folder", nargs="?", default="build/signoff", help="sign-off
 parser.add_argument("--run", required=True, help="name of the sign-off run, such as signoff-3")
 parser.add_argument("--commit", required=True, help="commit that the run was made from")
 parser.add_argument("--record", help="record whose generated part is replaced instead of printed")
+parser.add_argument("--states", nargs="+", default=[], metavar="NAME=FOLDER",
+                    help="runs of the same layout over other windows, one per load state")
 options = parser.parse_args()
 
 folder = Path(options.folder)
+states = {}
+for state in options.states:
+    match = re.fullmatch(r"(\w[\w-]*)=(.+)", state)
+    if not match:
+        parser.error(f"--states takes NAME=FOLDER, not '{state}'")
+    if match[1] in states:
+        parser.error(f"the state {match[1]} is given twice")
+    states[match[1]] = Path(match[2])
 BEGIN = ".. begin of generated tables"
 END = ".. end of generated tables"
 
@@ -44,7 +54,7 @@ def number(text, where):
 # Run folder
 # =============================================================================
 
-def read_report():
+def read_report(folder):
     report = json.loads(read(folder / "report.json"))
     power = report.get("checks", {}).get("power")
     if not power or power.get("status") != "pass":
@@ -61,11 +71,43 @@ def read_report():
     if not match:
         raise Unreadable(f"{folder / 'report.json'}: the total item of the power check is not understood")
     figures["workload"], figures["mode"], figures["corner"] = match.groups()
+    figures["window"], figures["run_ns"] = read_window(folder, power.get("notes", []), figures["workload_ns"])
     return figures
 
 
+# Window of the run over which the activity was counted
+def read_window(folder, notes, counted):
+    where = folder / "report.json"
+    ends = re.findall(r"^SIGNOFF reset \S+ (\S+)$", read(folder / "activity" / "run.log"), re.M)
+    if len(ends) != 1:
+        raise Unreadable(f"{folder / 'activity' / 'run.log'} gives {len(ends)} end times of the run instead of one")
+    length = number(ends[0], folder / "activity" / "run.log")
+    # The notes print times with six digits, which allows an error of a few ns.
+    slack = 1e-5 * length
+    found = [note for note in notes if note.startswith("activity is counted") or "ns of the run" in note]
+    if not found:
+        if abs(counted - length) > slack:
+            raise Unreadable(f"{where}: the power check counted {counted:g} ns of the {length:g} ns run "
+                             f"but notes no window")
+        return None, length
+    if len(found) > 1:
+        raise Unreadable(f"{where}: the power check notes {len(found)} windows")
+    match = re.fullmatch(r"activity is counted from (\S+) to (\S+) ns of the run's (\S+)", found[0])
+    if not match:
+        raise Unreadable(f"{where}: the window note '{found[0]}' is not understood")
+    start, end, noted = (number(value, where) for value in match.groups())
+    if abs(noted - length) > slack:
+        raise Unreadable(f"{where}: the window note gives a run of {noted:g} ns, the simulation {length:g} ns")
+    if not 0 <= start < end <= length + slack:
+        raise Unreadable(f"{where}: the window from {start:g} to {end:g} ns is not within the run")
+    if abs(end - start - counted) > slack:
+        raise Unreadable(f"{where}: the window from {start:g} to {end:g} ns does not fit the "
+                         f"{counted:g} ns that the power check counted")
+    return (start, end), length
+
+
 # Power of each instance as the timer gave it
-def read_instances():
+def read_instances(folder):
     path = folder / "power" / "instances.tsv"
     lines = read(path).split("\n")
     if lines[0] != "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w":
@@ -91,7 +133,7 @@ def read_instances():
 
 
 # Groups and clocks that the power check took from the timer
-def read_clock_log():
+def read_clock_log(folder):
     path = folder / "power" / "clocks.log"
     groups = {}
     clocks = {}
@@ -110,7 +152,7 @@ def read_clock_log():
     return groups, clocks
 
 
-def check_power_log():
+def check_power_log(folder):
     text = read(folder / "power" / "power.log")
     pins = re.search(r"^PINS (\d+)$", text, re.M)
     if not pins or not re.search(r"^SCRIPT FINISHED$", text, re.M):
@@ -119,7 +161,7 @@ def check_power_log():
     return int(pins[1]), len(unannotated)
 
 
-def library_paths():
+def library_paths(folder):
     path = folder / "power" / "power.tcl"
     text = read(path)
     libraries = re.search(r'^set ::so::libs \[list (.*)\]$', text, re.M)
@@ -140,7 +182,7 @@ def library_paths():
 # Activity: transitions per second and static probability of each pin
 # -----------------------------------------------------------------------------
 
-def read_activity():
+def read_activity(folder):
     path = folder / "activity" / "activity.tcl"
     lines = read(path).splitlines()
     activity = {}
@@ -510,6 +552,15 @@ def milliwatts(watts):
     return f"{watts * 1e3:.3f}"
 
 
+def microseconds(time_ns):
+    return f"{time_ns / 1e3:,.1f}"
+
+
+def window(figures):
+    start, end = figures["window"] or (0, figures["run_ns"])
+    return f"{microseconds(start)} to {microseconds(end)}"
+
+
 def percent(part, whole):
     return f"{100 * part / whole:.1f}" if whole else "n/a"
 
@@ -523,16 +574,105 @@ def literal(name):
 
 
 # =============================================================================
+# Checks of a run against its report
+# =============================================================================
+
+PARTS = ("internal", "switching", "leakage", "total")
+REPORTED = {("all", "total"): "power_mw", ("all", "internal"): "internal_power_mw",
+            ("all", "switching"): "switching_power_mw", ("all", "leakage"): "leakage_power_mw",
+            ("clock", "total"): "clock_power_mw", ("sequential", "total"): "sequential_power_mw",
+            ("combinational", "total"): "combinational_power_mw", ("macro", "total"): "macro_power_mw"}
+
+
+# Netlist and power table must name the same cells
+def check_rows(instances, netlist, libraries, where):
+    if missing := [name for name in netlist.cells if name not in instances]:
+        raise Unreadable(f"{where}: {len(missing)} cells of the netlist have no power row, such as {missing[0]}")
+    for name, entry in instances.items():
+        if name in netlist.cells:
+            continue
+        model = libraries.get(entry["cell"], {"pins": {}})["pins"]
+        if any(pin["direction"] in ("input", "output", "inout") for pin in model.values()):
+            raise Unreadable(f"{where}: {name} ({entry['cell']}) has a power row but is not in the netlist")
+
+
+# Power groups as the power check forms them
+def group_power(instances, groups, macro_cells):
+    group_of = {}
+    sums = defaultdict(lambda: defaultdict(float))
+    for name, entry in instances.items():
+        group_of[name] = "macro" if entry["cell"] in macro_cells else groups.get(name, "combinational")
+        for part in PARTS:
+            sums[group_of[name]][part] += entry[part]
+            sums["all"][part] += entry[part]
+    return group_of, sums
+
+
+def check_sums(sums, figures, where):
+    for (group, part), figure in REPORTED.items():
+        found = sums[group][part] * 1e3
+        if abs(found - figures[figure]) > 1e-6 * max(figures[figure], 1e-3):
+            raise Unreadable(f"{where}: {figure} is {figures[figure]:.6f} mW in the report, "
+                             f"{found:.6f} mW from the instances")
+
+
+# Transitions per second: each clock port must show two per period
+def check_clock_rates(activity, clock_periods, where):
+    for root, period in clock_periods.items():
+        if root not in activity:
+            raise Unreadable(f"{where}: the activity has no value for the clock {root}")
+        if abs(activity[root][0] * period * 1e-9 / 2 - 1) > 0.01:
+            raise Unreadable(f"{where}: the activity of {root} does not fit its period of {period:.3f} ns")
+
+
+# =============================================================================
+# Load states: other windows of the same layout
+# =============================================================================
+
+def read_state(path, main):
+    netlist_file = path / "layout" / "final.v"
+    if not netlist_file.is_file():
+        raise Unreadable(f"{netlist_file} is missing")
+    if netlist_file.read_bytes() != main["final"]:
+        raise Unreadable(f"{path} is a run of another layout (its final netlist differs from that of {folder})")
+    figures = read_report(path)
+    for key in ("workload", "mode", "corner"):
+        if figures[key] != main["figures"][key]:
+            raise Unreadable(f"{path} ran {key} {figures[key]}, the main run {main['figures'][key]}")
+    if abs(figures["run_ns"] - main["figures"]["run_ns"]) > 1:
+        raise Unreadable(f"{path} simulated {figures['run_ns']:g} ns, the main run {main['figures']['run_ns']:g} ns")
+
+    # Power table against the report
+    instances = read_instances(path)
+    check_rows(instances, main["netlist"], main["libraries"], path / "power" / "instances.tsv")
+    groups, clock_periods = read_clock_log(path)
+    _, sums = group_power(instances, groups, main["macro_cells"])
+    check_sums(sums, figures, path / "report.json")
+    check_power_log(path)
+    library_paths(path)
+
+    # Transform passes from the bank enables
+    activity = read_activity(path)
+    check_clock_rates(activity, clock_periods, path / "activity" / "activity.tcl")
+    high = []
+    for bank in main["banks"]:
+        if f"{bank}.A_MEN" not in activity:
+            raise Unreadable(f"{path / 'activity' / 'activity.tcl'} has no value for {bank}.A_MEN")
+        high.append(activity[f"{bank}.A_MEN"][1])
+    return {"figures": figures, "sums": sums, "passes": sum(high) / len(high)}
+
+
+# =============================================================================
 # Main
 # =============================================================================
 
 def build():
-    figures = read_report()
-    instances = read_instances()
-    groups, clock_periods = read_clock_log()
-    pins, unannotated = check_power_log()
-    library_files = library_paths()
-    activity = read_activity()
+    figures = read_report(folder)
+    instances = read_instances(folder)
+    groups, clock_periods = read_clock_log(folder)
+    pins, unannotated = check_power_log(folder)
+    library_files = library_paths(folder)
+    activity = read_activity(folder)
     libraries = {}
     macro_cells = set()
     for path in library_files:
@@ -543,37 +683,13 @@ def build():
     netlist = Netlist(folder / "layout" / "final.v")
     drivers, loads = connect(netlist, libraries)
 
-    # Netlist and power table must name the same cells
-    if missing := [name for name in netlist.cells if name not in instances]:
-        raise Unreadable(f"{len(missing)} cells of the netlist have no power row, such as {missing[0]}")
-    for name, entry in instances.items():
-        if name in netlist.cells:
-            continue
-        model = libraries.get(entry["cell"], {"pins": {}})["pins"]
-        if any(pin["direction"] in ("input", "output", "inout") for pin in model.values()):
-            raise Unreadable(f"{name} ({entry['cell']}) has a power row but is not in the netlist")
+    check_rows(instances, netlist, libraries, folder / "power" / "instances.tsv")
     physical = [name for name in instances if name not in netlist.cells]
-
-    # Power groups as the power check forms them
-    group_of = {}
-    for name, entry in instances.items():
-        group = groups.get(name, "combinational")
-        group_of[name] = "macro" if entry["cell"] in macro_cells else group
-    sums = defaultdict(lambda: defaultdict(float))
+    group_of, sums = group_power(instances, groups, macro_cells)
+    check_sums(sums, figures, folder / "report.json")
     counts = defaultdict(int)
-    for name, entry in instances.items():
-        for part in ("internal", "switching", "leakage", "total"):
-            sums[group_of[name]][part] += entry[part]
-            sums["all"][part] += entry[part]
-        counts[group_of[name]] += name in netlist.cells
-    expected = {("all", "total"): "power_mw", ("all", "internal"): "internal_power_mw",
-                ("all", "switching"): "switching_power_mw", ("all", "leakage"): "leakage_power_mw",
-                ("clock", "total"): "clock_power_mw", ("sequential", "total"): "sequential_power_mw",
-                ("combinational", "total"): "combinational_power_mw", ("macro", "total"): "macro_power_mw"}
-    for (group, part), figure in expected.items():
-        found = sums[group][part] * 1e3
-        if abs(found - figures[figure]) > 1e-6 * max(figures[figure], 1e-3):
-            raise Unreadable(f"{figure} is {figures[figure]:.6f} mW in the report, {found:.6f} mW from the tables")
+    for name in netlist.cells:
+        counts[group_of[name]] += 1
     total = sums["all"]["total"]
 
     # Units
@@ -636,11 +752,8 @@ def build():
             raise Unreadable(f"the activity has no value for the clock {root}")
         return activity[root][0]
 
-    # Transitions per second: each clock port must show two per period
     workload_s = figures["workload_ns"] * 1e-9
-    for root, period in clock_periods.items():
-        if abs(root_rate(root) * period * 1e-9 / 2 - 1) > 0.01:
-            raise Unreadable(f"the activity of {root} does not fit its period of {period:.3f} ns")
+    check_clock_rates(activity, clock_periods, folder / "activity" / "activity.tcl")
 
     # Each clock tree cell's root, gate and whether it reaches only SRAMs
     tree_cells = [name for name in netlist.cells if owner[name] == CLOCK_TREE]
@@ -702,20 +815,59 @@ def build():
             per_unit[unit]["ungated_power"] += instances[name]["total"]
             per_unit[unit]["data"] += data
 
+    # Load states
+    banks = sorted(name for name in macros if re.fullmatch(r"u_bank\d+", unit_of_name(name) or ""))
+    if states and not banks:
+        raise Unreadable("the netlist has no transform bank SRAMs (u_bank*) to count the passes on")
+    main = {"final": (folder / "layout" / "final.v").read_bytes(), "figures": figures, "netlist": netlist,
+            "libraries": libraries, "macro_cells": macro_cells, "banks": banks}
+    state_rows = {name: read_state(path, main) for name, path in states.items()}
+
     # =========================================================================
     # Output
     # =========================================================================
 
+    if figures["window"]:
+        counted = f"the window from {window(figures)} us of the {microseconds(figures['run_ns'])} us run"
+    else:
+        counted = f"the whole run of {microseconds(figures['run_ns'])} us"
     text = [f".. Generated by scripts/power_record.py from run {options.run} on commit {options.commit}.",
             ".. Do not edit by hand; rerun the script on the new run folder instead.", ""]
-    text.append(f"The tables of this section come from run {options.run} on commit {options.commit}, from the "
-                f"workload {literal(figures['workload'])} on the final netlist with extracted parasitics in mode "
-                f"{literal(figures['mode'])} at corner {literal(figures['corner'])}, over "
-                f"{figures['workload_ns'] / 1e3:,.1f} us of simulated time. The simulation gave the activity of "
-                f"{pins - unannotated:,} of the {pins:,} pins. Power figures are in mW.")
+    text.append(f"The tables of this section{', other than the first,' if states else ''} come from run "
+                f"{options.run} on commit {options.commit}, from the workload {literal(figures['workload'])} on "
+                f"the final netlist with extracted parasitics in mode {literal(figures['mode'])} at corner "
+                f"{literal(figures['corner'])}. The activity was counted over {counted}. The simulation gave "
+                f"the activity of {pins - unannotated:,} of the {pins:,} pins. Power figures are in mW.")
     text.append("")
 
-    text.append(title("3.1 Power by group"))
+    numbers = iter(range(1, 10))
+
+    def heading(name):
+        return title(f"3.{next(numbers)} {name}")
+
+    if states:
+        units = [unit_of_name(bank) for bank in banks]
+        text.append(heading("Power by load state"))
+        text.append("")
+        text.append(f"The power of each load state is listed below. Every state is a power check of the same "
+                    f"final netlist, workload, mode and corner, with the activity counted over its own window "
+                    f"of the run. The transform passes are the share of that window in which the port A memory "
+                    f"enables of the {len(banks)} transform banks ({literal(units[0])} to {literal(units[-1])}) "
+                    f"are high, as a mean over the banks.")
+        text.append("")
+        rows = []
+        for name, state in state_rows.items():
+            part = state["sums"]
+            powers = [part["all"][key] for key in ("total", "internal", "switching", "leakage")]
+            powers += [part[group]["total"] for group in ("clock", "sequential", "combinational", "macro")]
+            rows.append([name, window(state["figures"])] + [milliwatts(watts) for watts in powers] +
+                        [f"{100 * state['passes']:.1f}"])
+        text.append(table(["State", "Window (us)", "Total", "Internal", "Switching", "Leakage", "Clock",
+                           "Sequential", "Combinational", "Macro", "Transform passes (%)"], rows,
+                          right=range(1, 11)))
+        text.append("")
+
+    text.append(heading("Power by group"))
     text.append("")
     text.append(f"The power of each group of the power check is listed below, with its parts. The cell counts "
                 f"leave out the {len(physical):,} fill cells, which have no signal pins.")
@@ -732,7 +884,7 @@ def build():
                       right=range(1, 7)))
     text.append("")
 
-    text.append(title("3.2 Power by unit"))
+    text.append(heading("Power by unit"))
     text.append("")
     text.append(f"The power of each top-level instance of the RTL is listed below, with the rows of "
                 f"inserted cells last. {split_cells:,} synthesized cells ({milliwatts(split_power)} mW) feed "
@@ -766,7 +918,7 @@ def build():
     text.append(table(["Name", "Cells", "Cell types", "Total"], rows, right=(1, 3)))
     text.append("")
 
-    text.append(title("3.3 Clock tree"))
+    text.append(heading("Clock tree"))
     text.append("")
     text.append("The power of the inserted clock buffers is listed below by root and branch. The clock gates "
                 "themselves are counted with their units.")
@@ -776,7 +928,7 @@ def build():
     text.append(table(["Root", "Branch", "Cells", "Total", "Share (%)"], rows, right=(2, 3, 4)))
     text.append("")
 
-    text.append(title("3.4 Clock gating"))
+    text.append(heading("Clock gating"))
     text.append("")
     text.append("The registers of each clock and the share behind a clock gate are listed below. Clock "
                 "pulses are those that reach the register clock pins, as a share of the pulses at the root.")
@@ -843,7 +995,7 @@ def build():
 
     sram_pulses = min((pin_activity(name, pin)[0] / root_rate(root) for name in macros
                        for root, _, pin in clock_of[name]), default=0.0)
-    text.append(title("3.5 SRAMs"))
+    text.append(heading("SRAMs"))
     text.append("")
     text.append("Each SRAM port is listed below with the share of time that its memory enable is high, the "
                 f"number of enable windows in the workload and their mean length in clock cycles. The SRAM "
@@ -866,8 +1018,9 @@ def build():
     text.append(table(["Instance", "Macro", "Enable", "High (%)", "Windows", "Cycles each", "Total"], rows,
                       right=range(3, 7)))
     # Wrap the prose, leave tables, titles and comments as they are
-    wrapped = [textwrap.fill(block, 78) if block and block[0].isupper() and "\n" not in block else block
-               for block in text]
+    # Run names such as signoff-3 must not be broken at the hyphen.
+    wrapped = [textwrap.fill(block, 78, break_on_hyphens=False)
+               if block and block[0].isupper() and "\n" not in block else block for block in text]
     return "\n".join(wrapped) + "\n"
 
 
