@@ -19,6 +19,10 @@ set_clock_uncertainty -hold  0.05 [get_clocks clk]
 set_clock_uncertainty -setup 0.60 [get_clocks hclk]
 set_clock_uncertainty -hold  0.05 [get_clocks hclk]
 
+# Clock tree transition at every pin. At 0.15 ns the flops' clock-to-Q at the
+# slow corner is 50 ps over its value at a sharp edge.
+set_max_transition -clock_path 0.150 [all_clocks]
+
 # -----------------------------------------------------------------------------
 # Test inputs
 # -----------------------------------------------------------------------------

@@ -15,9 +15,10 @@ export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 export CTS_CLUSTER_SIZE = 8
 
 # SRAM clock pins ahead of the mean register arrival at the slow corner, in ns.
-# Routing adds about 0.05 ns to the advance that the tree shows, so the target
-# sits below the plan's upper bound of 0.8 ns.
-export SRAM_CLOCK_ADVANCE ?= 0.70
+# Routing adds 0.04 to 0.09 ns to the advance that the tree shows, so a target
+# of 0.50 ns puts the routed advance near the middle of the 0.3 to 0.8 ns
+# window, with room at both ends for a rebuild's shift.
+export SRAM_CLOCK_ADVANCE ?= 0.50
 
 # -----------------------------------------------------------------------------
 # Timing repair after the tree and at global route
@@ -40,10 +41,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 # -----------------------------------------------------------------------------
 
 # Decap cells go in before the router, where they keep clear of the Metal1
-# spacing rule, and plain fill closes the rows after it. The target in pF is
-# derived in the specification's power grid section.
+# spacing rule, and plain fill closes the rows after it. The target in pF
+# holds the droop from the charge of one busy cycle at the sustained load,
+# SRAMs included, under 10% of the supply.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-export DECAP_TARGET_PF     ?= 1100
+export DECAP_TARGET_PF     ?= 3500
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # -----------------------------------------------------------------------------

@@ -78,8 +78,8 @@ set worst_text [format "worst %.3f ns at %s (%s)" $worst_slew $worst_pin $worst_
 # -----------------------------------------------------------------------------
 
 if {[dict size $clock_limits] == 0} {
-    puts "PASS $name constraints/$mode.sdc sets no clock-path slew limit (set_max_transition -clock_path), so none is judged; $worst_text"
-    exit 0
+    puts "FAIL $name constraints/$mode.sdc sets no clock-path slew limit (set_max_transition -clock_path); $worst_text"
+    exit 1
 }
 dict for {key limit} $clock_limits {
     puts [format "Limit %-5s %-4s %.3f ns" {*}$key $limit]
