@@ -87,9 +87,17 @@ for clock, figures in sorted(power["clocks"].items()):
 library = re.search(r"(library\s*\([^)]*\)\s*\{\n)", text)
 if not library:
     fail(f"no library group in {options.model}")
+if "window_ns" not in power:
+    fail(f"{options.power} does not say over which window the power was counted")
+if power["window_ns"]:
+    start, end, run = power["window_ns"]
+    counted = f"from {start / 1e3:.1f} to {end / 1e3:.1f} us of the {run / 1e3:.1f} us run"
+else:
+    counted = "over the whole run"
 note = ("  /* Power added by scripts/liberty_power.py from the workload power of the\n"
-        f"     {power['corner']} corner ({power['signoff']}): cell_leakage_power, and on\n"
-        "     each clock pin the energy of one cycle, half on each edge. */\n")
+        f"     {power['corner']} corner ({power['signoff']}), counted {counted}:\n"
+        "     cell_leakage_power, and on each clock pin the energy of one cycle,\n"
+        "     half on each edge. */\n")
 text = text.replace(library.group(1), library.group(1) + note, 1)
 
 with open(options.output, "w") as target:

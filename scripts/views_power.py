@@ -7,6 +7,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import subprocess
 import sys
 
@@ -66,6 +67,17 @@ if judged is None:
     fail(f"{report_path} records no input {def_key}")
 if judged != sha256(options.layout_def):
     fail(f"the sign-off in {options.signoff} judged another {def_key} (SHA-256 {judged[:16]}...)")
+
+# The power check may count the activity over a window of the workload run,
+# and the models carry the energy of that window.
+window = None
+for note in report.get("checks", {}).get("power", {}).get("notes", []):
+    if "counted" in note:
+        match = re.fullmatch(r"activity is counted from (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns "
+                             r"of the run's (\d+(?:\.\d+)?)", note)
+        if not match:
+            fail(f"{report_path}: the window note of the power check is not understood: {note}")
+        window = [float(value) for value in match.groups()]
 
 periods = {}
 for clock in CLOCKS:
@@ -201,6 +213,7 @@ result = {
     "switching_w": switching,
     "leakage_w": leakage,
     "unclocked_w": unclocked,
+    "window_ns": window,
     "clocks": {clock: {"period_ns": periods[clock],
                        "power_w": dynamic[clock],
                        "energy_pj": dynamic[clock] * periods[clock] * 1e-9 * 1e12}

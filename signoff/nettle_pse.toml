@@ -54,10 +54,12 @@ says = "pin edges over the clock-path limit"
 needs = ["build/flow/results/6_final.def", "build/flow/results/6_final.spef"]
 
 # Current density: every TopMetal1 stripe drawn at a hundredth of its width
-# in the final DEF, judged with this run's currents
+# in the final DEF, judged with the currents of the end-feed run, which make
+# signoff runs first and copies out of its run folder
 [[fault]]
 name = "thin_stripes"
 build = "make -f scripts/own_checks.mk own-fault-current-density OWN_FAULT_COPY=1"
-command = "make -f scripts/own_checks.mk own-current-density OWN_IR_DIRS=build/signoff/ir"
+command = "make -f scripts/own_checks.mk own-current-density OWN_IR_DIRS=build/own/currents-end-feed"
 says = "FAIL current_density over the limit on TopMetal1"
-needs = ["build/flow/results/6_final.def", "build/signoff/ir/VDD.current.csv", "build/signoff/ir/VSS.current.csv"]
+needs = ["build/flow/results/6_final.def", "build/own/currents-end-feed/VDD.current.csv",
+         "build/own/currents-end-feed/VSS.current.csv"]
