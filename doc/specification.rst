@@ -754,12 +754,14 @@ crossing. TopMetal2 belongs to the top. Signals route on Metal2 to Metal5.
 The static drop limit is 3% of the supply on each rail. The block is
 designed for 2% (24 mV at 1.2 V) from the strap crossings to any cell pin,
 which leaves the top 1% for its straps and bumps. The grid is sized for the
-workload's current with an activity margin of 3. The workload draws
-25.3 mW at the typical corner (run signoff-3), which is 21.1 mA on each
-net. The margin covers the fast corner's supply, whose square is 1.21 times
-that of 1.2 V, and data that toggle up to twice as often as the workload's.
-The design current is therefore 63 mA on each net, or 18.7 mA/mm2 over the
-core of 3.385 mm2.
+current of the sustained load (section 6.6) with an activity margin of 3.
+At the sustained load the block draws 48.3 mW at the typical corner (run
+signoff-5), which is 40.3 mA on each net. The margin covers the fast
+corner's supply, whose square is 1.21 times that of 1.2 V, and data that
+toggle up to twice as often as the workload's. The design current is
+therefore 121 mA on each net, or 35.7 mA/mm2 over the core of 3.385 mm2.
+The same run gives 26.2 mW averaged over the whole workload run and 3.7 mW
+in the idle state, so the sustained load is the largest of the three.
 
 The kit's figures used below are listed in the following table. Current
 limits hold for 11 years at 105 C (SG13G2 Process Specification, Rev. 1.2,
@@ -771,6 +773,8 @@ and the cut sizes are those of the SG13G2 Layout Rules, Rev. 0.4, sections
 Layer        Sheet resistance Current limit     Geometry
 ============ ================ ================= ================================
 Metal1       135 mOhm/sq      1 mA/um           rails 0.44 um wide
+Metal2 to    103 mOhm/sq      2 mA/um           stack pads, SRAM straps on
+Metal5                                          Metal5
 Via1 to Via4 20 Ohm/cut max   0.4 mA/cut        0.19 um cuts
 TopVia1      4 Ohm/cut max    1.4 mA/cut        0.42 um cuts
 TopMetal1    21 mOhm/sq       15 mA/um          minimum width 1.64 um
@@ -788,10 +792,10 @@ the die's lower edge, the VDD straps are centred at 60, 240, 420, 600, 780
 and 960 um, and the VSS straps at 150, 330, 510, 690, 870 and 1,050 um. All
 twelve lie over the core. The top joins each strap to every stripe of its
 net that it crosses with TopVia2 cuts, five along the strap's width. Each
-strap carries at most a sixth of the design current, 10.5 mA, which needs
-0.66 um of TopMetal2, and each crossing carries about 0.5 mA, a twentieth of
-one cut's limit. The straps are wider than their current needs, so that the
-drop along them stays within the top's share.
+strap carries at most a sixth of the design current, 20.1 mA, which needs
+1.26 um of TopMetal2, and each crossing carries about 0.9 mA, under a tenth
+of one cut's limit. The straps are wider than their current needs, so that
+the drop along them stays within the top's share.
 
 12.4 TopMetal1 stripes
 ----------------------
@@ -799,7 +803,7 @@ drop along them stays within the top's share.
 The stripe width is 2.20 um. One column of TopVia2 cuts with its enclosure
 needs 1.90 um, and 0.15 um is left on each side for the top's alignment of
 its via arrays. The current sets no larger width: a stripe fed at its ends
-only carries at most 1.5 mA at the pitch below, 0.7 mA/um against the limit
+only carries at most 2.8 mA at the pitch below, 1.3 mA/um against the limit
 of 15 mA/um.
 
 The pitch of each net is 151.2 um (40 rows), with VSS half a pitch from VDD.
@@ -807,9 +811,9 @@ It follows from three bounds. First, the Metal1 rails between two stripes
 of one net carry the cells' current to the via stacks. With a rail
 resistance of 0.307 Ohm/um and one row of cells (3.78 um) on each rail, the
 drop at the middle of a rail is J h r P^2 / 8, which at the design current
-is 0.06 mV at a pitch of 151.2 um. The rails' share of the budget is half,
+is 0.12 mV at a pitch of 151.2 um. The rails' share of the budget is half,
 12 mV, and with a local current density ten times the core's average the
-pitch may reach 470 um. Second, every SRAM must be crossed by at least two
+pitch may reach 480 um. Second, every SRAM must be crossed by at least two
 stripes of each net, so that its straps have more than one path up. The
 narrowest macro is 685 um wide, which allows at most 342 um. Third, each
 SRAM's current enters through the TopVia1 cuts where the stripes cross its
@@ -817,36 +821,49 @@ Metal5 straps. The chosen pitch gives every macro four or more stripes of
 each net, twice the minimum, and halves the current through each of those
 stacks against a pitch of 302.4 um.
 
-Along a stripe, the current of one pitch (2.8 uA/um at the design current)
+Along a stripe, the current of one pitch (5.4 uA/um at the design current)
 flows to the nearest strap crossing. With the straps 180 um apart, the drop
-along the stripe is 0.11 mV. Fed at its two ends only, the worst feed that
-an integrator could build, a stripe 1,047 um long drops 3.7 mV at its middle.
+along the stripe is 0.21 mV. Fed at its two ends only, the worst feed that
+an integrator could build, a stripe 1,047 um long drops 7.1 mV at its middle.
 
 12.5 Via stacks
 ---------------
 
 Each stack from a TopMetal1 stripe down to a Metal1 rail feeds one rail over
-one pitch, 11 uA at the design current. That is under a tenth of a single
+one pitch, 20 uA at the design current. That is a twentieth of a single
 Via1 cut's limit, and the generated stacks hold two or more cuts at every
 level. The stacks therefore use the array that the kit's via rules generate
 over the 0.44 um rail and the 2.20 um stripe, with no extra cuts.
 
+Every segment and via of both rails is held to the limits of the table in
+section 12.2 at the sustained load, with the currents of the sign-off's drop
+analysis, both with the straps of section 12.3 and with the stripes fed at
+their ends only. A Metal1 line narrower than 0.36 um may carry 0.36 mA, and
+one of Metal2 to Metal5 narrower than 0.3 um 0.6 mA (SG13G2 Process
+Specification, Rev. 1.2, section 2.15); every other line its width times the
+table's density, and every via its cuts times the table's current.
+
 12.6 Decoupling
 ---------------
 
-The standard cells switch 18.7 mW at the workload (run signoff-3, macros
-and leakage removed), which is a charge of 132 pC in each 8.51 ns cycle.
-The block holds the droop from one cycle's charge under 10% of the supply,
-120 mV, without credit for the grid's resupply within the cycle or for the
-capacitance of idle logic, so that it needs 1.10 nF of decoupling. The kit's
-``sg13g2_decap_8`` has 0.84 um by 1 um of NMOS and 2 um by 1 um of PMOS
-gate. With the oxide thicknesses of 2.65 nm and 2.45 nm (SG13G2 Process
-Specification, Rev. 1.2, section 2.16), that is 39 fF in 12.7 um2 of row,
-and ``sg13g2_decap_4`` has half of it. The target of 1,100 pF takes about
-28,000 cells, or a fifth of the free row area at 48% utilization. The decap
-cells are placed before detailed routing, where they keep clear of the
-kit's Metal1 spacing rule, and plain filler closes the rows after it. Their
-leakage is about 23 uW at the typical corner.
+The decoupling is sized for the charge of one busy cycle, a cycle of a
+transform pass at the sustained load. Run signoff-5 gives 48.3 mW at the
+sustained load, in which the passes fill 81.7% of the cycles, and 3.7 mW in
+the idle state. A cycle outside the passes draws at least the idle power,
+so the cycles of the passes draw at most (48.3 - 0.183 x 3.7) / 0.817 =
+58.3 mW, SRAMs included. That is a charge of 414 pC in each 8.51 ns cycle.
+The block holds the droop from one such cycle under 10% of the supply,
+120 mV, without credit for the grid's resupply within the cycle, for the
+capacitance of idle logic or for that inside the SRAMs, so that it needs
+3.45 nF of decoupling. The target is 3,500 pF. The kit's ``sg13g2_decap_8``
+has 0.84 um by 1 um of NMOS and 2 um by 1 um of PMOS gate. With the oxide
+thicknesses of 2.65 nm and 2.45 nm (SG13G2 Process Specification, Rev. 1.2,
+section 2.16), that is 39 fF in 12.7 um2 of row, and ``sg13g2_decap_4`` has
+half of it. The target takes about 90,000 cells, or about three quarters of
+the free row area at 48% utilization. The decap cells are placed before
+detailed routing, where they keep clear of the kit's Metal1 spacing rule,
+and plain fill closes the rows after it. Their leakage is 71 uW at the
+typical corner (run signoff-5).
 
 13 Clock tree
 =============
@@ -860,6 +877,33 @@ ns of hold on the address and 1.07 ns on data and bit mask at the slow corner
 (0.41 ns at the fast corner). The planned advance is 0.3 to 0.8 ns at the slow
 corner, set from the placed timing. Capture registers of SRAM outputs sit at
 the macro pins with no logic in between.
+
+The advance is measured on the mean register arrival without derates. The
+tree aims the branch at 0.50 ns, and routing adds up to 0.09 ns, so the
+routed advance lies near the middle of the window with about 0.2 ns to
+either end. A rebuild has moved it by up to 0.07 ns. The SRAM paths
+themselves allow far more. Every setup and hold slack at an SRAM pin moves
+one for one with the advance, and on the routed layout they bound it at
+about 0 ns (the input hold, after repair) and about 4.9 ns (the output hold)
+at the slow corner.
+
+Every pin of both trees is held to a transition of 0.150 ns in both modes
+(``set_max_transition -clock_path``), and the tree is built to that limit
+at the slow corner. The limit comes from the kit's characterization at the
+slow corner. The scan flops' clock-to-Q grows with the clock transition,
+from 0.311 ns at 0.05 ns to 0.360 ns at 0.15 ns (``sg13g2_sdfrbpq_1``,
+5 fF), and a slower edge costs every register path more than 50 ps. The
+other bounds lie further out. The flops' setup and hold move together and
+leave their window within 0.01 ns up to 0.5 ns, and their minimum pulse
+width stays under 0.83 ns against the 4.25 ns half period of ``clk``. The
+gate ``sg13g2_slgcp_1`` loses 50 ps at 0.176 ns, and the SRAMs' access time
+at about 0.17 ns. The SRAMs' hold rises by about 0.09 ns for each 0.1 ns of
+clock transition, which the branch's advance absorbs. The period alone would
+allow more (5% of 8.51 ns is 0.43 ns), so the characterization sets the
+limit. The SRAM libraries measure transition between 30% and 70% of the
+swing, the cells between 20% and 80%, so the timer reads an SRAM clock pin at
+4/3 of the cells' figure for the same edge, and the limit is held in that
+reading.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. The ``hclk`` tree serves about 300 registers

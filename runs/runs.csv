@@ -21,3 +21,8 @@ signoff-4,2026-12-24,95d7631,whole sign-off (FAIL: own clock-tree check in fault
 cts-2,2026-12-24,95d7631,SRAM advance target 0.70 ns given to make (slack check),1.141,0.000,0.151,0,n/a,n/a
 eco-1,2026-12-24,3629504,routed-database repair of the cts-2 layout,1.215,0.000,0.151,0,n/a,n/a
 release-1.0,2026-12-24,5b6e933,clean clone: make signoff (SIGNOFF PASS) and make views and --release (SIGNOFF PASS),1.141,0.000,0.151,0,0,1635221
+cts-3,2026-12-24,d889246,clock-path limit 0.150 ns and SRAM branch target 0.50 ns (own checks and slack),0.940,0.000,0.128,0,0,n/a
+outputs-1,2026-12-24,d889246,output buffers at the last gate (AHB and report arrivals),0.940,0.000,0.128,0,n/a,n/a
+signoff-5,2026-12-24,d889246,whole sign-off at the sustained load (FAIL: current-density fault read a run folder),0.940,0.000,0.128,0,0,1631888
+ir-2,2026-12-24,d889246,drop and current density at the sustained load; decap 3500 pF,0.940,0.000,0.128,0,0,n/a
+power-2,2026-12-24,d889246,power by load state from signoff-5,n/a,n/a,n/a,n/a,n/a,n/a
