@@ -425,6 +425,15 @@ class Mode:
             target = self.value(rest[1], where)
             if not isinstance(target, tuple) or target[0] != "clocks":
                 fail(where, "uncertainty on anything but clocks")
+        elif command == "set_max_transition":
+            # A clock-path limit binds the clock trees inside, not a pin.
+            found, rest = self.options(words, where, {"-clock_path", "-rise", "-fall"}, set())
+            if "-clock_path" not in found or len(rest) != 2:
+                fail(where, "only clock-path transition limits on clocks are understood")
+            self.number(rest[0], where)
+            target = self.value(rest[1], where)
+            if not isinstance(target, tuple) or target[0] != "clocks":
+                fail(where, "a clock-path transition limit on anything but clocks")
         elif command == "set_case_analysis":
             if len(words) != 2:
                 fail(where, "set_case_analysis needs a value and ports")
