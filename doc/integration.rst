@@ -11,10 +11,10 @@ for each sector-carrier, in the strip between the antenna sample distributor
 (north) and the rake finger allocator (south). Each instance is the same flat
 hard macro of 3,273.81 x 1,091.27 um on IHP SG13G2, with its own clocks,
 resets, register port and scan chains. The figures below come from run
-signoff-5, the whole sign-off of commit d889246: its whole sign-off, its
-drop run with the stripes fed at their ends, its power runs over the whole
-workload and the idle window, the project's own checks and the views written
-from the layout that the sign-off judged. A figure from any other run names
+release-1.1, the release judged from a clean checkout of commit ed15043:
+its whole sign-off, its drop run with the stripes fed at their ends, its
+power runs over the whole workload and the idle window, the project's own
+checks and the views written from the layout that the sign-off judged. A figure from any other run names
 that run.
 
 1 Placement
@@ -28,7 +28,7 @@ inside it with the margins listed below, and every cell and SRAM of the
 block lies in the core.
 
 ========== ========== ======================================================
-Edge       Margin     Contents of the margin (final layout, run signoff-5)
+Edge       Margin     Contents of the margin (final layout, run release-1.1)
 ========== ========== ======================================================
 north      21.53 um   pins, their wires into the core, the stripe ends
 south      22.68 um   pins, their wires into the core, the stripe ends
@@ -40,7 +40,7 @@ The 165 signal pins are Metal2 rectangles of 0.20 x 0.72 um on the die edge,
 their centres on a 0.48 um grid from the block's origin and at least 0.96 um
 apart. The sample port stands on the north edge, 809.76 to 825.12 um from the
 west edge, and every other pin on the south edge, 3,046.56 to 3,243.36 um from
-the west edge (abstract of run signoff-5). The supply pins are the vertical
+the west edge (abstract of run release-1.1). The supply pins are the vertical
 TopMetal1 stripes of section 3. The abstract blocks Metal1 to TopMetal1 over
 the whole die and leaves TopMetal2 free.
 
@@ -120,7 +120,7 @@ groups.
 ======
 
 The table below lists every signal pin, generated from the abstract of run
-signoff-5, the RTL top level and the constraints of both modes. Positions
+release-1.1, the RTL top level and the constraints of both modes. Positions
 are pin centres in um from the west edge in R0. The mode columns give the
 external delay, maximum / minimum in ns, that the block was closed with,
 counted from the mean clock arrival at the block's port registers
@@ -136,7 +136,7 @@ Along the edge the bits of a bus follow in the text order of their names (0,
 10 to 19, 1, 20 and so on), so a row gives the range and the abstract gives
 each bit. The inputs ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and
 ``hwdata[31:24]`` are not read, and ``hrdata[31:29]`` are driven low (run
-signoff-5). They can be connected to the bus like the other bits.
+release-1.1). They can be connected to the bus like the other bits.
 
 3 Power
 =======
@@ -146,7 +146,7 @@ periphery supplies are joined to ``VDD`` inside it. Its supply pins are
 vertical TopMetal1 stripes over the whole core, 2.20 um wide at a pitch of
 151.2 um for each net, with ``VSS`` half a pitch from ``VDD``. Their width
 and pitch are derived in the specification, section 12.4. The stripes of
-the abstract of run signoff-5 are listed below, with x measured from the
+the abstract of run release-1.1 are listed below, with x measured from the
 west edge in R0.
 
 ===== ============ ========================= ===========================
@@ -180,7 +180,7 @@ VSS   10 um   150, 330, 510, 690, 870, 1,050
 The static drop limit is 3% of the supply on each rail, for the block's grid
 and the top's together. The block's grid is designed for 2% from the strap
 crossings to the cells, which leaves 1% to the top's straps and bumps
-(specification, section 12.2). Run signoff-5 measured the drop at the
+(specification, section 12.2). Run release-1.1 measured the drop at the
 sustained load with two feeds, listed below. The first has ideal supplies at
 the 268 crossings of these straps with the stripes (133 on ``VDD``, 135 on
 ``VSS``), as the sign-off's drop check feeds the block. The second has them
@@ -204,7 +204,7 @@ pin (run ir-2).
 
 The power of each instance is listed below for the three load states of the
 specification, section 6.6, at the typical corner, with ``clk`` at 117.5 MHz
-and ``hclk`` at 50 MHz, and without glitch power (run signoff-5). The
+and ``hclk`` at 50 MHz, and without glitch power (run release-1.1). The
 current is that of each supply net at 1.2 V.
 
 ============ ======================================== ======== ====== ========
@@ -236,7 +236,7 @@ The two clocks are asynchronous to each other. The conditions that the block
 was closed with are listed below. The pin transition is the rising edge of
 the driving cell into the pin, and the pin capacitance is the rise
 capacitance of the timing models, for the slow, typical and fast corners in
-turn. The transitions come from the timing reports of run signoff-5 and
+turn. The transitions come from the timing reports of run release-1.1 and
 the capacitances from its views, and both modes give the same figures.
 
 ======== ========== =========== ============= ============== ======================= ======================
@@ -259,10 +259,10 @@ deliver transitions no slower than these at the clock pins.
 -------------------
 
 The insertion delay of each clock is listed below in ns. The early and late
-figures are the clock-tree arcs of the timing models of run signoff-5, read
+figures are the clock-tree arcs of the timing models of run release-1.1, read
 at the pin transitions of section 4.1. The functional and shift models give
 the same figures to the picosecond. The mean arrival is the sign-off's mean
-clock arrival at the port registers (run signoff-5), which counts from the
+clock arrival at the port registers (run release-1.1), which counts from the
 input of the driving cell and so holds its delay of 0.07 to 0.08 ns at the
 slow corner.
 
@@ -283,7 +283,7 @@ The early figure of ``clk`` belongs to the SRAM branch. The 14 SRAM clock
 pins hang on a branch of their own that runs ahead of the register tree, so
 that the SRAM read paths gain the advance (run cts-1), and the tree aims that
 branch at 0.50 ns ahead of the registers (run cts-3). The clock-tree check of
-run signoff-5 reads an advance of 0.515 to 0.550 ns at the slow corner and
+run release-1.1 reads an advance of 0.515 to 0.550 ns at the slow corner and
 0.195 to 0.211 ns at the fast corner, near the middle of the planned 0.3 to
 0.8 ns (specification, section 13). No port register sits on that branch, so the
 top balances its clock against the late figure.
@@ -292,7 +292,7 @@ top balances its clock against the late figure.
 -------------------
 
 The delays from the clock pin to the outputs, as timed from the functional
-models by the check of the views of run signoff-5, are listed below in ns,
+models by the check of the views of run release-1.1, are listed below in ns,
 earliest to latest. The shift models give the same ranges within 0.001 ns.
 
 ====================================================== ======== ============== ============== ==============
@@ -369,7 +369,7 @@ serpentine through vertical strips 100 um wide, from west to east, and cut into
 chains of equal length, so that chain 0 covers the west end of the ``clk``
 flops and chain 6 their east end. No chain mixes clocks, so no lockup latches
 are needed, and no chain ends on a synchronizer stage. The chains are listed
-below with their lengths from the scan shift check of run signoff-5.
+below with their lengths from the scan shift check of run release-1.1.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Input            Output
@@ -387,7 +387,7 @@ Chain Clock    Flops   Input            Output
 The chains shift at 25 MHz (40 ns) on both clock pins. The scan ports have 8
 ns of external delay each way in the shift mode (section 2), and the shift
 mode closes with 26.640 ns of setup slack at the slow corner and 0.128 ns of
-hold slack at the fast corner (run signoff-5). In the same run, a
+hold slack at the fast corner (run release-1.1). In the same run, a
 simulation of the routed netlist shifted 1,290 cycles through all eight
 chains with both clocks in phase and found every bit at its output.
 
@@ -402,7 +402,7 @@ is outside the specification (specification, section 3.3).
 ==================
 
 Every standard-cell row of the block is filled with cells. In the layout of
-run signoff-5 the rows hold 92,294 decap cells (87,193 ``sg13g2_decap_8``
+run release-1.1 the rows hold 92,294 decap cells (87,193 ``sg13g2_decap_8``
 and 5,101 ``sg13g2_decap_4``), which give the 3,500 pF derived in the
 specification, section 12.6, and are placed before detailed routing. After
 routing, 52,468 plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
@@ -411,13 +411,13 @@ beyond what these cells draw, and its margins hold only the shapes of section
 1.1. The chip's fill step must therefore fill the block's area on every layer,
 around the block's own shapes, as it fills the top's area.
 
-The sign-off DRC of run signoff-5 did not check density, and it checked
+The sign-off DRC of run release-1.1 did not check density, and it checked
 the SRAMs as black boxes. The kit's density deck holds the Activ rules
 AFil.g to AFil.g3, the GatPoly rule GFil.g, the global rules Mn.j and Mn.k
 and the windowed rules MnFil.h and MnFil.k for Metal1 to Metal5, the rules
 TM1.c, TM1.d, TM2.c and TM2.d for the two top metals, and the rules LBE.i
-and Slt.i. Run density-2 ran that deck on the GDS of run signoff-5. Eleven
-rules, all of them minimum densities, fail on the block without fill, and
+and Slt.i. Run density-2 ran that deck on the GDS of run signoff-5, the same
+layout. Eleven rules, all of them minimum densities, fail on the block without fill, and
 the others have no marker. The eleven are listed below with the block's own
 density over the whole die, or the number of 800 x 800 um windows that miss
 for the windowed rules. Every rule of the deck must pass on the filled chip.
@@ -440,13 +440,13 @@ TM2.c          TopMetal2, whole die                 25%       0.0%
 
 Fill adds capacitance that the block's parasitics do not hold. The block was
 closed with 0.940 ns of setup slack at the slow corner and 0.128 ns of hold
-slack at the fast corner (run signoff-5), and the chip's timing with fill
+slack at the fast corner (run release-1.1), and the chip's timing with fill
 should be read against these margins.
 
 8 Views
 =======
 
-The hand-off views of run signoff-5 are listed below. They were written
+The hand-off views of run release-1.1 are listed below. They were written
 from the final layout that its sign-off judged.
 
 =========================== =================================== ================= ================
@@ -464,8 +464,8 @@ Constraints                 ``nettle_pse_func.sdc``,            all             
                             ``nettle_pse_shift.sdc``
 =========================== =================================== ================= ================
 
-The GDS has the bytes that the sign-off of run signoff-5 judged (SHA-256
-``68609a2326cc5ca4...``). The netlist holds the decap cells and antenna
+The GDS has the bytes that the sign-off of run release-1.1 judged (SHA-256
+``32722052585d02f3...``). The netlist holds the decap cells and antenna
 diodes but no plain filler. The abstract gives every signal pin its gate area
 and diffusion area, each equal to the total over the cell pins on its net.
 Each of the 66 inputs that reach a gate carries an antenna diode beside every

@@ -39,8 +39,9 @@ with the advance, and gives the range of advance that the SRAM paths allow.
 ========
 
 The figures below come from the own checks and ``make sram-window`` on the
-routed layout of commit d889246 (build folder ``build/flowdev``) and of
-release 1.0.
+routed layout of release 1.0 and on that of commit d889246 (build folder
+``build/flowdev``). The own checks of runs signoff-5 and release-1.1 read
+the same figures on their layouts.
 
 =============================== ===================== =====================
 Figure                          Release 1.0           cts-3

@@ -18,24 +18,26 @@ facing the logic band between them.
 
 ## Release
 
+Release 1.1 is commit ed15043. From a clean clone of that commit, `make
+signoff` gave **SIGNOFF PASS** (31 checks; frozen, rebuilt and levels have
+nothing to judge) and the project's own checks passed, `make views` passed
+all 26 of its checks, and `signoff run signoff/nettle_pse.toml --release`
+gave **SIGNOFF PASS** with nothing open (`runs/release-1.1.rst`).
+`signoff/pending` is empty. The block is signed off at these figures.
+
 Release 1.1 takes the power, supply and decoupling figures at the sustained
 load, the state in which a search works its segments back to back, and
 closes the clock-path transition limit, the SRAM clock advance margin and
-the AHB outputs' clock-to-output. Its figures below come from the whole
-sign-off of commit d889246 (run signoff-5), which passed every check but
-the fault of the new current-density check; that fault read a sign-off run
-folder, which the command does not copy, and now reads a copy of the
-end-feed currents (it passed on its own, `runs/signoff.csv` holds the run's
-figures). The clean-clone release run is recorded in `runs/release-1.1.rst`
-once it has been made.
-
-Release 1.0 is commit 5b6e933 and stays buildable from it
-(`runs/release-1.0.rst`).
+the AHB outputs' clock-to-output. Release 1.0 is commit 5b6e933 and stays
+buildable from it (`runs/release-1.0.rst`). Later commits change only
+records, documents and the pin-table generator.
 
 ## Targets and results
 
-The figures below come from run signoff-5 (commit d889246), except where
-another run is named.
+The figures below come from the whole sign-off of the release, `make
+signoff` on a clean clone of commit ed15043 (run release-1.1), except where
+another run is named. Run signoff-5 (commit d889246) built the same layout
+and gave the same figures.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -49,13 +51,13 @@ another run is named.
 | Standard cells (synthesis, buffers and ties aside) | about 34,000 | 34,220 | sign-off size |
 | Outline | 3:1, 46% starting utilization, die area <= 3,572,611 um2 | die 3,273.81 x 1,091.27 um (3.000:1), 3,572,610.64 um2, 48.2% routed | sign-off goals, placement |
 | Power, sustained load (signed off) | (recorded) | 48.34 mW at 117.5 MHz; transform passes in 81.7% of the cycles | sign-off power, `runs/power-2.rst` |
-| Power, whole workload run and idle | (recorded) | 26.16 mW; 3.74 mW | partial runs beside the sign-off |
+| Power, whole workload run and idle | (recorded) | 26.16 mW; 3.74 mW | partial runs beside the sign-off, `runs/power-2.rst` |
 | Static IR drop at the sustained load, each rail | <= 3% (2% at the block) | 0.184% fed at the top's strap crossings; 0.478% fed at the stripe ends only | sign-off ir, `runs/ir-2.rst` |
 | Supply current density, every segment and via | <= the kit's DC limit | 26.5% of the limit at worst | own current-density check, `runs/ir-2.rst` |
 | Decoupling | 3.45 nF for a busy cycle (specification, section 12.6) | 92,294 decap cells, 3,500 pF | flow |
 | Routing layers | Metal2 to Metal5, supply TopMetal1 | met | sign-off routing |
 | DRC and LVS | clean, no waiver | 0 DRC markers, LVS clean, 0 router violations | sign-off drc, lvs |
-| Antennas | no violation | 0 (sign-off) | sign-off antenna |
+| Antennas | no violation | 0 (sign-off); 0 markers with the stricter deck | sign-off antenna, `runs/antenna-3.rst` |
 | Coverage, lines and branches | >= 90% | 99.6%, 98.7% | sign-off coverage |
 | Mutants, all and control | >= 85%, >= 70% | 93.3%, 95% | sign-off mutants |
 
@@ -78,14 +80,19 @@ Changed from release 1.0:
   The SRAM branch aims at 0.50 ns, so its advance sits near the middle of
   its window (`runs/cts-3.rst`).
 - Each output is driven by one strong buffer beside its last gate; the AHB
-  outputs arrive 0.78 ns earlier at the slow corner (`runs/outputs-1.rst`).
+  outputs arrive 0.78 ns earlier at the slow corner, and the models give all
+  outputs 1.864 to 3.714 ns at the slow corner (`runs/outputs-1.rst`).
+- The first whole sign-off of the new layout (run signoff-5) failed only the
+  new fault of the current-density check: sign-off copies no run folder into
+  a fault's project. `make signoff` now runs the end-feed drop first and
+  copies its currents out for the fault.
 
 Open items and known weaknesses:
 
 - The sign-off's own mutant draw still lists 7, 28 and 99 as survivors: its
   analysis leaves them undecided, and the port check that kills 99 reads
   pins inside the design, which the sign-off bench does not allow, so it runs
-  as `make port-check` beside it. The rtl check rests 679 of its 15,989
+  as `make port-check` beside it. The rtl check rests 677 of its 15,989
   compare points (the coherent squarers) on random cycles.
 - The worst clock-tree pin is 0.003 ns under the limit, on the `hclk`
   trunk; the `clk` register skew rose from 0.123 to 0.194 ns at the slow
@@ -94,7 +101,8 @@ Open items and known weaknesses:
   resupply or the SRAMs' own capacitance; the droop was not simulated.
 - Crossings were searched in functional mode only.
 - The block carries no metal fill, so the kit's minimum densities are left
-  to the top's fill (`runs/density-1.rst`); sign-off does not judge density.
+  to the top's fill: 11 minimum rules fail on the block alone
+  (`runs/density-2.rst`); sign-off does not judge density.
 - The views' SPEF is one nominal extraction per corner session, since the
   kit's extraction rules have no RC corners; the shift-mode models carry the
   functional mode's clock energy.
