@@ -7,6 +7,7 @@
 include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
+include eco/eco.mk
 
 # The project's own checks beside the sign-off command.
 -include scripts/own_checks.mk
@@ -19,30 +20,46 @@ include tb/bench.mk
 # The drop with the stripes fed at their ends only runs before the whole
 # sign-off, because the fault of the own current-density check reads its
 # currents. Sign-off copies no run folder into a fault's project, so the
-# currents are copied out of it first. The power averaged over the whole workload and in the idle window
-# runs beside the whole sign-off. The own checks run even where the sign-off
-# command fails, and a missing own-checks target fails the run. Each
-# command's status waits in a file, so that make -n never starts it.
-# SIGNOFF_ARGS adds options, such as --record after a change of the figures.
+# currents are copied out of it first. The power averaged over the whole
+# workload and in the idle window runs beside the whole sign-off. The own
+# checks run even where the sign-off command fails, and a missing own-checks
+# target fails the run. Each command's status waits in a file, so that make -n
+# never starts it. SIGNOFF_ARGS adds options, such as --record after a change
+# of the figures.
+#
+# Release 1.1 and its ECO (eco/eco.mk) are signed off side by side, each with
+# its own configuration, run folders and own checks.
 SIGNOFF_ARGS  ?=
 SIGNOFF_SIDES  = average idle
 SIDE_CORES     = 2
+SIGNOFF_CORES_EACH ?= 6
+
+SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES)) signoff-eco signoff-eco-end-feed
+
+# $(call end_feed,CONFIG,RUN,CURRENTS): the end-feed drop and its currents.
+end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNOFF_CORES_EACH) \
+        > build/$(2).log 2>&1; echo $$? > build/$(2).status; tail -n 3 build/$(2).log; \
+    rm -rf $(3) && mkdir -p $(3); \
+    cp build/$(2)/ir/VDD.current.csv build/$(2)/ir/VSS.current.csv $(3)/ \
+        || echo "the run $(2) left no currents, so its current-density fault cannot run"; }
 
 .PHONY: signoff
-signoff: gds check-power-sources
+signoff: gds check-power-sources eco-gds check-eco-frozen
 	mkdir -p build
-	signoff run signoff/nettle_pse_end_feed.toml --only ir --out build/signoff-end-feed -j $(FLOW_CORES) \
-	    > build/signoff-end-feed.log 2>&1; echo $$? > build/signoff-end-feed.status; tail -n 3 build/signoff-end-feed.log
-	rm -rf build/own/currents-end-feed && mkdir -p build/own/currents-end-feed
-	cp build/signoff-end-feed/ir/VDD.current.csv build/signoff-end-feed/ir/VSS.current.csv build/own/currents-end-feed/ \
-	    || echo "the end-feed run left no currents, so the current-density fault cannot run"
+	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed) & \
+	$(call end_feed,nettle_pse_eco_end_feed,signoff-eco-end-feed,build/own-eco/currents-end-feed) & \
+	wait
 	for side in $(SIGNOFF_SIDES); do \
 	    { signoff run signoff/nettle_pse_$$side.toml --only power --out build/signoff-$$side -j $(SIDE_CORES) \
 	          > build/signoff-$$side.log 2>&1; echo $$? > build/signoff-$$side.status; } & \
 	done; \
-	signoff run signoff/nettle_pse.toml --out build/signoff -j $(FLOW_CORES) $(SIGNOFF_ARGS); \
+	{ signoff run signoff/nettle_pse_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS) \
+	      > build/signoff-eco.log 2>&1; echo $$? > build/signoff-eco.status; } & \
+	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
 	    echo $$? > build/signoff.status; wait
 	for side in $(SIGNOFF_SIDES); do tail -n 3 build/signoff-$$side.log; done
+	tail -n 40 build/signoff-eco.log
 	$(MAKE) --no-print-directory own-checks
-	status=0; for run in signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES)); do \
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS)
+	status=0; for run in $(SIGNOFF_RUNS); do \
 	    status=$$(( status | $$(cat build/$$run.status) )); done; exit $$status

@@ -8,6 +8,7 @@ include tools/views_tools.mk
 
 VIEWS_DIR     ?= build/views
 VIEWS_SIGNOFF ?= build/signoff
+VIEWS_SDC_DIR ?= constraints
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_DB       = $(RESULTS)/6_final.odb
 VIEWS_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -48,7 +49,7 @@ VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF), \
                  flow/views.mk flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl \
                  flow/check_abstract.tcl flow/check_view_timing.tcl flow/check_view_netlist.tcl tools/views_tools.mk \
                  scripts/lef_antenna.py scripts/views_power.py scripts/liberty_power.py scripts/views_check_signoff.py \
-                 constraints/func.sdc constraints/shift.sdc constraints/common.sdc)
+                 $(VIEWS_SDC_DIR)/func.sdc $(VIEWS_SDC_DIR)/shift.sdc $(VIEWS_SDC_DIR)/common.sdc)
 VIEWS_STAMP := $(VIEWS_DIR)/stamp.$(VIEWS_KEY)
 
 # -----------------------------------------------------------------------------
@@ -56,13 +57,13 @@ VIEWS_STAMP := $(VIEWS_DIR)/stamp.$(VIEWS_KEY)
 # -----------------------------------------------------------------------------
 
 # $(call view_sdc,MODE): constraints of one mode with the tree built.
-view_sdc = VIEW_MODE_SDC=constraints/$(1).sdc VIEW_SDC=$(VIEWS_DIR)/nettle_pse_$(1).sdc VIEW_DB=$(VIEWS_DB) \
+view_sdc = VIEW_MODE_SDC=$(VIEWS_SDC_DIR)/$(1).sdc VIEW_SDC=$(VIEWS_DIR)/nettle_pse_$(1).sdc VIEW_DB=$(VIEWS_DB) \
     $(call views_session,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$(1).log)
 
 # $(call model_sdc,MODE): the mode's constraints without driving cells, because
 # a model would count the clock port's driver into every arc.
 define model_sdc
-	sed 's|^source constraints/common.sdc|source $(VIEWS_LOGS)/common_model.sdc|' constraints/$(1).sdc \
+	sed 's|^source $(VIEWS_SDC_DIR)/common.sdc|source $(VIEWS_LOGS)/common_model.sdc|' $(VIEWS_SDC_DIR)/$(1).sdc \
 	    > $(VIEWS_LOGS)/$(1)_model.sdc
 	grep -q '^source $(VIEWS_LOGS)/common_model.sdc' $(VIEWS_LOGS)/$(1)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_LOGS)/$(1)_model.sdc $(VIEWS_LOGS)/common_model.sdc
@@ -147,7 +148,7 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
 # Timing models, one session a mode and corner. With several corners in one
 # session the fast model can take the slow corner's clock-to-output, which
 # hides hold misses at the top.
-	sed '/^set_driving_cell/d' constraints/common.sdc > $(VIEWS_LOGS)/common_model.sdc
+	sed '/^set_driving_cell/d' $(VIEWS_SDC_DIR)/common.sdc > $(VIEWS_LOGS)/common_model.sdc
 	$(call model_sdc,func)
 	$(call model_sdc,shift)
 	$(call view_timing,func,slow,1)

@@ -1,0 +1,171 @@
+# =============================================================================
+# eco.mk : functional ECO of the start crossing on the frozen layout
+# =============================================================================
+
+# Release 1.1's sources stay as they are. The patches below are applied to a
+# copy in the build folder, the copy is synthesized with the frozen settings,
+# and its changed registers' cones are copied into a saved copy of the final
+# database of release 1.1.
+ECO_PATCHES  ?= eco/rtl.patch eco/constraints.patch eco/bench.patch eco/proof.patch
+ECO_DIR       = build/eco
+ECO_SRC       = $(ECO_DIR)/src
+ECO_FLOW      = $(abspath $(ECO_DIR)/flow)
+ECO_RESULTS   = $(ECO_FLOW)/results
+ECO_STAMPS    = $(ECO_FLOW)/stamps
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_TB_FILES  = $(wildcard tb/*.sv tb/*.sby)
+ECO_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+ECO_SDC_DIR   = $(ECO_SRC)/constraints
+
+# Hold is repaired on the new paths only. Release 1.1 reads +0.128 ns of hold
+# at the fast corner, so a margin of 0.11 ns leaves its own paths untouched.
+ECO_REPAIR_HOLD_MARGIN ?= 0.11
+
+ECO_SRC_KEY    := $(call key,eco-src,$(RTL_FILES) $(ECO_TB_FILES) $(ECO_SDC_FILES) $(ECO_PATCHES))
+ECO_SYNTH_KEY  := $(call key,$(ECO_SRC_KEY),tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc)
+ECO_PATCH_KEY  := $(call key,$(ECO_SYNTH_KEY) $(FINAL_KEY),scripts/eco_patch.py)
+ECO_LAYOUT_KEY := $(call key,$(ECO_PATCH_KEY) $(ECO_REPAIR_HOLD_MARGIN),flow/eco_functional.tcl flow/closure.mk)
+ECO_FINAL_KEY  := $(call key,$(ECO_LAYOUT_KEY),flow/closure.mk)
+
+ECO_SRC_STAMP    := $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
+ECO_SYNTH_STAMP  := $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+ECO_PATCH_STAMP  := $(ECO_STAMPS)/patch.$(ECO_PATCH_KEY)
+ECO_LAYOUT_STAMP := $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
+ECO_FINAL_STAMP  := $(ECO_STAMPS)/final.$(ECO_FINAL_KEY)
+
+# Release 1.1's final stamp, named here so that a sub-make that points the
+# views at the ECO's results still finds it.
+ECO_BASE_STAMP   := $(STAMPS)/final.$(FINAL_KEY)
+ECO_BASE_RESULTS := $(FLOW_OUT)/results
+
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_BUILD=$(ECO_FLOW) \
+    WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_RESULTS) LOG_DIR=$(ECO_FLOW)/logs \
+    REPORTS_DIR=$(ECO_FLOW)/reports OBJECTS_DIR=$(ECO_FLOW)/objects \
+    NUM_CORES=$(FLOW_CORES)
+
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+
+# $(call eco_session,MODE,INPUT,OUTPUT,PATCH,FILL): one session of the ECO.
+eco_session = $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_functional.tcl) RUN_LOG_NAME_STEM=7_eco_$(1) \
+    ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=7_eco_$(1).sdc ECO_PATCH=$(4) ECO_FILL=$(5) \
+    ECO_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN) ECO_LOG=$(ECO_FLOW)/reports/7_eco_changes.tsv
+
+.PHONY: eco-src eco-synth eco-patch eco-layout eco-gds
+
+eco-src: $(ECO_SRC_STAMP)
+eco-synth: $(ECO_SYNTH_STAMP)
+eco-patch: $(ECO_PATCH_STAMP)
+eco-layout: $(ECO_LAYOUT_STAMP)
+eco-gds: $(ECO_FINAL_STAMP)
+
+$(ECO_SRC_STAMP):
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_STAMPS)
+	cp -r rtl tb constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	rm -f $(ECO_STAMPS)/src.*
+	touch $@
+
+$(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
+	rm -f $(ECO_STAMPS)/synth.* $(ECO_STAMPS)/patch.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
+	$(call synthesize,$(ECO_FLOW)/synth,$(abspath $(ECO_RTL_FILES)))
+	touch $@
+
+# The start is a saved copy of release 1.1's final database, filled and
+# repaired, with the constraints that it was closed with.
+$(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(ECO_BASE_STAMP)
+	rm -f $(ECO_STAMPS)/patch.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
+	rm -rf $(ECO_DIR)/start $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/start $(ECO_DIR)/patch
+	cp $(addprefix $(ECO_BASE_RESULTS)/,6_final.odb 6_final.def 6_final.v 5_route.sdc) $(ECO_DIR)/start/
+	$(PYTHON) scripts/eco_patch.py $(foreach lib,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS),--liberty $(lib)) \
+	    --old $(FLOW_OUT)/synth/nettle_pse.v --new $(ECO_FLOW)/synth/nettle_pse.v \
+	    --tcl $(ECO_DIR)/patch/patch.tcl --summary $(ECO_DIR)/patch/summary.json | tee $(ECO_DIR)/patch/patch.log
+	touch $@
+
+# The functional session patches and repairs its mode; the scan session
+# repairs shift and closes the rows with fill.
+$(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
+	rm -f $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
+	rm -rf $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports && mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports
+	cp $(ECO_DIR)/start/6_final.odb $(ECO_RESULTS)/7_eco_start.odb
+	cp $(ECO_SDC_DIR)/func.sdc $(ECO_RESULTS)/7_eco_func.sdc
+	cp $(ECO_SDC_DIR)/shift.sdc $(ECO_RESULTS)/7_eco_shift.sdc
+	$(call eco_session,func,7_eco_start.odb,7_eco_func.odb,$(abspath $(ECO_DIR)/patch/patch.tcl),0)
+	$(call eco_session,shift,7_eco_func.odb,7_eco_shift.odb,,1)
+	cp $(ECO_RESULTS)/7_eco_shift.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_DIR)/start/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	touch $@
+
+$(ECO_FINAL_STAMP): $(ECO_LAYOUT_STAMP)
+	rm -f $(ECO_STAMPS)/final.*
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ECO_ORFS) do-gds
+	touch $@
+
+# -----------------------------------------------------------------------------
+# Frozen table and hand-off views
+# -----------------------------------------------------------------------------
+
+# The frozen table of the ECO's sign-off is written from the stage's change
+# log, and the committed one must be current.
+ECO_FROZEN = signoff/nettle_pse_eco_frozen.toml
+
+.PHONY: eco-frozen check-eco-frozen eco-views
+
+eco-frozen: $(ECO_FINAL_STAMP)
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FLOW)/reports/7_eco_changes.tsv --start $(ECO_DIR)/start/6_final.def \
+	    --output $(ECO_FROZEN)
+
+check-eco-frozen: $(ECO_FINAL_STAMP)
+	$(PYTHON) scripts/eco_frozen.py $(ECO_FLOW)/reports/7_eco_changes.tsv --start $(ECO_DIR)/start/6_final.def \
+	    --output $(ECO_FROZEN) --check
+
+# Release 1.2 hands off the ECO's layout, timed with the patched constraints
+# and powered from the ECO's sign-off run.
+eco-views: $(ECO_FINAL_STAMP)
+	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_FINAL_STAMP) \
+	    VIEWS_SIGNOFF=build/signoff-eco VIEWS_SDC_DIR=$(ECO_SDC_DIR)
+
+# The own checks of the ECO's layout, with release 1.1's placed DEF for the
+# clock-tree fault and the ECO's drop runs for the current density.
+ECO_OWN_ARGS = OWN_RESULTS=$(ECO_RESULTS) OWN_BUILD=build/own-eco PLACED_DEF=$(ECO_BASE_RESULTS)/3_place.def \
+               OWN_IR_DIRS="build/signoff-eco/ir build/signoff-eco-end-feed/ir"
+
+.PHONY: eco-own-checks ci-eco
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS)
+
+# Continuous integration also runs the patched copy's bench with coverage and
+# mutants.
+ci: ci-eco
+ci-eco: $(ECO_SRC_STAMP)
+	signoff run signoff/nettle_pse_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco \
+	    -j $(SIGNOFF_CORES)
+
+# -----------------------------------------------------------------------------
+# Proofs of the patched crossing
+# -----------------------------------------------------------------------------
+
+# The free-ratio harness runs on the patched copy, and its DR-17 task on the
+# frozen crossing of rtl/, where it must fail on the acceptance after an
+# answer. Each task's verdict line is required.
+ECO_PROOF_DIR = $(abspath $(ECO_DIR)/proofs)
+ECO_PROOF_SRC = $(abspath $(ECO_SRC))
+
+.PHONY: eco-proofs
+proofs: eco-proofs
+eco-proofs: $(ECO_SRC_STAMP)
+	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
+	sed 's|^\.\./rtl/|$(ECO_PROOF_SRC)/rtl/|; s|^cfg_cdc_proof\.sv$$|$(ECO_PROOF_SRC)/tb/cfg_cdc_proof.sv|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(ECO_PROOF_SRC)/tb/sync_2ff_formal.sv|' \
+	    $(ECO_SRC)/tb/cfg_cdc_proof.sby > $(ECO_PROOF_DIR)/cfg_cdc_proof.sby
+	cp rtl/cfg_cdc.sv $(ECO_PROOF_DIR)/cfg_cdc_release.sv
+	cd $(ECO_PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby | grep -E '^(ratio|fixed)_')"; \
+	    sby -j 4 -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
+	    for task in $$tasks; do \
+	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\([A-Z]*\).*/\1/'); \
+	        echo "$$task $${result:-MISSING}"; test -n "$$result" || status=1; \
+	    done; \
+	    grep -q "failed assertion proof_ratio.*accept_unanswered" cfg_cdc_proof_ratio_release/logfile.txt \
+	        || { echo "ratio_release did not fail on accept_unanswered"; status=1; }; \
+	    grep -q "DONE (PASS" cfg_cdc_proof_ratio_release/logfile.txt || status=1; \
+	    exit $$status
