@@ -207,7 +207,8 @@ through on the bench and by a formal proof, and the design holds.
        request might be accepted twice: a second search with no START, a
        stale DONE, or BUSY stuck high.
      - high
-     - No change. The request is captured again after the reset, but the
+     - Removed in release 1.2 by the changed handshake of section 4 below.
+       Release 1.1 took no change: the request is captured again after the reset, but the
        watch of four cycles (specification section 10.2) drops it when
        ``start_req`` falls. A second acceptance needs the reset to end less
        than two ``hclk`` periods minus four ``clk`` periods (6 ns) after the
@@ -215,7 +216,7 @@ through on the bench and by a formal proof, and the design holds.
        four ``clk`` cycles, that needs an ``hclk`` period above four ``clk``
        periods, below 29.4 MHz at 117.5 MHz. A reset of 2 ns, below the
        minimum, was seen to start a second search on the bench.
-     - ``test=reset_after_accept``: START at four ``clk`` phases, ``rst_n``
+     - Release 1.1: ``test=reset_after_accept``: START at four ``clk`` phases, ``rst_n``
        low for four ``clk`` periods and released every 1.3 ns from 0 to
        200 ns after the capture. Each step checks that the search either
        runs once after the reset or ends with DONE and OK clear, with one
@@ -223,3 +224,104 @@ through on the bench and by a formal proof, and the design holds.
        a search checked against the model. The formal proof of the start
        handshake shows that no request is accepted once the fabric has seen
        it running, for ``hclk`` periods of 1.3 to 3 ``clk`` periods.
+       Release 1.2: the same run at six clock ratios (section 4).
+
+4 Findings on the change of release 1.2
+=======================================
+
+The change of the start and status crossing (specification, sections 10 and
+16) was reviewed before it was drawn, against the statement of work and the
+change alone. Two reviews worked concrete cases with their own timed
+simulations of the register file, the patched crossing and both reset
+synchronizers, whose first stages could resolve one edge late: every ratio
+class from ``hclk`` four times faster than ``clk`` to 35 times slower, each
+reset alone, both together or skewed, two compute resets close together, at
+the minimum lengths, landing in every cycle of the handshake. Neither found
+a wrong search, a double or lost request, a spurious DONE, or BUSY or CRESET
+left high. Both ran the same cases on release 1.1 and saw the same request
+started twice at ratios of 2.35 and above. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - DR-18
+     - A compute reset after the search's last report beat and before the
+       fabric has seen ``run`` fall: ``run`` and ``result_ok`` fall
+       together, and OK reads either value. With OK set, PERF can read the
+       compute domain's reset counters (nominal clocks: search ended OK,
+       ``rst_n`` 16 ns after ``run`` fell, DONE and OK set, PERF 0). The
+       window is eight ``clk`` cycles and up to three ``hclk`` cycles, about
+       30 ``clk`` cycles at a ratio of 10. Release 1.1 behaves the same.
+     - medium
+     - Specified, no change: interface section 5 gives the outcome for the
+       whole window. A fixed result would need the result and the counters
+       held in flops that the compute reset does not clear, 28 flops more.
+     - ``test=reset_after_accept`` steps the compute reset on past the fall
+       of ``run`` and accepts either OK there, with one DONE.
+   * - DR-19
+     - A fabric reset of four ``hclk`` cycles with ``hclk`` four times faster
+       than ``clk``: the watch accepts the withdrawn request up to three
+       ``clk`` cycles after it fell, and ``run`` reaches ``hclk`` after the
+       fabric has left reset. A START in the first cycles then takes the old
+       search as its own: no search for the new START, and DONE with the old
+       search's OK and figures (7 of 200 cases).
+     - medium
+     - ``hresetn`` must stay low for four ``hclk`` cycles and four ``clk``
+       cycles, whichever is longer, counted at the pin (specification
+       section 3.2, interface section 6). This is a minimum reset length,
+       not a bound on the clock ratio. Holding BUSY from a new level
+       ``start_seen | run`` crossed back to ``hclk`` would remove it, at the
+       cost of a flop, a synchronizer and BUSY falling after DONE.
+     - ``test=reset_after_accept`` at the fastest ratio; the formal harness
+       ``proof_ratio`` with ``hresetn`` at its minimum.
+   * - DR-20
+     - With ``hclk`` slower than about six ``clk`` periods, a compute reset
+       of minimum length with no request pending may never show as CRESET
+       (596 of 1,500 cases at a ratio of 13.7).
+     - medium
+     - Specified, no change: CRESET reads 1 for a compute reset that lasts
+       about three ``hclk`` cycles, and while a request is refused. No
+       outcome depends on seeing it: ``run`` falls, and a waiting request
+       holds ``in_reset`` high until it is answered.
+     - ``proof_ratio`` (no deadlock, no double acceptance at every ratio);
+       ``test=reset_after_accept`` at ratio 10.
+   * - DR-21
+     - The performance counters are captured when the fabric sees ``run``
+       fall. A compute reset at that edge can mix old and cleared bits.
+     - medium
+     - Specified, no change: PERF is valid while DONE and OK read 1 and no
+       compute reset came after the START (interface section 5).
+     - Not covered by a run: the race needs a reset within the capture's
+       setup window.
+   * - DR-22
+     - Cost. A refused request could be answered through ``run`` without
+       the ``refused`` flop and its synchronizer, and ``in_reset`` need not
+       wait a cycle after ``refused``.
+     - low
+     - Kept. Answered through ``run``, a request that the fabric had
+       already seen answered (the DR-17 case) raises BUSY again after its
+       DONE, without a START. The extra cycle orders the fall of
+       ``refused`` ahead of CRESET's at ``hclk``, so no new START can meet a
+       stale refusal, whatever the synchronizers do; it costs one gate.
+     - ``proof_ratio`` (DONE only for an outstanding request, no acceptance
+       after a refusal).
+   * - DR-23
+     - ``end_count`` wraps while ``run`` waits for the request to fall, so
+       ``run`` can fall up to eight ``clk`` cycles later than needed.
+     - low
+     - Accepted: the wait occurs only at ratios where the fabric has not yet
+       lowered the request, and costs at most eight cycles of BUSY.
+     - ``test=reset_after_accept`` at ratio 10.
+   * - DR-24
+     - A compute reset clears OVERRUN while DONE and OK stay set.
+     - low
+     - As specified: OVERRUN reports an overrun since the last acceptance
+       or compute reset (interface section 4.2).
+     - ``test=overrun``.
+

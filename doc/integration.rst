@@ -324,7 +324,8 @@ The two resets are listed below.
 =========================== ================================ ==================================
 Item                        ``rst_n`` (compute)              ``hresetn`` (fabric)
 =========================== ================================ ==================================
-Minimum low time            4 ``clk`` cycles (34.04 ns)      4 ``hclk`` cycles (80 ns)
+Minimum low time            4 ``clk`` cycles (34.04 ns)      4 ``hclk`` and 4 ``clk`` cycles,
+                                                             80 ns at the nominal clocks
 Domain leaves reset         second rising ``clk`` edge       second rising ``hclk`` edge
                             after the pin rises              after the pin rises
 Alone, it                   ends a running search at once,   returns the registers to their
@@ -353,12 +354,12 @@ instance reports are therefore counted from that beat. The chip must either
 release the compute reset so that this beat falls on a frame boundary of the
 sector-carrier, or correct the reported lags by the offset.
 
-The ``hclk`` period must stay under four ``clk`` periods (``hclk`` above
-29.4 MHz with ``clk`` at 117.5 MHz). The start crossing relies on it when a
-compute reset ends just after a search was accepted, and a slower ``hclk``
-can let the compute domain accept the same request twice (specification,
-section 3.1). Within that bound, a compute reset of at least its minimum
-length may end at any time after a START (design review, DR-17).
+Release 1.2 places no bound on the ratio of the two clock periods. A
+compute reset of at least its minimum length may end at any time after a
+START: the START then gives either one search or DONE with OK clear, never a
+second search (specification, section 10.4; design review, DR-17 to DR-24).
+``hresetn`` must stay low for at least four cycles of each clock, counted at
+the pin. Release 1.1 required an ``hclk`` period under four ``clk`` periods.
 
 6 Scan
 ======

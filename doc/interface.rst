@@ -129,7 +129,10 @@ DONE        a requested search has ended. Cleared by writing 1, by an accepted
 OK          the last search sent its whole report. Valid while DONE is set.
 OVERRUN     an overrun has occurred since the last search was accepted or the
             compute domain was reset.
-CRESET      the compute domain is in reset.
+CRESET      the compute domain is in reset, or has left it and not yet
+            seen the last request fall. A compute reset shorter than about
+            three ``hclk`` cycles may not show here when no request is
+            pending, which changes no outcome.
 =========== ===================================================================
 
 ``irq_done`` is high while DONE is set.
@@ -160,8 +163,8 @@ Case                                              Outcome
 ================================================= ==========================================================
 START while BUSY                                  ERROR; the running search and the registers are unchanged
 START while CRESET                                ERROR; no request is made
-START in the cycles before CRESET shows a         OKAY; the request waits and the search runs after the
-compute reset                                     compute reset ends
+START in the cycles before CRESET shows a         OKAY; either the search runs after the compute reset
+compute reset                                     ends, or DONE is set with OK clear and no search runs
 CODE, SEARCH or PILOT write while BUSY            ERROR; the register is unchanged
 STATUS write while BUSY                           OKAY; only DONE is affected
 START in the transfer after an accepted START     ERROR, because BUSY already reads 1
@@ -174,17 +177,20 @@ Overrun during an active search                   the search ends with no report
 Quarter completes while no search is active       nothing
 Samples while ``rst_n`` is low, or in the two     dropped; beat 0 is the first beat after the compute reset
 cycles after it rises
-Compute reset during a search                     the search ends at once; a report in progress is cut off
-                                                  with ``pk_tvalid`` low; DONE set with OK clear
+Compute reset during a search, or while its       the search ends at once, or does not start; a report in
+request waits                                     progress is cut off with ``pk_tvalid`` low; DONE set with
+                                                  OK clear; never a second search for the same START
 Compute reset while the report waits on           as above: ``pk_tvalid`` falls with the reset; the beat is
 ``pk_tready``                                     not sent again
-Compute reset within eight ``clk`` cycles after   the report was complete; DONE is set and OK may read
-the last report beat was accepted                 either value
+Compute reset after the last report beat was      the report was complete; DONE is set and OK may read
+accepted and before the fabric has seen ``run``   either value, and PERF may read the reset counters
+fall (eight ``clk`` and up to three ``hclk``
+cycles)
 Fabric reset during a search                      the search continues and sends its report; DONE is not
                                                   raised for it; BUSY reads 1 until it ends, so a new START
                                                   is refused until then
 Fabric reset within four ``clk`` cycles of the    no search starts, or the search runs as in the row above
-capture of a START
+capture of a START                                (BUSY reads 1 from the first cycle after the reset)
 Fabric reset during a transfer                    the transfer is abandoned; registers take their reset values
 Access in the first cycle after ``hresetn``       handled normally; a START is accepted if the compute domain
 rises (after its two synchronizer edges)          is idle and out of reset
@@ -195,7 +201,10 @@ Both resets together                              every register, flag and searc
 6 Reset lengths
 ===============
 
-``rst_n`` must stay low for at least 4 ``clk`` cycles and ``hresetn`` for at
-least 4 ``hclk`` cycles, with both clocks running. The fabric domain leaves
+``rst_n`` must stay low for at least 4 ``clk`` cycles, and ``hresetn`` for at
+least 4 ``hclk`` cycles and at least 4 ``clk`` cycles, whichever is longer,
+with both clocks running. Both lengths are counted at the pins. No other
+relation between the two clocks is required: any ratio of their periods is
+allowed. The fabric domain leaves
 reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and
 transfers before then are ignored.

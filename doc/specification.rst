@@ -109,11 +109,10 @@ The uncertainties are setup and hold. The clocks are asynchronous. Every path
 between them goes through a crossing of section 10 and is bounded by a
 maximum delay of one ``clk`` period.
 
-The ``hclk`` period must stay under four ``clk`` periods (``hclk`` above
-29.4 MHz with ``clk`` at 117.5 MHz). The start crossing relies on it when a
-compute reset ends just after a search was accepted: a slower ``hclk`` can
-let the compute domain accept the same request twice (design review,
-DR-17).
+The start and status crossing of section 10 holds for any ratio of the two
+periods. Release 1.1 required the ``hclk`` period to stay under four ``clk``
+periods (design review, DR-17). Release 1.2 removes that bound by the ECO of
+section 16.
 
 3.2 Resets
 ----------
@@ -132,10 +131,10 @@ Reset       Minimum low time          What it must cover
 =========== ========================= ==========================================
 ``rst_n``   4 ``clk`` cycles          two reset synchronizer stages, two cycles
                                       for the no-reset synchronizers to settle
-``hresetn`` 4 ``hclk`` cycles (80 ns) a start request caught in its 4-cycle
-                                      capture window reaches ``hclk`` as busy
-                                      (section 10.3) before the fabric leaves
-                                      reset
+``hresetn`` 4 ``hclk`` cycles and     a search accepted from a request that
+            4 ``clk`` cycles,         the reset withdrew reaches ``hclk`` as
+            whichever is longer       busy (section 10.4) before the fabric
+                                      leaves reset
 together    the longer of the two     power-up
 =========== ========================= ==========================================
 
@@ -630,6 +629,7 @@ configuration   ``hclk``      ``clk``      qualified, captured on the synchroniz
 ``result_ok``   ``clk``       ``hclk``     synchronizer, level
 ``overrun``     ``clk``       ``hclk``     synchronizer, level
 ``creset``      ``clk``       ``hclk``     synchronizer, compute domain in reset
+``refused``     ``clk``       ``hclk``     synchronizer, request refused after a compute reset
 performance     ``clk``       ``hclk``     qualified, captured when ``run`` falls
 =============== ============= ============ =============================================
 
@@ -638,33 +638,58 @@ performance     ``clk``       ``hclk``     qualified, captured when ``run`` fall
 
 An accepted START raises ``start_req`` in the ``hclk`` domain. The ``clk``
 domain accepts a request when it sees ``start_req`` high, has no search
-running, and has seen ``start_req`` low since its last acceptance or reset
-(after a compute reset a high request counts as new). It then captures the
-configuration and watches ``start_req`` for four more cycles. If the request
-stays high, the search starts and ``run`` rises. If it falls (a fabric reset),
-the capture is dropped and no search starts. The ``hclk`` domain lowers
-``start_req`` when it sees ``run`` high.
+running, and has seen ``start_req`` low since its last acceptance or its last
+reset. It then captures the configuration and watches ``start_req`` for four
+more cycles. If the request stays high, the search starts and ``run`` rises.
+If it falls (a fabric reset), the capture is dropped and no search starts.
+The ``hclk`` domain lowers ``start_req`` when it sees ``run`` high.
+
+``run`` falls no earlier than eight cycles after the search ends, and not
+before the ``clk`` domain has seen ``start_req`` low. The fabric has then seen
+``run`` high whatever the ratio of the clocks, so a search is never shorter
+than the fabric's view of it.
 
 10.3 End of a search
 --------------------
 
-The ``clk`` domain sets ``result_ok`` when the last report entry is accepted
-and lowers ``run`` eight cycles later. An overrun or a compute reset lowers
-``run`` with ``result_ok`` low. ``result_ok`` is cleared when the next search
-is accepted. The ``hclk`` domain raises DONE when it sees ``run`` fall after a
-search that it requested, and takes the performance counters at the same time.
+The ``clk`` domain sets ``result_ok`` when the last report entry is accepted.
+An overrun or a compute reset ends a search with ``result_ok`` low.
+``result_ok`` is cleared when the next search is accepted. The ``hclk`` domain
+raises DONE when it sees ``run`` fall after a search that it requested, and
+takes the performance counters at the same time. ``result_ok`` and the
+overrun flag change at least eight ``clk`` cycles before ``run`` falls, so
+the fabric sees their new values no later than the fall, at any clock ratio.
 
 10.4 Resets of one domain
 -------------------------
 
 No flop is cleared by the other domain's reset, and every crossing is a level
-that a reset of one side can only lower. A fabric reset alone therefore
-cannot start a search: the falling request either drops a capture or is
-ignored as the return phase of the handshake. A compute reset alone cannot
-raise DONE unless the ``hclk`` domain has requested a search that is still
-running, and then it reports that search as ended with no report. A search
-left running from before a fabric reset was not requested by the present
-``hclk`` state, so its end raises no DONE, whatever ends it.
+that a reset of one side can only lower.
+
+After a compute reset the ``clk`` domain cannot tell whether a request that is
+still high was accepted before the reset. It therefore refuses it. From the
+reset until it has seen ``start_req`` low, ``in_reset`` is high (CRESET reads
+1, and START gets ERROR). A request that it sees high in that time raises
+``refused``, which stays high until the request is seen low, and ``in_reset``
+falls one cycle after ``refused``. The ``hclk`` domain takes ``refused``, seen
+while its request is still high, as the answer to that request: it lowers
+``start_req`` and raises DONE with OK clear, as for a search that a compute
+reset ended. A request that had already been answered is low by then, so its
+refusal changes nothing in the ``hclk`` domain, and a request that rises after
+the ``clk`` domain has seen it low is accepted as usual. Every START therefore
+gives one search or one refusal, never two searches, and DONE for each.
+
+A fabric reset lowers ``start_req``. A capture in its watch window is dropped,
+or, if the request fell in the last cycles of the watch, the search runs
+without a DONE, since the present ``hclk`` state did not request it. BUSY reads
+1 while it runs, because ``hresetn`` stays low long enough for ``run`` to reach
+``hclk`` first (section 3.2): the watch can accept up to three ``clk`` cycles
+after the request falls, and ``run`` takes up to three ``hclk`` edges to
+cross, two of which the reset synchronizer covers. A search left running from
+before a fabric reset raises no DONE, whatever ends it.
+
+No bound on the ratio of the clock periods remains. The minimum reset lengths
+of section 3.2 are the only timing that the crossing asks of the system.
 
 11 Floorplan
 ============
@@ -963,3 +988,66 @@ are all timed as single-cycle paths of ``clk``.
 
 The testbench's workload run measures the largest segment work time and the
 largest transform time. The limits are 7,800 and 1,350 cycles.
+
+16 Engineering change of release 1.2
+====================================
+
+16.1 Scope
+----------
+
+Release 1.2 is release 1.1 (commit ed15043) with the start and status
+crossing of section 10 changed, as a functional ECO of the frozen layout. The
+RTL, testbench, constraints and flow of release 1.1 stay as they are, so that
+the same checkout rebuilds release 1.1. The change is held in patches
+(``eco/``) that the build applies to a copy. ``cfg_cdc`` changes and
+``ahb_regs`` does not. No port, register field or reset value changes.
+
+16.2 Expected size
+------------------
+
+The size of the change was estimated from the RTL before the ECO stage ran,
+and is listed below.
+
+=================================== ======== ====================================================
+Item                                Count    Registers or cells
+=================================== ======== ====================================================
+New flops                           3        ``refused`` and the two stages of its synchronizer
+Registers whose input cone changes  9        ``start_req``, ``run_state``, ``in_reset``, ``armed``,
+                                             ``run``, ``ending``, ``watching``, ``watch_count[1:0]``
+Clock gate whose enable changes     1        ``u_config_gate`` (the capture uses ``armed``)
+New gates                           about 20 the new cones, from the patched netlist
+Removed gates                       about 15 the replaced cones of the release 1.1 netlist
+Moved cells                         0        every cell of release 1.1 stays in place
+=================================== ======== ====================================================
+
+``armed`` keeps its flop. Its reset value changes from 1 to 0, which
+synthesis maps as an inverted storage in release 1.1 and a plain one in 1.2,
+so the flop's input cone and every cone that reads it change.
+
+16.3 Targets
+------------
+
+The ECO's sign-off holds the frozen-layout figures to the estimate above plus
+the allowances below. A trial of the ECO stage on a scratch copy measured 27
+cells added, 15 removed, none moved or resized and 96 nets rerouted
+(runs/eco-2.rst).
+
+=================== ====== =========================================================
+Figure              Limit  Made of
+=================== ====== =========================================================
+``cells_added``     37     20 gates and 3 flops, up to 4 tie cells and 10 hold buffers
+``cells_removed``   20     15 gates, and room for 5 repair buffers on the old cones
+``cells_resized``   5      repair on the new paths only
+``cells_moved``     0      no cell of release 1.1 may move
+``nets_rerouted``   150    about 50 changed nets, and their neighbours in the router
+=================== ====== =========================================================
+
+Fill and decap that give up their sites to the new cells, and the fill that
+closes the rows again, are not counted in these figures. The trial moved no
+decap: the new cells took 43 fill cells, and 58 fill cells closed the rows.
+
+Setup and hold must stay within 0.02 ns of release 1.1 in every mode: setup
+at least +0.92 ns (func, slow) and hold at least +0.108 ns (fast). The margin
+covers the parasitics of the rerouted neighbours, which the repair does not
+touch.
+
