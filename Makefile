@@ -30,6 +30,7 @@ include eco/eco.mk
 # Release 1.1 and its ECO (eco/eco.mk) are signed off side by side, each with
 # its own configuration, run folders and own checks.
 SIGNOFF_ARGS  ?=
+ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_SIDES  = average idle
 SIDE_CORES     = 2
 SIGNOFF_CORES_EACH ?= 6
@@ -53,7 +54,7 @@ signoff: gds check-power-sources eco-gds check-eco-frozen
 	    { signoff run signoff/nettle_pse_$$side.toml --only power --out build/signoff-$$side -j $(SIDE_CORES) \
 	          > build/signoff-$$side.log 2>&1; echo $$? > build/signoff-$$side.status; } & \
 	done; \
-	{ signoff run signoff/nettle_pse_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS) \
+	{ signoff run signoff/nettle_pse_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES_EACH) $(ECO_SIGNOFF_ARGS) \
 	      > build/signoff-eco.log 2>&1; echo $$? > build/signoff-eco.status; } & \
 	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
 	    echo $$? > build/signoff.status; wait

@@ -148,7 +148,7 @@ ci-eco: $(ECO_SRC_STAMP)
 
 # The free-ratio harness runs on the patched copy, and its DR-17 task on the
 # frozen crossing of rtl/, where it must fail on the acceptance after an
-# answer. Each task's verdict line is required.
+# answer. Every task must end with status 0, its expected result.
 ECO_PROOF_DIR = $(abspath $(ECO_DIR)/proofs)
 ECO_PROOF_SRC = $(abspath $(ECO_SRC))
 
@@ -162,10 +162,9 @@ eco-proofs: $(ECO_SRC_STAMP)
 	cd $(ECO_PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby | grep -E '^(ratio|fixed)_')"; \
 	    sby -j 4 -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
 	    for task in $$tasks; do \
-	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\([A-Z]*\).*/\1/'); \
-	        echo "$$task $${result:-MISSING}"; test -n "$$result" || status=1; \
+	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\(.*\)).*/\1/'); \
+	        echo "$$task $${result:-MISSING}"; case "$$result" in *"rc=0"*) ;; *) status=1 ;; esac; \
 	    done; \
 	    grep -q "failed assertion proof_ratio.*accept_unanswered" cfg_cdc_proof_ratio_release/logfile.txt \
 	        || { echo "ratio_release did not fail on accept_unanswered"; status=1; }; \
-	    grep -q "DONE (PASS" cfg_cdc_proof_ratio_release/logfile.txt || status=1; \
 	    exit $$status
