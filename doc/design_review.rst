@@ -262,8 +262,9 @@ started twice at ratios of 2.35 and above. The findings are listed below.
      - Specified, no change: interface section 5 gives the outcome for the
        whole window. A fixed result would need the result and the counters
        held in flops that the compute reset does not clear, 28 flops more.
-     - ``test=reset_after_accept`` steps the compute reset on past the fall
-       of ``run`` and accepts either OK there, with one DONE.
+     - ``test=compute_reset`` at the nominal clocks only. The steps of
+       ``test=reset_after_accept`` end once the compute domain has seen the
+       request fall, so the window is not stepped at the other ratios.
    * - DR-19
      - A fabric reset of four ``hclk`` cycles with ``hclk`` four times faster
        than ``clk``: the watch accepts the withdrawn request up to three
@@ -278,8 +279,10 @@ started twice at ratios of 2.35 and above. The findings are listed below.
        not a bound on the clock ratio. Holding BUSY from a new level
        ``start_seen | run`` crossed back to ``hclk`` would remove it, at the
        cost of a flop, a synchronizer and BUSY falling after DONE.
-     - ``test=reset_after_accept`` at the fastest ratio; the formal harness
-       ``proof_ratio`` with ``hresetn`` at its minimum.
+     - The formal harness ``proof_ratio`` with ``hresetn`` at its minimum,
+       proved at ``hclk`` periods down to a third of ``clk``'s;
+       ``test=reset_after_accept`` at ratio 0.7, where four ``hclk`` cycles
+       alone would still suffice (they fail below about 0.5).
    * - DR-20
      - With ``hclk`` slower than about six ``clk`` periods, a compute reset
        of minimum length with no request pending may never show as CRESET
@@ -325,3 +328,26 @@ started twice at ratios of 2.35 and above. The findings are listed below.
        or compute reset (interface section 4.2).
      - ``test=overrun``.
 
+
+The tests of the change were also run once on the frozen crossing of
+release 1.1, to see them fail there. ``test=reset_after_accept`` at six
+ratios passes at 0.70, 1.03, 2.35 and 3.5 and fails in the compute-reset
+sweeps at 4.5 and 10.2, in 38 steps (the bench stops at its twentieth
+error), with the double acceptance of DR-17::
+
+    BENCH FAIL reset_after_accept: hclk 38.30 ns, compute reset, START 1.11 ns after clk, reset at 77.00 ns: STATUS 00000003 after a compute reset, DONE alone expected at 682760.5 ns
+    BENCH FAIL reset_after_accept: hclk 38.30 ns, compute reset, START 1.11 ns after clk, reset at 77.00 ns: STATUS 00000001 with no START pending at 682913.7 ns
+
+STATUS 3 is DONE for the search that the reset ended with BUSY from a
+second search of the same request, and STATUS 1 that search running with no
+START. The proof task ``ratio_release`` fails on the same crossing with an
+acceptance after the answer, at an ``hclk`` period of four ``clk`` periods.
+
+The free-ratio proofs (``make eco-proofs``) prove every property of
+``proof_ratio`` without a depth bound at 14 fixed ratios from a third to ten
+``clk`` periods, with the phase free, and seven of the nine at every ratio
+and jitter at once. The two others, no acceptance after an answer and no
+refusal without a compute reset, fail when ``hclk`` pauses for several
+``clk`` cycles around a reset, which a running clock of fixed period does
+not do. Between the 14 ratios and above ten they hold only to a depth of
+150 steps.
