@@ -140,7 +140,8 @@ proc old_root {driver loads} {
 }
 
 # A new load joins the root, or the nearest branch with room on a wide net.
-# A clock pin joins a leaf of the tree, a net that drives more than buffers.
+# A clock pin joins a leaf of the tree that drives flops only: a leaf that
+# feeds a clock gate arrives early by the gated branch below it.
 proc pick_branch {root x y limit {leaf 0}} {
     if {!$leaf && [input_loads $root] < $limit} {
         return $root
@@ -151,12 +152,16 @@ proc pick_branch {root x y limit {leaf 0}} {
         if {[input_loads $net] >= $limit} continue
         if {$leaf} {
             set sinks 0
+            set others 0
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && ![is_buffer [[$iterm getInst] getMaster]]} {
+                if {![$iterm isInputSignal]} continue
+                if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
                     incr sinks
+                } else {
+                    incr others
                 }
             }
-            if {$sinks == 0} continue
+            if {$sinks == 0 || $others > 0} continue
         }
         lassign [net_location $net] nx ny
         set distance [expr {abs($nx - $x) + abs($ny - $y)}]
