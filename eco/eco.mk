@@ -168,3 +168,10 @@ eco-proofs: $(ECO_SRC_STAMP)
 	    grep -q "failed assertion proof_ratio.*accept_unanswered" cfg_cdc_proof_ratio_release/logfile.txt \
 	        || { echo "ratio_release did not fail on accept_unanswered"; status=1; }; \
 	    exit $$status
+
+# Picture of release 1.2's routed layout
+.PHONY: eco-layout-image
+eco-layout-image: $(ECO_FINAL_STAMP)
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
+	    > $(ECO_FLOW)/logs/6_layout_image.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/6_layout_image.log; exit 1; }
