@@ -10,12 +10,18 @@ The chip holds four instances of the path searcher macro ``nettle_pse``, one
 for each sector-carrier, in the strip between the antenna sample distributor
 (north) and the rake finger allocator (south). Each instance is the same flat
 hard macro of 3,273.81 x 1,091.27 um on IHP SG13G2, with its own clocks,
-resets, register port and scan chains. The figures below come from run
-release-1.1, the release judged from a clean checkout of commit ed15043:
-its whole sign-off, its drop run with the stripes fed at their ends, its
-power runs over the whole workload and the idle window, the project's own
-checks and the views written from the layout that the sign-off judged. A figure from any other run names
-that run.
+resets, register port and scan chains.
+
+Release 1.2 is release 1.1 with the start and status crossing changed by a
+functional ECO of its final layout (specification, section 16). The ECO
+added 25 cells beside the crossing on sites of fill and moved none, so the
+outline, pins, power grid, clock trees and every figure of placement, power
+and drop below are those of release 1.1, and the ECO's sign-off in run
+release-1.2 read them again within its recorded margins. The figures below
+come from run release-1.1, the release judged from a clean checkout of
+commit ed15043, except where release 1.2 changed them: the resets of section
+5, the scan chains of section 6 and the views of section 8, which come from
+run release-1.2. A figure from any other run names that run.
 
 1 Placement
 ===========
@@ -370,19 +376,21 @@ serpentine through vertical strips 100 um wide, from west to east, and cut into
 chains of equal length, so that chain 0 covers the west end of the ``clk``
 flops and chain 6 their east end. No chain mixes clocks, so no lockup latches
 are needed, and no chain ends on a synchronizer stage. The chains are listed
-below with their lengths from the scan shift check of run release-1.1.
+below with their lengths from the scan shift check of the ECO in run
+release-1.2. The ECO added ``refused`` to chain 1 and the two stages of its
+synchronizer to chain 7.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Input            Output
 ===== ======== ======= ================ =================
 0     ``clk``  628     ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  629     ``scan_in[1]``   ``scan_out[1]``
+1     ``clk``  630     ``scan_in[1]``   ``scan_out[1]``
 2     ``clk``  628     ``scan_in[2]``   ``scan_out[2]``
 3     ``clk``  629     ``scan_in[3]``   ``scan_out[3]``
 4     ``clk``  628     ``scan_in[4]``   ``scan_out[4]``
 5     ``clk``  629     ``scan_in[5]``   ``scan_out[5]``
 6     ``clk``  629     ``scan_in[6]``   ``scan_out[6]``
-7     ``hclk`` 96      ``scan_in[7]``   ``scan_out[7]``
+7     ``hclk`` 98      ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ======= ================ =================
 
 The chains shift at 25 MHz (40 ns) on both clock pins. The scan ports have 8
@@ -447,8 +455,10 @@ should be read against these margins.
 8 Views
 =======
 
-The hand-off views of run release-1.1 are listed below. They were written
-from the final layout that its sign-off judged.
+The hand-off views of release 1.2 are listed below. They were written in run
+release-1.2 from the ECO's final layout that its sign-off judged, with the
+patched constraints (``make eco-views``). The abstract is byte for byte that
+of release 1.1, so the pin table of section 2 is unchanged.
 
 =========================== =================================== ================= ================
 View                        Files                               Corners           Modes
@@ -465,8 +475,8 @@ Constraints                 ``nettle_pse_func.sdc``,            all             
                             ``nettle_pse_shift.sdc``
 =========================== =================================== ================= ================
 
-The GDS has the bytes that the sign-off of run release-1.1 judged (SHA-256
-``32722052585d02f3...``). The netlist holds the decap cells and antenna
+The GDS has the bytes that the ECO's sign-off of run release-1.2 judged
+(SHA-256 ``3d1b48baa337a770...``). The netlist holds the decap cells and antenna
 diodes but no plain filler. The abstract gives every signal pin its gate area
 and diffusion area, each equal to the total over the cell pins on its net.
 Each of the 66 inputs that reach a gate carries an antenna diode beside every
@@ -499,13 +509,13 @@ uW at fast).
 Corner Leakage (uW) ``clk`` energy     ``hclk`` energy
                     (pJ per cycle)     (pJ per cycle)
 ====== ============ ================== ==================
-slow   66.17        334.8              4.59
-typ    81.19        405.4              5.80
-fast   287.5        510.6              7.15
+slow   66.18        334.9              4.68
+typ    81.19        405.5              5.92
+fast   287.6        510.6              7.30
 ====== ============ ================== ==================
 
-At the typical corner the views give 48.01 mW at the sustained load against
-the sign-off's 48.34 mW, within 3% as the views' check requires. A top that
+At the typical corner the views give 48.02 mW at the sustained load against
+the ECO's sign-off's 48.35 mW, within 3% as the views' check requires. A top that
 budgets the idle state reads 3.74 mW from section 3, not from the models.
 
 The views have the known limits below.
