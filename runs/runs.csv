@@ -30,5 +30,5 @@ density-2,2026-12-24,d889246,kit density deck on the 1.1 layout (11 minimum rule
 antenna-3,2026-12-24,d889246,stricter antenna deck on the 1.1 layout (0 markers),n/a,n/a,n/a,0,0,n/a
 release-1.1,2026-12-24,ed15043,clean clone: make signoff (SIGNOFF PASS) and make views and --release (SIGNOFF PASS),0.940,0.000,0.128,0,0,1631888
 eco-2,2026-12-24,uncommitted,trial of the functional ECO on release 1.1's final database (frozen 27 added 15 removed 0 moved 96 rerouted),0.940,0.000,0.128,0,0,n/a
-eco-3,2026-12-24,a3c9715,signed-off ECO of the start crossing (frozen 25 added 15 removed 0 moved 96 rerouted; hclk skew 0.048),0.940,0.000,0.128,0,0,1631888
-release-1.2,2026-12-24,a3c9715,clean clone: make signoff (SIGNOFF PASS on 1.1 and the ECO) and make eco-views and --release (SIGNOFF PASS),0.940,0.000,0.128,0,0,1631888
+eco-3,2026-12-24,a3c9715,signed-off ECO of the start crossing (frozen 25 added 15 removed 0 moved 96 rerouted; hclk skew 0.048),0.940,0.000,0.128,0,0,1632167
+release-1.2,2026-12-24,a3c9715,clean clone: make signoff (SIGNOFF PASS on 1.1 and the ECO) and make eco-views and --release (SIGNOFF PASS),0.940,0.000,0.128,0,0,1632167
