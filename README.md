@@ -29,12 +29,14 @@ frozen layout and the ECO's targets among them), and the project's own checks
 passed on both layouts. `make eco-views` built the hand-off views from the
 ECO's database and passed all 26 of its checks, and `signoff run
 signoff/nettle_pse_eco.toml --release` gave **SIGNOFF PASS** with nothing
-open (`runs/release-1.2.rst`). `signoff/pending` is empty. The block is
+open (`runs/release-1.2.rst`). No item is pending (there is no
+`signoff/pending` list). The block is
 signed off at these figures.
 
-Release 1.1 (commit ed15043) is the frozen base: its RTL, bench,
-constraints and flow are unchanged, the same checkout rebuilds and signs it
-off, and the change lives in patches under `eco/` that the build applies to a
+Release 1.1 (commit ed15043) is the frozen base: its RTL, bench and
+constraints are unchanged, the flow only gained the ECO's session script
+and a setting of the views' constraint folder that leaves release 1.1's
+views as they were, the same checkout rebuilds and signs it off, and the change lives in patches under `eco/` that the build applies to a
 copy (`eco/eco.mk`). Release 1.0 is commit 5b6e933. Commits after
 a3c9715 change only records, documents, the layout picture and its make
 target.
