@@ -26,16 +26,12 @@ include eco/eco.mk
 # target fails the run. Each command's status waits in a file, so that make -n
 # never starts it. SIGNOFF_ARGS adds options, such as --record after a change
 # of the figures.
-#
-# Release 1.1 and its ECO (eco/eco.mk) are signed off side by side, each with
-# its own configuration, run folders and own checks.
 SIGNOFF_ARGS  ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_SIDES  = average idle
 SIDE_CORES     = 2
-SIGNOFF_CORES_EACH ?= 6
+SIGNOFF_CORES_EACH ?= 10
 
-SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES)) signoff-eco signoff-eco-end-feed
+SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES))
 
 # $(call end_feed,CONFIG,RUN,CURRENTS): the end-feed drop and its currents.
 end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNOFF_CORES_EACH) \
@@ -45,22 +41,16 @@ end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNO
         || echo "the run $(2) left no currents, so its current-density fault cannot run"; }
 
 .PHONY: signoff
-signoff: gds check-power-sources eco-gds check-eco-frozen
+signoff: gds check-power-sources
 	mkdir -p build
-	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed) & \
-	$(call end_feed,nettle_pse_eco_end_feed,signoff-eco-end-feed,build/own-eco/currents-end-feed) & \
-	wait
+	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed)
 	for side in $(SIGNOFF_SIDES); do \
 	    { signoff run signoff/nettle_pse_$$side.toml --only power --out build/signoff-$$side -j $(SIDE_CORES) \
 	          > build/signoff-$$side.log 2>&1; echo $$? > build/signoff-$$side.status; } & \
 	done; \
-	{ signoff run signoff/nettle_pse_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES_EACH) $(ECO_SIGNOFF_ARGS) \
-	      > build/signoff-eco.log 2>&1; echo $$? > build/signoff-eco.status; } & \
 	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
 	    echo $$? > build/signoff.status; wait
 	for side in $(SIGNOFF_SIDES); do tail -n 3 build/signoff-$$side.log; done
-	tail -n 40 build/signoff-eco.log
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS)
 	status=0; for run in $(SIGNOFF_RUNS); do \
 	    status=$$(( status | $$(cat build/$$run.status) )); done; exit $$status

@@ -1,12 +1,13 @@
 # =============================================================================
-# eco.mk : functional ECO of the start crossing on the frozen layout
+# eco.mk : functional ECO of a late change on the final layout
 # =============================================================================
 
-# Release 1.1's sources stay as they are. The patches below are applied to a
-# copy in the build folder, the copy is synthesized with the frozen settings,
-# and its changed registers' cones are copied into a saved copy of the final
-# database of release 1.1.
-ECO_PATCHES  ?= eco/rtl.patch eco/constraints.patch eco/bench.patch eco/proof.patch
+# The released sources stay as they are. The patches named by ECO_PATCHES are
+# applied to a copy in the build folder, the copy is synthesized with the
+# frozen settings, and its changed registers' cones are copied into a saved
+# copy of the final database (specification, section 16). No patch is
+# pending, so the targets stop until one is named.
+ECO_PATCHES  ?=
 ECO_DIR       = build/eco
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW      = $(abspath $(ECO_DIR)/flow)
@@ -17,9 +18,10 @@ ECO_TB_FILES  = $(wildcard tb/*.sv tb/*.sby)
 ECO_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 ECO_SDC_DIR   = $(ECO_SRC)/constraints
 
-# Hold is repaired on the new paths only. Release 1.1 reads +0.128 ns of hold
-# at the fast corner, so a margin of 0.11 ns leaves its own paths untouched.
-ECO_REPAIR_HOLD_MARGIN ?= 0.11
+# Hold is repaired on the new paths only. The margin must stay under the
+# final layout's hold slack at the fast corner, so that its own paths are
+# left untouched.
+ECO_REPAIR_HOLD_MARGIN ?= 0.09
 
 ECO_SRC_KEY    := $(call key,eco-src,$(RTL_FILES) $(ECO_TB_FILES) $(ECO_SDC_FILES) $(ECO_PATCHES))
 ECO_SYNTH_KEY  := $(call key,$(ECO_SRC_KEY),tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc)
@@ -33,7 +35,7 @@ ECO_PATCH_STAMP  := $(ECO_STAMPS)/patch.$(ECO_PATCH_KEY)
 ECO_LAYOUT_STAMP := $(ECO_STAMPS)/layout.$(ECO_LAYOUT_KEY)
 ECO_FINAL_STAMP  := $(ECO_STAMPS)/final.$(ECO_FINAL_KEY)
 
-# Release 1.1's final stamp, named here so that a sub-make that points the
+# The final stamp of the base layout, named here so that a sub-make that points the
 # views at the ECO's results still finds it.
 ECO_BASE_STAMP   := $(STAMPS)/final.$(FINAL_KEY)
 ECO_BASE_RESULTS := $(FLOW_OUT)/results
@@ -60,6 +62,7 @@ eco-layout: $(ECO_LAYOUT_STAMP)
 eco-gds: $(ECO_FINAL_STAMP)
 
 $(ECO_SRC_STAMP):
+	@test -n "$(strip $(ECO_PATCHES))" || { echo "ECO_PATCHES names no patch"; exit 1; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) $(ECO_STAMPS)
 	cp -r rtl tb constraints $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -71,8 +74,8 @@ $(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
 	$(call synthesize,$(ECO_FLOW)/synth,$(abspath $(ECO_RTL_FILES)))
 	touch $@
 
-# The start is a saved copy of release 1.1's final database, filled and
-# repaired, with the constraints that it was closed with.
+# The start is a saved copy of the final database, filled and repaired, with
+# the constraints that it was closed with.
 $(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(ECO_BASE_STAMP)
 	rm -f $(ECO_STAMPS)/patch.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
 	rm -rf $(ECO_DIR)/start $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/start $(ECO_DIR)/patch
@@ -106,72 +109,28 @@ $(ECO_FINAL_STAMP): $(ECO_LAYOUT_STAMP)
 # Frozen table and hand-off views
 # -----------------------------------------------------------------------------
 
-# The frozen table of the ECO's sign-off is written from the stage's change
-# log, and the committed one must be current.
-ECO_FROZEN = signoff/nettle_pse_eco_frozen.toml
+# The frozen table of the ECO's sign-off configuration is written from the
+# stage's change log.
+ECO_FROZEN ?= build/eco/frozen.toml
 
-.PHONY: eco-frozen check-eco-frozen eco-views
+.PHONY: eco-frozen eco-views eco-own-checks
 
 eco-frozen: $(ECO_FINAL_STAMP)
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FLOW)/reports/7_eco_changes.tsv --start $(ECO_DIR)/start/6_final.def \
 	    --output $(ECO_FROZEN)
 
-check-eco-frozen: $(ECO_FINAL_STAMP)
-	$(PYTHON) scripts/eco_frozen.py $(ECO_FLOW)/reports/7_eco_changes.tsv --start $(ECO_DIR)/start/6_final.def \
-	    --output $(ECO_FROZEN) --check
+# The views of the ECO's layout are timed with the patched constraints and
+# powered from the ECO's sign-off run.
+ECO_SIGNOFF ?= build/signoff-eco
 
-# Release 1.2 hands off the ECO's layout, timed with the patched constraints
-# and powered from the ECO's sign-off run.
 eco-views: $(ECO_FINAL_STAMP)
 	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_FINAL_STAMP) \
-	    VIEWS_SIGNOFF=build/signoff-eco VIEWS_SDC_DIR=$(ECO_SDC_DIR)
+	    VIEWS_SIGNOFF=$(ECO_SIGNOFF) VIEWS_SDC_DIR=$(ECO_SDC_DIR)
 
-# The own checks of the ECO's layout, with release 1.1's placed DEF for the
+# The own checks of the ECO's layout, with the base's placed DEF for the
 # clock-tree fault and the ECO's drop runs for the current density.
 ECO_OWN_ARGS = OWN_RESULTS=$(ECO_RESULTS) OWN_BUILD=build/own-eco PLACED_DEF=$(ECO_BASE_RESULTS)/3_place.def \
-               OWN_IR_DIRS="build/signoff-eco/ir build/signoff-eco-end-feed/ir"
+               OWN_IR_DIRS="$(ECO_SIGNOFF)/ir $(ECO_SIGNOFF)-end-feed/ir"
 
-.PHONY: eco-own-checks ci-eco
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS)
-
-# Continuous integration also runs the patched copy's bench with coverage and
-# mutants.
-ci: ci-eco
-ci-eco: $(ECO_SRC_STAMP)
-	signoff run signoff/nettle_pse_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco \
-	    -j $(SIGNOFF_CORES)
-
-# -----------------------------------------------------------------------------
-# Proofs of the patched crossing
-# -----------------------------------------------------------------------------
-
-# The free-ratio harness runs on the patched copy, and its DR-17 task on the
-# frozen crossing of rtl/, where it must fail on the acceptance after an
-# answer. Every task must end with status 0, its expected result.
-ECO_PROOF_DIR = $(abspath $(ECO_DIR)/proofs)
-ECO_PROOF_SRC = $(abspath $(ECO_SRC))
-
-.PHONY: eco-proofs
-proofs: eco-proofs
-eco-proofs: $(ECO_SRC_STAMP)
-	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
-	sed 's|^\.\./rtl/|$(ECO_PROOF_SRC)/rtl/|; s|^cfg_cdc_proof\.sv$$|$(ECO_PROOF_SRC)/tb/cfg_cdc_proof.sv|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(ECO_PROOF_SRC)/tb/sync_2ff_formal.sv|' \
-	    $(ECO_SRC)/tb/cfg_cdc_proof.sby > $(ECO_PROOF_DIR)/cfg_cdc_proof.sby
-	cp rtl/cfg_cdc.sv $(ECO_PROOF_DIR)/cfg_cdc_release.sv
-	cd $(ECO_PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby | grep -E '^(ratio|fixed)_')"; \
-	    sby -j 4 -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
-	    for task in $$tasks; do \
-	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\(.*\)).*/\1/'); \
-	        echo "$$task $${result:-MISSING}"; case "$$result" in *"rc=0"*) ;; *) status=1 ;; esac; \
-	    done; \
-	    grep -q "failed assertion proof_ratio.*accept_unanswered" cfg_cdc_proof_ratio_release/logfile.txt \
-	        || { echo "ratio_release did not fail on accept_unanswered"; status=1; }; \
-	    exit $$status
-
-# Picture of release 1.2's routed layout
-.PHONY: eco-layout-image
-eco-layout-image: $(ECO_FINAL_STAMP)
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(ECO_RESULTS)/6_final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
-	    > $(ECO_FLOW)/logs/6_layout_image.log 2>&1 || { tail -30 $(ECO_FLOW)/logs/6_layout_image.log; exit 1; }

@@ -67,20 +67,20 @@ ci: cases-current
 # Proofs of the start crossing
 # -----------------------------------------------------------------------------
 
-# Mutants 7 and 28 of the sign-off draw, and the compute reset just after a
-# search was accepted (design review, DR-17). short_reset is expected to fail.
-PROOF_TASKS = report scan tag start short_reset reach
-
-# The proofs run on a copy of the job in the build folder, where the tool
-# also keeps its status database.
-PROOF_DIR = $(abspath build/proofs)
+# Mutants 7 and 28 of the sign-off draw, the start handshake at fixed and
+# free clock ratios, and cases to reach. short_reset is expected to fail, and
+# every task must end with status 0, its expected result.
+PROOF_DIR  = $(abspath build/proofs)
+PROOF_JOBS = 4
 
 .PHONY: proofs
 proofs:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
-	sed 's|^\.\./rtl/|$(abspath rtl)/|; s|^cfg_cdc_proof\.sv$$|$(abspath tb/cfg_cdc_proof.sv)|' \
+	sed 's|^\.\./rtl/|$(abspath rtl)/|; s|^cfg_cdc_proof\.sv$$|$(abspath tb/cfg_cdc_proof.sv)|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(abspath tb/sync_2ff_formal.sv)|' \
 	    tb/cfg_cdc_proof.sby > $(PROOF_DIR)/cfg_cdc_proof.sby
-	cd $(PROOF_DIR) && for task in $(PROOF_TASKS); do \
-	    sby -f cfg_cdc_proof.sby $$task > $$task.log 2>&1 || { tail -20 $$task.log; exit 1; }; \
-	    grep -h "DONE (" $$task.log | tail -n 1; \
-	done
+	cd $(PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby)"; \
+	    sby -j $(PROOF_JOBS) -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
+	    for task in $$tasks; do \
+	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\(.*\)).*/\1/'); \
+	        echo "$$task $${result:-MISSING}"; case "$$result" in *"rc=0"*) ;; *) status=1 ;; esac; \
+	    done; exit $$status
