@@ -340,10 +340,14 @@ error), with the double acceptance of DR-17::
 
 STATUS 3 is DONE for the search that the reset ended with BUSY from a
 second search of the same request, and STATUS 1 that search running with no
-START. The proof task ``ratio_release`` fails on the same crossing with an
-acceptance after the answer, at an ``hclk`` period of four ``clk`` periods.
+START. The proof task ``ratio_release`` failed on the same crossing with an
+acceptance after the answer, at an ``hclk`` period of four ``clk`` periods
+(run release-1.2). That task read release 1.1's crossing from the history,
+and it was removed when release 1.3 took the patched crossing into the main
+sources, so it can no longer run.
 
-The free-ratio proofs (``make eco-proofs``) prove every property of
+The free-ratio proofs (``make proofs`` from release 1.3, ``make eco-proofs``
+in release 1.2) prove every property of
 ``proof_ratio`` without a depth bound at 14 fixed ratios from a third to ten
 ``clk`` periods, with the phase free, and seven of the nine at every ratio
 and jitter at once. The two others, no acceptance after an answer and no

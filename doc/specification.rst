@@ -995,12 +995,20 @@ largest transform time. The limits are 7,800 and 1,350 cycles.
 16.1 Scope
 ----------
 
-Release 1.2 is release 1.1 (commit ed15043) with the start and status
-crossing of section 10 changed, as a functional ECO of the frozen layout. The
-RTL, testbench, constraints and flow of release 1.1 stay as they are, so that
-the same checkout rebuilds release 1.1. The change is held in patches
-(``eco/``) that the build applies to a copy. ``cfg_cdc`` changes and
-``ahb_regs`` does not. No port, register field or reset value changes.
+Release 1.2 was release 1.1 (commit ed15043) with the start and status
+crossing of section 10 changed, as a functional ECO of the frozen layout.
+The change was held in patches that the build applied to a copy, so that
+the same checkout rebuilt release 1.1. ``cfg_cdc`` changed and ``ahb_regs``
+did not. No port, register field or reset value changed.
+
+From release 1.3 on, the patched RTL, bench, proofs and constraints are the
+main sources, and the layout is built from them by the normal flow. The
+functional-ECO stage stays in ``eco/eco.mk``, ``flow/eco_functional.tcl`` and
+``scripts/eco_patch.py`` for the next late change. It applies the patches
+named by ``ECO_PATCHES`` to a copy, synthesizes the copy, copies the changed
+registers' input cones into a saved copy of the final database, and writes
+the frozen table of the ECO's sign-off configuration (``make eco-frozen``).
+Releases 1.1 and 1.2 are rebuilt from their own commits.
 
 16.2 Expected size
 ------------------

@@ -33,13 +33,14 @@ open (`runs/release-1.2.rst`). No item is pending (there is no
 `signoff/pending` list). The block is
 signed off at these figures.
 
-Release 1.1 (commit ed15043) is the frozen base: its RTL, bench and
-constraints are unchanged, the flow only gained the ECO's session script
-and a setting of the views' constraint folder that leaves release 1.1's
-views as they were, the same checkout rebuilds and signs it off, and the change lives in patches under `eco/` that the build applies to a
-copy (`eco/eco.mk`). Release 1.0 is commit 5b6e933. Commits after
-a3c9715 change only records, documents, the layout picture and its make
-target.
+Releases 1.2 (commit a3c9715), 1.1 (commit ed15043) and 1.0 (commit 5b6e933)
+stay at their commits, whose checkouts rebuild and sign off their layouts.
+Their bench predates the locked bench of the sign-off, so `signoff lock`
+fails on those checkouts. After release 1.2 the main sources hold its design:
+the ECO's patches are folded into the RTL, bench, proofs and constraints, the
+sign-off's crossing list names the new synchronized crossing, and `make
+signoff` builds and signs off one design from RTL. The functional-ECO stage
+stays in `eco/eco.mk` for a later change (specification, section 16.1).
 
 ## Targets and results
 
@@ -53,7 +54,7 @@ release-1.1 again.
 | Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= 0 (closure aim +1.0 ns) | +0.940 ns (`func`); +26.14 ns (`shift`) | sign-off slack |
 | Hold at the fast corner | slack >= 0 (closure aim +0.1 ns) | +0.128 ns in both modes | sign-off slack |
 | ECO of the start crossing | frozen layout; cells added <= 37, removed <= 20, resized <= 5, moved 0, nets rerouted <= 150; setup >= +0.92 ns, hold >= +0.108 ns (specification, section 16.3) | 25 added, 15 removed, 0 resized, 0 moved, 96 nets rerouted; setup +0.940 ns, hold +0.128 ns | sign-off frozen and goals, `runs/eco-3.rst` |
-| Clock ratio of `hclk` to `clk` | any (release 1.1: `hclk` period under 4 `clk` periods) | no bound; proved at 14 ratios from 1/3 to 10, bounded from 1/3 to 30 | `make eco-proofs`, bench `test=reset_after_accept` at 6 ratios |
+| Clock ratio of `hclk` to `clk` | any (release 1.1: `hclk` period under 4 `clk` periods) | no bound; proved at 14 ratios from 1/3 to 10, bounded from 1/3 to 30 | `make proofs` (`make eco-proofs` in run release-1.2), bench `test=reset_after_accept` at 6 ratios |
 | Fabric clock and scan shift (`func`, `shift`) | 20 ns, 40 ns | met in both modes | sign-off slack |
 | Clock-tree transition, every pin, both modes | <= 0.150 ns (specification, section 13) | 0.147 ns slow, 0.067 ns fast | own clock-slew check, `runs/cts-3.rst` |
 | SRAM clock advance, slow corner | 0.3 to 0.8 ns | 0.515 to 0.550 ns | own clock-tree check, `runs/cts-3.rst` |
@@ -152,19 +153,17 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model cases, bench with mutants on release 1.1 and on the patched copy, flow through global placement, equivalence, early sign-off, floorplan check, memory port check |
+| `make ci` | the test command of CI: model cases, bench with coverage and mutants, flow through global placement, equivalence, early sign-off, floorplan check, memory port check |
 | `make model` | reference model self-test and regeneration of `tests/cases/` |
 | `make bench` | the testbench on the RTL under the sign-off command |
 | `make place`, `make gds` | the layout to detailed placement, or to GDS |
 | `make eco` | the layout to the repaired routed database and its fill |
 | `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty per mode and corner, SPEF per corner, netlist, SDC per mode (after `make signoff`) |
-| `make signoff` | release 1.1 and its ECO to GDS, the drop with the stripes fed at their ends on both, the whole sign-off of both side by side with the whole-run and idle power beside them, and the project's own checks on both layouts |
-| `make eco-gds` | the ECO of release 1.2 on release 1.1's final database (`eco/eco.mk`) |
-| `make eco-views` | the hand-off views of release 1.2, from the ECO's database (after `make signoff`) |
-| `make eco-proofs` | free-ratio proofs of the patched crossing, and the DR-17 failure on release 1.1's |
+| `make signoff` | the layout to GDS, the drop with the stripes fed at their ends, the whole sign-off with the whole-run and idle power beside it, and the project's own checks |
+| `make eco-gds ECO_PATCHES=...` | a functional ECO of the final database from patches of the sources (`eco/eco.mk`) |
 | `make antenna-strict` | the final GDS against the stricter antenna deck |
 | `make sram-window` | the SRAM clock advance that the SRAM paths allow, at both corners |
-| `make proofs` | formal runs of the start crossing (SymbiYosys), with `make eco-proofs` |
+| `make proofs` | formal runs of the start crossing (SymbiYosys), at fixed and free clock ratios |
 | `make port-check` | the bench's check of the memory port enables, built on its own |
 | `make density-report` | the kit's density rules on the final GDS, as a report for the top's fill |
 
