@@ -32,3 +32,4 @@ release-1.1,2026-12-24,ed15043,clean clone: make signoff (SIGNOFF PASS) and make
 eco-2,2026-12-24,uncommitted,trial of the functional ECO on release 1.1's final database (frozen 27 added 15 removed 0 moved 96 rerouted),0.940,0.000,0.128,0,0,n/a
 eco-3,2026-12-24,a3c9715,signed-off ECO of the start crossing (frozen 25 added 15 removed 0 moved 96 rerouted; hclk skew 0.048),0.940,0.000,0.128,0,0,1632167
 release-1.2,2026-12-24,a3c9715,clean clone: make signoff (SIGNOFF PASS on 1.1 and the ECO) and make eco-views and --release (SIGNOFF PASS),0.940,0.000,0.128,0,0,1632167
+power-3,2026-12-24,78ded76,folded release 1.2 from RTL: make gds and power/slack/electrical/clocks (48.742 mW sustained; 26.447 whole run; 3.863 idle),1.005,0.000,0.115,0,n/a,1637259
