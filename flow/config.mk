@@ -43,6 +43,10 @@ export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ
 
 # Standard cells after scan replacement plus SRAMs, over the core, in percent.
 export CORE_UTILIZATION ?= 46
+
+# Die in um, fixed at RTL freeze from that utilization
+export DIE_WIDTH         = 3273.81
+export DIE_HEIGHT        = 1091.27
 export DIE_ASPECT_RATIO  = 3
 export CORE_MARGIN       = 20
 

@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : die and core sized from the utilization target
+# floorplan.tcl : die and core of the frozen outline
 # =============================================================================
 
 source [file join [file dirname [info script]] scan_cells.tcl]
@@ -32,19 +32,15 @@ set macro_area [expr {$macro_area / ($dbu * $dbu)}]
 # Outline
 # -----------------------------------------------------------------------------
 
-# The die is the 3:1 rectangle and the core lies CORE_MARGIN inside it, so the
-# die height h solves (3h - 2m)(h - 2m) = area / utilization.
+# The die is the 3:1 rectangle fixed at RTL freeze (specification, section
+# 11.2), so that later releases keep the outline and pins that the chip
+# placed. The utilization that the cells reach in it is reported against the
+# target of the freeze, where the die height h solved
+# (3h - 2m)(h - 2m) = area / utilization.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect      $::env(DIE_ASPECT_RATIO)
 set margin      $::env(CORE_MARGIN)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-set b      [expr {2.0 * $margin * ($aspect + 1)}]
-set c      [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set height [format %.2f $height]
-set width  [format %.2f [expr {$aspect * $height}]]
+set width       $::env(DIE_WIDTH)
+set height      $::env(DIE_HEIGHT)
 
 # The core's corners go on the site grid, at least CORE_MARGIN inside the die.
 foreach lib [[ord::get_db] getLibs] {
@@ -63,9 +59,10 @@ set ::env(DIE_AREA)  "0 0 $width $height"
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_left $core_bottom $core_right $core_top]
 
 # The stock sizing would count neither the scan flops nor the die's aspect, so
-# the target is handed on as an explicit die and core instead.
+# the outline is handed on as an explicit die and core instead.
 unset ::env(CORE_UTILIZATION)
 
-puts [format "Outline: cells %.0f um2 after scan, macros %.0f um2, core %.0f um2 at %.1f%%" \
-    $cell_area $macro_area $core_target [expr {100 * $utilization}]]
+set core_size [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "Outline: cells %.0f um2 after scan, macros %.0f um2, %.1f%% of the core against %.1f%% at the freeze" \
+    $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_size}] [expr {100 * $utilization}]]
 puts "Outline: die $::env(DIE_AREA), core $::env(CORE_AREA)"

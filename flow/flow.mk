@@ -38,7 +38,7 @@ key = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call key,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk \
                    constraints/func.sdc constraints/common.sdc)
-FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN), \
+FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_WIDTH) $(DIE_HEIGHT), \
                    flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 GPLACE_KEY    := $(call key,$(FLOORPLAN_KEY) $(PLACE_DENSITY),flow/pins.tcl flow/scan_stitch.tcl)
