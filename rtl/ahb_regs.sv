@@ -7,6 +7,7 @@ module ahb_regs #(
 ) (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        scan_en,
 
   // bus
   input  logic        hsel,
@@ -100,10 +101,20 @@ module ahb_regs #(
   logic commit;
   logic done;
   logic ok;
+  logic config_write;
+  logic config_clk;
 
-  assign commit = data_valid & data_write & ~error_first;
+  assign commit       = data_valid & data_write & ~error_first;
+  assign config_write = commit & ((data_word == ADDR_CODE) | (data_word == ADDR_SEARCH) | (data_word == ADDR_PILOT));
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  clock_gate u_config_gate (
+    .clk     (hclk),
+    .en      (config_write),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge hrst_n) begin
     if (!hrst_n) begin
       cfg_code        <= 24'd0;
       cfg_coh_len_m1  <= 3'd0;

@@ -59,6 +59,7 @@ module coh_accum (
   logic a_clk;
   logic a_pending;
   logic read_clk;
+  logic valid_clk;
 
   clock_gate u_a_gate (
     .clk     (clk),
@@ -72,7 +73,7 @@ module coh_accum (
     a_addr[1] <= {antenna, coh_read_index};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_en      <= 2'b00;
       a_pending <= 1'b0;
@@ -158,7 +159,7 @@ module coh_accum (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_en      <= 2'b00;
       b_we      <= 2'b00;
@@ -201,7 +202,7 @@ module coh_accum (
   logic [1:0][31:0] last_sum;
   logic             energy_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid    <= 1'b0;
       square_valid <= 1'b0;
@@ -245,5 +246,18 @@ module coh_accum (
       energy[half]      <= square_total[half][31:14];
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Port enables and valid flags
+  // ---------------------------------------------------------------------------
+
+  // Open while a pass reads or writes and until the flags have drained.
+  clock_gate u_valid_gate (
+    .clk     (clk),
+    .en      (coh_read | coh_write | a_en[0] | a_pending | b_en[0] | b_fetched | b_pending
+              | sum_valid | square_valid | energy_valid),
+    .test_en (scan_en),
+    .gclk    (valid_clk)
+  );
 
 endmodule

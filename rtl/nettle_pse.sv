@@ -85,6 +85,7 @@ module nettle_pse #(
   ) u_ahb_regs (
     .hclk            (hclk),
     .hrst_n          (hrst_n),
+    .scan_en         (scan_en),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),

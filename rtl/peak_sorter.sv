@@ -26,14 +26,38 @@ module peak_sorter #(
   localparam int COUNT_BITS = $clog2(PEAK_DEPTH + 1);
 
   // ---------------------------------------------------------------------------
+  // Control clock
+  // ---------------------------------------------------------------------------
+
+  logic                  new_valid;
+  logic [COUNT_BITS-1:0] remaining;
+  logic                  reporting;
+  logic                  report_load;
+  logic                  control_clk;
+
+  // pk_tready reaches only the clock gates and the valid flop. The list
+  // selects its shift from the registered count, to keep the port path short.
+  assign reporting   = remaining != '0;
+  assign report_load = reporting & (~pk_tvalid | pk_tready);
+
+  // Open through the scan and the report only. The list inserts the input
+  // register only in the cycle after lag_valid, so it need not follow lag
+  // and energy at other times.
+  clock_gate u_control_gate (
+    .clk     (clk),
+    .en      (lag_valid | new_valid | scan_done | report_load | pk_tvalid | report_done),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Input register
   // ---------------------------------------------------------------------------
 
-  logic        new_valid;
   logic [8:0]  new_lag;
   logic [23:0] new_energy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       new_valid <= 1'b0;
     end else begin
@@ -41,7 +65,7 @@ module peak_sorter #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     new_lag    <= lag;
     new_energy <= energy;
   end
@@ -50,16 +74,7 @@ module peak_sorter #(
   // Report control
   // ---------------------------------------------------------------------------
 
-  logic [COUNT_BITS-1:0] remaining;
-  logic                  reporting;
-  logic                  report_load;
-
-  // pk_tready reaches only the clock gates and the valid flop. The list
-  // selects its shift from the registered count, to keep the port path short.
-  assign reporting   = remaining != '0;
-  assign report_load = reporting & (~pk_tvalid | pk_tready);
-
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining   <= '0;
       pk_tvalid   <= 1'b0;

@@ -154,8 +154,32 @@ module seg_sched (
   // ---------------------------------------------------------------------------
 
   logic [1:0] segment_slot;
+  logic       state_event;
+  logic       state_load;
+  logic       state_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // transitions of the state machine
+  assign state_event = ((state == IDLE) & search_start)
+                     | ((state == ARM) & quarter_match & ~first_seen)
+                     | (((state == CODE_LOAD) | (state == LOAD0) | (state == LOAD1)) & load_last)
+                     | (((state == CODE_FFT) | (state == INV0)) & fft_reads_done)
+                     | (((state == FWD0) | (state == FWD1) | (state == INV1)) & fft_done)
+                     | (state == TAIL)
+                     | ((state == SCAN) & scan_last)
+                     | ((state == REPORT) & report_done);
+
+  // The pulse flags are cleared in the cycle after they are set.
+  assign state_load = state_event | overrun_event | segment_start | segment_end
+                    | fft_start | fft_abort | search_end | search_ok | overrun;
+
+  clock_gate u_state_gate (
+    .clk     (clk),
+    .en      (state_load),
+    .test_en (scan_en),
+    .gclk    (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       expected_slot <= 2'd0;
@@ -308,11 +332,19 @@ module seg_sched (
   // half of the block is zero.
   logic [8:0] code_count;
   logic       code_point;
+  logic       code_clk;
 
   assign code_point = (state == CODE_LOAD) & ~code_count[8] & (code_count[7] | code_ready);
   assign code_step  = code_point & ~code_count[7];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_code_gate (
+    .clk     (clk),
+    .en      (segment_start | code_point),
+    .test_en (scan_en),
+    .gclk    (code_clk)
+  );
+
+  always_ff @(posedge code_clk or negedge rst_n) begin
     if (!rst_n) begin
       code_count <= 9'd0;
     end else if (segment_start) begin
@@ -348,8 +380,22 @@ module seg_sched (
   logic [7:0] sample_index_1;
   logic [7:0] sample_index_2;
   logic [7:0] sample_index_3;
+  logic       sample_start;
+  logic       sample_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign sample_start = ((state == CODE_FFT) | (state == INV0)) & fft_reads_done;
+
+  // Open from the start of a load until its last index has left the delay
+  // line. The ring address is then held until the next load, which the ring
+  // ignores because smp_rd_en is low.
+  clock_gate u_sample_gate (
+    .clk     (clk),
+    .en      (sample_start | sample_active | (|sample_delay)),
+    .test_en (scan_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_active <= 1'b0;
       sample_count  <= 8'd0;
@@ -361,7 +407,7 @@ module seg_sched (
       smp_rd_en    <= sample_active & ~sample_count[0] & ~overrun_event;
       if (overrun_event) begin
         sample_active <= 1'b0;
-      end else if ((state == CODE_FFT || state == INV0) && fft_reads_done) begin
+      end else if (sample_start) begin
         sample_active <= 1'b1;
         sample_count  <= 8'd0;
         load_antenna  <= state == INV0;
@@ -374,7 +420,7 @@ module seg_sched (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     smp_rd_addr    <= {segment_slot + {1'b0, sample_count[7]}, load_antenna, sample_count[6:1]};
     sample_index_1 <= sample_count;
     sample_index_2 <= sample_index_1;
@@ -509,11 +555,25 @@ module seg_sched (
   logic [8:0] scan_count_3;
   logic       scan_finish;
 
+  logic       scan_step;
+  logic       scan_control_clk;
+
   assign scan_issue = (state == SCAN) & ~scan_count[9];
   assign scan_read  = scan_issue & ~scan_count[0];
   assign scan_last  = scan_delay[2] & (scan_count_3 == 9'd511);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the count is cleared after the scan
+  assign scan_step = scan_issue | (|scan_delay) | lag_valid | scan_finish | scan_done
+                   | ((state != SCAN) & (|scan_count));
+
+  clock_gate u_scan_control_gate (
+    .clk     (clk),
+    .en      (scan_step),
+    .test_en (scan_en),
+    .gclk    (scan_control_clk)
+  );
+
+  always_ff @(posedge scan_control_clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_count  <= 10'd0;
       scan_delay  <= 3'd0;
@@ -559,19 +619,30 @@ module seg_sched (
   logic [12:0] segment_timer;
   logic [12:0] transform_timer;
   logic [12:0] transform_time;
+  logic        segment_step;
+  logic        transform_step;
+  logic        timer_clk;
 
   assign transform_time = (transform_timer == TIME_LIMIT) ? TIME_LIMIT : transform_timer + 13'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign segment_step   = working & (segment_timer != TIME_LIMIT);
+  assign transform_step = fft_busy ? (transform_timer != TIME_LIMIT) : (|transform_timer);
+
+  clock_gate u_timer_gate (
+    .clk     (clk),
+    .en      (segment_start | segment_step | transform_step),
+    .test_en (scan_en),
+    .gclk    (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_timer   <= 13'd0;
       transform_timer <= 13'd0;
-      perf_segment    <= 13'd0;
-      perf_transform  <= 13'd0;
     end else begin
       if (segment_start) begin
         segment_timer <= 13'd1;
-      end else if (working && segment_timer != TIME_LIMIT) begin
+      end else if (segment_step) begin
         segment_timer <= segment_timer + 13'd1;
       end
 
@@ -580,17 +651,39 @@ module seg_sched (
       end else if (transform_timer != TIME_LIMIT) begin
         transform_timer <= transform_timer + 13'd1;
       end
+    end
+  end
 
-      if (search_start && state == IDLE) begin
-        perf_segment   <= 13'd0;
-        perf_transform <= 13'd0;
-      end else begin
-        if (segment_end && segment_timer > perf_segment) begin
-          perf_segment <= segment_timer;
-        end
-        if (fft_done && transform_time > perf_transform) begin
-          perf_transform <= transform_time;
-        end
+  // largest times of the search
+  logic perf_clear;
+  logic segment_record;
+  logic transform_record;
+  logic perf_clk;
+
+  assign perf_clear       = search_start & (state == IDLE);
+  assign segment_record   = segment_end & (segment_timer > perf_segment);
+  assign transform_record = fft_done & (transform_time > perf_transform);
+
+  clock_gate u_perf_gate (
+    .clk     (clk),
+    .en      (perf_clear | segment_record | transform_record),
+    .test_en (scan_en),
+    .gclk    (perf_clk)
+  );
+
+  always_ff @(posedge perf_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_segment   <= 13'd0;
+      perf_transform <= 13'd0;
+    end else if (perf_clear) begin
+      perf_segment   <= 13'd0;
+      perf_transform <= 13'd0;
+    end else begin
+      if (segment_record) begin
+        perf_segment <= segment_timer;
+      end
+      if (transform_record) begin
+        perf_transform <= transform_time;
       end
     end
   end

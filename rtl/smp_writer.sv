@@ -35,10 +35,19 @@ module smp_writer (
   logic [8:0] beat_count;
   logic [1:0] write_slot;
   logic       group_full;
+  logic       shift_clk;
 
   assign group_full = smp_tvalid & (beat_count[2:0] == 3'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // counters and shift registers move on each beat
+  clock_gate u_shift_gate (
+    .clk     (clk),
+    .en      (smp_tvalid),
+    .test_en (scan_en),
+    .gclk    (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count   <= 9'd0;
       write_slot   <= 2'd0;
@@ -65,16 +74,8 @@ module smp_writer (
   // Sample assembly
   // ---------------------------------------------------------------------------
 
-  logic        shift_clk;
   logic [55:0] shift_antenna0;
   logic [55:0] shift_antenna1;
-
-  clock_gate u_shift_gate (
-    .clk     (clk),
-    .en      (smp_tvalid),
-    .test_en (scan_en),
-    .gclk    (shift_clk)
-  );
 
   always_ff @(posedge shift_clk) begin
     shift_antenna0 <= {smp_tdata[7:0], shift_antenna0[55:8]};

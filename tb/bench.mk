@@ -52,6 +52,36 @@ port-check:
 	done
 
 # -----------------------------------------------------------------------------
+# Clock gate enables
+# -----------------------------------------------------------------------------
+
+# Each clock gate added for release 1.3 must be open in exactly the cycles in
+# which its register group loads, and each register that no longer follows
+# its input in every cycle must still hold that input where it is read.
+# tb/gate_check.sv probes the design from around the bench, so it is built
+# on its own with GATE_CHECK. GATE_CHECK_BAD=1 builds a design whose perf
+# gate never closes, and the check must fail on it.
+GATE_CHECK_DIR  = build/gate-check$(if $(filter 1,$(GATE_CHECK_BAD)),-bad)
+GATE_CHECK_RUNS = workload coh1 coh8 ncoh16 saturate twosearch ahb overrun compute_reset
+GATE_CHECK_JOBS = 2
+
+.PHONY: gate-check
+gate-check:
+	rm -rf $(GATE_CHECK_DIR) && mkdir -p $(GATE_CHECK_DIR)
+	verilator --binary -j $(GATE_CHECK_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DGATE_CHECK $(if $(filter 1,$(GATE_CHECK_BAD)),-DGATE_CHECK_OPEN) \
+	    --x-initial unique --x-assign unique --top-module gate_check_tb --Mdir $(GATE_CHECK_DIR)/obj \
+	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv tb/gate_check.sv \
+	    > $(GATE_CHECK_DIR)/build.log 2>&1 || { tail -30 $(GATE_CHECK_DIR)/build.log; exit 1; }
+	for run in $(GATE_CHECK_RUNS); do \
+	    $(GATE_CHECK_DIR)/obj/bench +test=$$run > $(GATE_CHECK_DIR)/$$run.log 2>&1; \
+	    grep -q "BENCH PASS" $(GATE_CHECK_DIR)/$$run.log && grep -q "^PASS gate_check" $(GATE_CHECK_DIR)/$$run.log \
+	        || { grep -h "GATE FAIL\|BENCH FAIL\|gate_check" $(GATE_CHECK_DIR)/$$run.log | head -n 12; \
+	             echo "FAIL gate_check $$run"; exit 1; }; \
+	    echo "$$run: $$(grep -h '^PASS gate_check' $(GATE_CHECK_DIR)/$$run.log)"; \
+	done
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -67,9 +97,10 @@ ci: cases-current
 # Proofs of the start crossing
 # -----------------------------------------------------------------------------
 
-# Mutants 7 and 28 of the sign-off draw, the start handshake at fixed and
-# free clock ratios, and cases to reach. short_reset is expected to fail, and
-# every task must end with status 0, its expected result.
+# The unobservable mutants of earlier draws, the start handshake at fixed and
+# free clock ratios, and cases to reach. short_reset holds the compute reset
+# for a single edge, which the refusal of release 1.2 also survives. Every
+# task must end with status 0, its expected result.
 PROOF_DIR  = $(abspath build/proofs)
 PROOF_JOBS = 4
 

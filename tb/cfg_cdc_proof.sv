@@ -501,6 +501,7 @@ module proof_start #(
   ) u_ahb_regs (
     .hclk            (hclk),
     .hrst_n          (hrst_n),
+    .scan_en         (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),
@@ -584,33 +585,20 @@ module proof_start #(
     end
   end
 
-  // armed as the mutant clears it, one cycle after the capture
-  logic mutant_armed;
-
-  always_ff @(posedge clk or negedge crst_n) begin
-    if (!crst_n) begin
-      mutant_armed <= 1'b1;
-    end else if (!u_cfg_cdc.start_seen) begin
-      mutant_armed <= 1'b1;
-    end else if (!u_cfg_cdc.capture) begin
-      mutant_armed <= 1'b0;
-    end
-  end
-
+  // Since release 1.2 a request that the fabric has seen running is not
+  // even captured again, because a compute reset leaves it unarmed.
   always @(posedge clk) begin
     if (crst_n && u_cfg_cdc.accept) begin
       assert (!taken);
     end
-    if (crst_n && u_cfg_cdc.start_seen && !u_cfg_cdc.watching && !u_cfg_cdc.run) begin
-      assert (mutant_armed == u_cfg_cdc.armed);
+    if (crst_n && u_cfg_cdc.capture) begin
+      assert (!taken);
     end
   end
 
-  // the cases that the proof must reach
+  // the case that the proof must reach
   always @(posedge clk) begin
     cover (crst_n && u_cfg_cdc.accept);
-    cover (crst_n && u_cfg_cdc.capture && taken);
-    cover (crst_n && mutant_armed != u_cfg_cdc.armed);
   end
 
 endmodule
@@ -806,6 +794,7 @@ module proof_ratio #(
   ) u_ahb_regs (
     .hclk            (hclk),
     .hrst_n          (hrst_n),
+    .scan_en         (1'b0),
     .hsel            (hsel),
     .haddr           (haddr),
     .htrans          (htrans),

@@ -1,0 +1,350 @@
+// ===========================================================================
+// gate_check.sv : clock gate enables against their load conditions
+// ===========================================================================
+
+`ifdef GATE_CHECK
+
+`timescale 1ns/1ps
+
+module gate_check_tb;
+
+  nettle_pse_tb bench ();
+
+  // ---------------------------------------------------------------------------
+  // Sequencer states
+  // ---------------------------------------------------------------------------
+
+  localparam logic [3:0] IDLE      = 4'd0;
+  localparam logic [3:0] ARM       = 4'd1;
+  localparam logic [3:0] CODE_LOAD = 4'd2;
+  localparam logic [3:0] CODE_FFT  = 4'd3;
+  localparam logic [3:0] LOAD0     = 4'd4;
+  localparam logic [3:0] FWD0      = 4'd5;
+  localparam logic [3:0] INV0      = 4'd6;
+  localparam logic [3:0] LOAD1     = 4'd7;
+  localparam logic [3:0] FWD1      = 4'd8;
+  localparam logic [3:0] INV1      = 4'd9;
+  localparam logic [3:0] TAIL      = 4'd10;
+  localparam logic [3:0] SCAN      = 4'd11;
+  localparam logic [3:0] REPORT    = 4'd12;
+
+  localparam logic [12:0] TIME_LIMIT = 13'h1fff;
+
+  localparam int GATES = 9;
+
+  // ---------------------------------------------------------------------------
+  // Load conditions
+  // ---------------------------------------------------------------------------
+
+  // Each register group captures only under its own load condition, stated
+  // here from the register transfers of the RTL.
+  logic [3:0]  state;
+  logic [12:0] transform_time;
+  logic        state_load;
+  logic        code_load;
+  logic        sample_load;
+  logic        scan_load;
+  logic        timer_load;
+  logic        perf_load;
+  logic        sorter_load;
+  logic        config_load;
+  logic        valid_load;
+
+  assign state = bench.dut.u_seg_sched.state;
+
+  always_comb begin
+    state_load = bench.dut.u_seg_sched.fft_start | bench.dut.u_seg_sched.fft_abort
+               | bench.dut.u_seg_sched.search_end | bench.dut.u_seg_sched.search_ok
+               | bench.dut.u_seg_sched.overrun | bench.dut.u_seg_sched.overrun_event
+               | bench.dut.u_seg_sched.segment_start | bench.dut.u_seg_sched.segment_end;
+    case (state)
+      IDLE:                    state_load |= bench.dut.u_seg_sched.search_start;
+      ARM:                     state_load |= bench.dut.u_seg_sched.quarter_match & ~bench.dut.u_seg_sched.first_seen;
+      CODE_LOAD, LOAD0, LOAD1: state_load |= bench.dut.u_seg_sched.load_last;
+      CODE_FFT, INV0:          state_load |= bench.dut.u_seg_sched.fft_reads_done;
+      FWD0, FWD1, INV1:        state_load |= bench.dut.u_seg_sched.fft_done;
+      TAIL:                    state_load = 1'b1;
+      SCAN:                    state_load |= bench.dut.u_seg_sched.scan_last;
+      REPORT:                  state_load |= bench.dut.u_seg_sched.report_done;
+      default:                 state_load = state_load;
+    endcase
+  end
+
+  assign code_load = bench.dut.u_seg_sched.segment_start | bench.dut.u_seg_sched.code_point;
+
+  // start, count, delay line and the read enable
+  assign sample_load = (((state == CODE_FFT) | (state == INV0)) & bench.dut.u_seg_sched.fft_reads_done)
+                     | bench.dut.u_seg_sched.sample_active
+                     | (bench.dut.u_seg_sched.sample_delay != 3'd0)
+                     | bench.dut.u_seg_sched.smp_rd_en;
+
+  assign scan_load = ((state == SCAN) & ~bench.dut.u_seg_sched.scan_count[9])
+                   | ((state != SCAN) & (bench.dut.u_seg_sched.scan_count != 10'd0))
+                   | (bench.dut.u_seg_sched.scan_delay != 3'd0)
+                   | bench.dut.u_seg_sched.lag_valid
+                   | bench.dut.u_seg_sched.scan_finish
+                   | bench.dut.u_seg_sched.scan_done;
+
+  assign timer_load = bench.dut.u_seg_sched.segment_start
+                    | (bench.dut.u_seg_sched.working & (bench.dut.u_seg_sched.segment_timer != TIME_LIMIT))
+                    | (bench.dut.u_seg_sched.fft_busy & (bench.dut.u_seg_sched.transform_timer != TIME_LIMIT))
+                    | (~bench.dut.u_seg_sched.fft_busy & (bench.dut.u_seg_sched.transform_timer != 13'd0));
+
+  assign transform_time = (bench.dut.u_seg_sched.transform_timer == TIME_LIMIT)
+                        ? TIME_LIMIT : bench.dut.u_seg_sched.transform_timer + 13'd1;
+
+  assign perf_load = ((state == IDLE) & bench.dut.u_seg_sched.search_start)
+                   | (bench.dut.u_seg_sched.segment_end
+                      & (bench.dut.u_seg_sched.segment_timer > bench.dut.u_seg_sched.perf_segment))
+                   | (bench.dut.u_seg_sched.fft_done & (transform_time > bench.dut.u_seg_sched.perf_transform));
+
+  // input register after lag_valid, report counter and port flags
+  assign sorter_load = bench.dut.u_peak_sorter.lag_valid | bench.dut.u_peak_sorter.new_valid
+                     | bench.dut.u_peak_sorter.scan_done | bench.dut.u_peak_sorter.report_load
+                     | bench.dut.u_peak_sorter.pk_tvalid | bench.dut.u_peak_sorter.report_done;
+
+  assign config_load = bench.dut.u_ahb_regs.commit
+                     & ((bench.dut.u_ahb_regs.data_word == 6'h02) | (bench.dut.u_ahb_regs.data_word == 6'h03)
+                        | (bench.dut.u_ahb_regs.data_word == 6'h04));
+
+  assign valid_load = bench.dut.u_coh_accum.coh_read | bench.dut.u_coh_accum.a_en[0]
+                    | bench.dut.u_coh_accum.a_pending | bench.dut.u_coh_accum.b_load
+                    | bench.dut.u_coh_accum.b_en[0] | bench.dut.u_coh_accum.b_fetched
+                    | bench.dut.u_coh_accum.b_pending
+                    | (bench.dut.u_coh_accum.coh_write & bench.dut.u_coh_accum.last_segment)
+                    | bench.dut.u_coh_accum.sum_valid | bench.dut.u_coh_accum.square_valid
+                    | bench.dut.u_coh_accum.energy_valid;
+
+  // ---------------------------------------------------------------------------
+  // Gates, load conditions and register groups
+  // ---------------------------------------------------------------------------
+
+  string        gate_name [GATES] = '{"u_seg_sched.u_state_gate", "u_seg_sched.u_code_gate",
+                                      "u_seg_sched.u_sample_gate", "u_seg_sched.u_scan_control_gate",
+                                      "u_seg_sched.u_timer_gate", "u_seg_sched.u_perf_gate",
+                                      "u_peak_sorter.u_control_gate", "u_ahb_regs.u_config_gate",
+                                      "u_coh_accum.u_valid_gate"};
+  logic [GATES-1:0] enable;
+  logic [GATES-1:0] test_enable;
+  logic [GATES-1:0] gated_clock;
+  logic [GATES-1:0] load;
+  logic [GATES-1:0] on_hclk = GATES'(1) << 7;
+  logic [127:0]     group [GATES];
+
+  assign enable = {bench.dut.u_coh_accum.u_valid_gate.en, bench.dut.u_ahb_regs.u_config_gate.en,
+                   bench.dut.u_peak_sorter.u_control_gate.en, bench.dut.u_seg_sched.u_perf_gate.en,
+                   bench.dut.u_seg_sched.u_timer_gate.en, bench.dut.u_seg_sched.u_scan_control_gate.en,
+                   bench.dut.u_seg_sched.u_sample_gate.en, bench.dut.u_seg_sched.u_code_gate.en,
+                   bench.dut.u_seg_sched.u_state_gate.en};
+
+  assign test_enable = {bench.dut.u_coh_accum.u_valid_gate.test_en, bench.dut.u_ahb_regs.u_config_gate.test_en,
+                        bench.dut.u_peak_sorter.u_control_gate.test_en, bench.dut.u_seg_sched.u_perf_gate.test_en,
+                        bench.dut.u_seg_sched.u_timer_gate.test_en, bench.dut.u_seg_sched.u_scan_control_gate.test_en,
+                        bench.dut.u_seg_sched.u_sample_gate.test_en, bench.dut.u_seg_sched.u_code_gate.test_en,
+                        bench.dut.u_seg_sched.u_state_gate.test_en};
+
+  assign gated_clock = {bench.dut.u_coh_accum.u_valid_gate.gclk, bench.dut.u_ahb_regs.u_config_gate.gclk,
+                        bench.dut.u_peak_sorter.u_control_gate.gclk, bench.dut.u_seg_sched.u_perf_gate.gclk,
+                        bench.dut.u_seg_sched.u_timer_gate.gclk, bench.dut.u_seg_sched.u_scan_control_gate.gclk,
+                        bench.dut.u_seg_sched.u_sample_gate.gclk, bench.dut.u_seg_sched.u_code_gate.gclk,
+                        bench.dut.u_seg_sched.u_state_gate.gclk};
+
+  assign load = {valid_load, config_load, sorter_load, perf_load, timer_load, scan_load, sample_load,
+                 code_load, state_load};
+
+  assign group[0] = 128'({bench.dut.u_seg_sched.state, bench.dut.u_seg_sched.expected_slot,
+                          bench.dut.u_seg_sched.first_seen, bench.dut.u_seg_sched.segment_slot,
+                          bench.dut.u_seg_sched.position, bench.dut.u_seg_sched.period,
+                          bench.dut.u_seg_sched.tail_count, bench.dut.u_seg_sched.antenna,
+                          bench.dut.u_seg_sched.fft_start, bench.dut.u_seg_sched.fft_kind,
+                          bench.dut.u_seg_sched.fft_abort, bench.dut.u_seg_sched.search_end,
+                          bench.dut.u_seg_sched.search_ok, bench.dut.u_seg_sched.overrun});
+  assign group[1] = 128'(bench.dut.u_seg_sched.code_count);
+  assign group[2] = 128'({bench.dut.u_seg_sched.sample_active, bench.dut.u_seg_sched.sample_count,
+                          bench.dut.u_seg_sched.load_antenna, bench.dut.u_seg_sched.sample_delay,
+                          bench.dut.u_seg_sched.smp_rd_en, bench.dut.u_seg_sched.smp_rd_addr,
+                          bench.dut.u_seg_sched.sample_index_1, bench.dut.u_seg_sched.sample_index_2,
+                          bench.dut.u_seg_sched.sample_index_3});
+  assign group[3] = 128'({bench.dut.u_seg_sched.scan_count, bench.dut.u_seg_sched.scan_delay,
+                          bench.dut.u_seg_sched.lag_valid, bench.dut.u_seg_sched.scan_finish,
+                          bench.dut.u_seg_sched.scan_done});
+  assign group[4] = 128'({bench.dut.u_seg_sched.segment_timer, bench.dut.u_seg_sched.transform_timer});
+  assign group[5] = 128'({bench.dut.u_seg_sched.perf_segment, bench.dut.u_seg_sched.perf_transform});
+  assign group[6] = 128'({bench.dut.u_peak_sorter.new_valid, bench.dut.u_peak_sorter.new_lag,
+                          bench.dut.u_peak_sorter.new_energy, bench.dut.u_peak_sorter.remaining,
+                          bench.dut.u_peak_sorter.pk_tvalid, bench.dut.u_peak_sorter.report_done});
+  assign group[7] = 128'({bench.dut.u_ahb_regs.cfg_code, bench.dut.u_ahb_regs.cfg_coh_len_m1,
+                          bench.dut.u_ahb_regs.cfg_ncoh_len_m1, bench.dut.u_ahb_regs.cfg_pilot,
+                          bench.dut.u_ahb_regs.cfg_tag});
+  assign group[8] = 128'({bench.dut.u_coh_accum.a_en, bench.dut.u_coh_accum.a_pending,
+                          bench.dut.u_coh_accum.b_en, bench.dut.u_coh_accum.b_we,
+                          bench.dut.u_coh_accum.b_fetched, bench.dut.u_coh_accum.b_pending,
+                          bench.dut.u_coh_accum.sum_valid, bench.dut.u_coh_accum.square_valid,
+                          bench.dut.u_coh_accum.energy_valid});
+
+  `ifdef GATE_CHECK_OPEN
+  // deliberately wrong design: the perf gate never closes
+  initial begin
+    force bench.dut.u_seg_sched.u_perf_gate.en = 1'b1;
+  end
+  `endif
+
+  // ---------------------------------------------------------------------------
+  // Cycle checks
+  // ---------------------------------------------------------------------------
+
+  // Signals are sampled at the rising edge, before the registers move. A
+  // group that changed between two samples was clocked at the first one.
+  longint open_cycles  [GATES] = '{default: 0};
+  longint load_cycles  [GATES] = '{default: 0};
+  longint change_edges [GATES] = '{default: 0};
+  longint pulses       [GATES] = '{default: 0};
+  longint cycles       [2]     = '{default: 0};
+  longint errors               = 0;
+  logic [127:0] group_last [GATES];
+  logic [GATES-1:0] load_last = '0;
+  logic [1:0]       armed = 2'b00;
+
+  function automatic void gate_fail(int gate, string reason);
+    errors++;
+    if (errors <= 20) begin
+      $display("GATE FAIL %s: %s at %.1f ns", gate_name[gate], reason, $realtime);
+    end
+  endfunction
+
+  // The first cycle after a reset has no earlier sample to compare with.
+  task automatic check_gate(int gate, bit compare);
+    if (test_enable[gate] !== 1'b0) begin
+      gate_fail(gate, "test enable not low");
+    end
+    if (enable[gate] === 1'b1) begin
+      open_cycles[gate]++;
+    end
+    if (load[gate] === 1'b1) begin
+      load_cycles[gate]++;
+    end
+    if (enable[gate] !== load[gate]) begin
+      gate_fail(gate, $sformatf("enable %b with load condition %b", enable[gate], load[gate]));
+    end
+    if (compare && group[gate] !== group_last[gate]) begin
+      change_edges[gate]++;
+      if (load_last[gate] !== 1'b1) begin
+        gate_fail(gate, "group changed outside its load condition");
+      end
+    end
+    group_last[gate] = group[gate];
+    load_last[gate] = load[gate];
+  endtask
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.crst_n === 1'b1) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (!on_hclk[gate]) begin
+          check_gate(gate, armed[0]);
+        end
+      end
+      cycles[0]++;
+    end
+    armed[0] = bench.dut.crst_n === 1'b1;
+  end
+
+  always @(posedge bench.hclk) begin
+    if (bench.dut.hrst_n === 1'b1) begin
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (on_hclk[gate]) begin
+          check_gate(gate, armed[1]);
+        end
+      end
+      cycles[1]++;
+    end
+    armed[1] = bench.dut.hrst_n === 1'b1;
+  end
+
+  // gated clock pulses, against the open cycles at the end
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_pulse
+    always @(posedge gated_clock[gate]) begin
+      if ((on_hclk[gate] ? bench.dut.hrst_n : bench.dut.crst_n) === 1'b1) begin
+        pulses[gate]++;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Held registers at their use
+  // ---------------------------------------------------------------------------
+
+  // These registers no longer follow their inputs in every cycle. Each must
+  // equal a copy that still does wherever it is read.
+  logic [8:0]  ring_address;
+  logic [7:0]  index_1;
+  logic [7:0]  index_2;
+  logic [7:0]  index_3;
+  logic [8:0]  sorter_lag;
+  logic [23:0] sorter_energy;
+  longint      held_reads = 0;
+
+  always @(posedge bench.clk) begin
+    if (armed[0] === 1'b1) begin
+      if (bench.dut.u_seg_sched.smp_rd_en === 1'b1) begin
+        held_reads++;
+        if (bench.dut.u_seg_sched.smp_rd_addr !== ring_address) begin
+          errors++;
+          $display("GATE FAIL smp_rd_addr %03h read, %03h expected at %.1f ns",
+                   bench.dut.u_seg_sched.smp_rd_addr, ring_address, $realtime);
+        end
+      end
+      if (bench.dut.u_seg_sched.sample_delay[2] === 1'b1) begin
+        held_reads++;
+        if (bench.dut.u_seg_sched.sample_index_3 !== index_3) begin
+          errors++;
+          $display("GATE FAIL sample_index_3 %02h read, %02h expected at %.1f ns",
+                   bench.dut.u_seg_sched.sample_index_3, index_3, $realtime);
+        end
+      end
+      if (bench.dut.u_peak_sorter.new_valid === 1'b1) begin
+        held_reads++;
+        if ({bench.dut.u_peak_sorter.new_lag, bench.dut.u_peak_sorter.new_energy} !== {sorter_lag, sorter_energy}) begin
+          errors++;
+          $display("GATE FAIL new_lag and new_energy differ from lag and energy at %.1f ns", $realtime);
+        end
+      end
+    end
+    ring_address  <= {bench.dut.u_seg_sched.segment_slot + {1'b0, bench.dut.u_seg_sched.sample_count[7]},
+                      bench.dut.u_seg_sched.load_antenna, bench.dut.u_seg_sched.sample_count[6:1]};
+    index_1       <= bench.dut.u_seg_sched.sample_count;
+    index_2       <= index_1;
+    index_3       <= index_2;
+    sorter_lag    <= bench.dut.u_seg_sched.lag;
+    sorter_energy <= bench.dut.u_seg_sched.energy;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Verdict
+  // ---------------------------------------------------------------------------
+
+  final begin
+    for (int gate = 0; gate < GATES; gate++) begin
+      if (pulses[gate] != open_cycles[gate]) begin
+        gate_fail(gate, $sformatf("%0d clock pulses for %0d open cycles", pulses[gate], open_cycles[gate]));
+      end
+      if (load_cycles[gate] == 0) begin
+        gate_fail(gate, "load condition never true");
+      end
+      $display("gate %-34s open %8.4f %% of %0d cycles, %0d pulses, %0d load cycles, %0d edges with a change",
+               gate_name[gate], 100.0 * open_cycles[gate] / (cycles[on_hclk[gate]] > 0 ? cycles[on_hclk[gate]] : 1),
+               cycles[on_hclk[gate]], pulses[gate], load_cycles[gate], change_edges[gate]);
+    end
+    if (held_reads == 0) begin
+      errors++;
+      $display("GATE FAIL no held register was read");
+    end
+    if (errors == 0) begin
+      $display("PASS gate_check %0d gates, %0d reads of held registers", GATES, held_reads);
+    end else begin
+      $display("FAIL gate_check %0d errors", errors);
+    end
+  end
+
+endmodule
+
+`endif
