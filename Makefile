@@ -20,12 +20,13 @@ include eco/eco.mk
 # The drop with the stripes fed at their ends only runs before the whole
 # sign-off, because the fault of the own current-density check reads its
 # currents. Sign-off copies no run folder into a fault's project, so the
-# currents are copied out of it first. The power averaged over the whole
-# workload and in the idle window runs beside the whole sign-off. The own
-# checks run even where the sign-off command fails, and a missing own-checks
-# target fails the run. Each command's status waits in a file, so that make -n
-# never starts it. SIGNOFF_ARGS adds options, such as --record after a change
-# of the figures.
+# currents are copied out of it first. The idle power runs beside that drop,
+# and its report is copied out in the same way for the fault of the own
+# idle-power check. The power averaged over the whole workload runs beside the
+# whole sign-off. The own checks run even where the sign-off command fails,
+# and a missing own-checks target fails the run. Each command's status waits
+# in a file, so that make -n never starts it. SIGNOFF_ARGS adds options, such
+# as --record after a change of the figures.
 SIGNOFF_ARGS  ?=
 SIGNOFF_SIDES  = average idle
 SIDE_CORES     = 2
@@ -40,14 +41,19 @@ end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNO
     cp build/$(2)/ir/VDD.current.csv build/$(2)/ir/VSS.current.csv $(3)/ \
         || echo "the run $(2) left no currents, so its current-density fault cannot run"; }
 
+# $(call side_power,SIDE): the power of one side configuration.
+side_power = { signoff run signoff/nettle_pse_$(1).toml --only power --out build/signoff-$(1) -j $(SIDE_CORES) \
+        > build/signoff-$(1).log 2>&1; echo $$? > build/signoff-$(1).status; }
+
 .PHONY: signoff
 signoff: gds check-power-sources
 	mkdir -p build
-	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed)
-	for side in $(SIGNOFF_SIDES); do \
-	    { signoff run signoff/nettle_pse_$$side.toml --only power --out build/signoff-$$side -j $(SIDE_CORES) \
-	          > build/signoff-$$side.log 2>&1; echo $$? > build/signoff-$$side.status; } & \
-	done; \
+	rm -rf build/own/idle && mkdir -p build/own/idle
+	$(call side_power,idle) & \
+	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed); wait
+	cp build/signoff-idle/report.json build/own/idle/ \
+	    || echo "the run signoff-idle left no report, so its idle-power fault cannot run"
+	$(call side_power,average) & \
 	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
 	    echo $$? > build/signoff.status; wait
 	for side in $(SIGNOFF_SIDES); do tail -n 3 build/signoff-$$side.log; done

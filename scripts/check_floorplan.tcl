@@ -410,15 +410,20 @@ foreach line [split [read $list_file] \n] {
 }
 close $list_file
 
+# Spare flops have their inputs tied and lie on no chain.
 set faults {}
-set scan_flops 0
+set scan_flops  [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        incr scan_flops
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[string match spare_* [string map {\\ ""} [$inst getName]]]} {
+        dict set spare_flops $inst 1
+    } else {
+        dict set scan_flops $inst 1
     }
 }
 
-set chained 0
+set chained [dict create]
 set lengths {}
 for {set number 0} {$number < $chain_count} {incr number} {
     set port [$block findBTerm "scan_in\[$number\]"]
@@ -442,11 +447,15 @@ for {set number 0} {$number < $chain_count} {incr number} {
             }
             break
         }
-        incr length
-        if {$length > $scan_flops} {
-            lappend faults "chain $number loops"
+        if {[dict exists $chained $load]} {
+            lappend faults "chain $number loops at [$load getName]"
             break
         }
+        if {[dict exists $spare_flops $load]} {
+            lappend faults "chain $number holds spare flop [$load getName]"
+        }
+        dict set chained $load 1
+        incr length
         if {[clock_of $load] ne $wanted} {
             lappend faults "chain $number holds [$load getName] on [clock_of $load]"
         }
@@ -462,16 +471,23 @@ for {set number 0} {$number < $chain_count} {incr number} {
         }
     }
     lappend lengths $length
-    incr chained $length
 }
-if {$chained != $scan_flops} {
-    lappend faults "$chained of $scan_flops scan flops are in a chain"
+set unchained {}
+foreach inst [dict keys $scan_flops] {
+    if {![dict exists $chained $inst]} {
+        lappend unchained [$inst getName]
+    }
+}
+if {[llength $unchained] > 0} {
+    set total [dict size $scan_flops]
+    lappend faults "[expr {$total - [llength $unchained]}] of $total scan flops are in a chain, not [lindex [lsort $unchained] 0]"
 }
 set clk_lengths [lreplace $lengths $hclk_chain $hclk_chain]
 if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 1} {
     lappend faults "clk chains differ in length: $clk_lengths"
 }
 puts "Chains: lengths $lengths"
+puts "Chains: spare flops left out: [dict size $spare_flops]"
 report_check "scan chains" $faults
 
 # -----------------------------------------------------------------------------

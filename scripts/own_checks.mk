@@ -34,10 +34,16 @@ OWN_LAYOUT_ENV = LAYOUT_LEFS="$(strip $(OWN_LEFS))" PLATFORM_DIR=$(PLATFORM_DIR)
 
 # With OWN_BAD=1 every check reads a wrong input and must fail: one scan
 # flop's enable tied low, resets never asserted, a die cut to 2.7 to 1, the
-# placed layout without its clock tree, a clock-path slew limit of 50 ps, and
-# TopMetal1 stripes at a hundredth of their width.
+# placed layout without its clock tree, a clock-path slew limit of 50 ps,
+# TopMetal1 stripes at a hundredth of their width, and an idle power of twice
+# its limit.
 OWN_BAD_DIR = $(OWN_BUILD)/bad
 PLACED_DEF  = $(OWN_RESULTS)/3_place.def
+
+# The idle run measures power only, so sign-off judges no goal there.
+IDLE_REPORT   ?= build/signoff-idle/report.json
+IDLE_FIGURE    = power_mw
+IDLE_LIMIT_MW ?= 2.5
 
 ifeq ($(OWN_BAD),1)
 SCAN_NETLIST = $(OWN_BAD_DIR)/scan_enable_cut.v
@@ -47,6 +53,7 @@ TREE_DEF     = $(PLACED_DEF)
 TREE_SPEF    =
 SLEW_SDC     = $(OWN_BAD_DIR)/clock_slew_limit.sdc
 DENSITY_DEF  = $(OWN_BAD_DIR)/thin_stripes.def
+IDLE_JUDGED  = $(OWN_BAD_DIR)/idle_raised.json
 else
 SCAN_NETLIST = $(OWN_NETLIST)
 RESET_CYCLES = 4
@@ -55,12 +62,15 @@ TREE_DEF     = $(OWN_DEF)
 TREE_SPEF    = $(OWN_SPEF)
 SLEW_SDC     =
 DENSITY_DEF  = $(OWN_DEF)
+IDLE_JUDGED  = $(IDLE_REPORT)
 endif
 
-# $(call cut_scan_enable,NETLIST,OUTPUT): the first scan flop's enable tied
-# low, so that flop captures its data input while the chain shifts.
+# $(call cut_scan_enable,NETLIST,OUTPUT): the first chained scan flop's enable
+# tied low, so that flop captures its data input while the chain shifts. Spare
+# flops are passed over, because their enable is tied already and the netlist,
+# sorted by name, lists them ahead of the chained ones.
 define cut_scan_enable
-awk '!cut && /^ *sg13g2_sdf/ { flop = 1 } \
+awk '!cut && /^ *sg13g2_sdf/ && $$2 !~ /^\\?spare_/ { flop = 1 } \
     flop && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1\047b0)"); flop = 0; cut = 1 } \
     { print } END { exit !cut }' $(1) > $(2)
 endef
@@ -85,6 +95,14 @@ awk '/^(PINS|SPECIALNETS) / { section = $$1 } /^END (PINS|SPECIALNETS)/ { sectio
         if ($$9 - $$5 < $$10 - $$6) { middle = int(($$5 + $$9) / 2); half = int(($$9 - $$5) / 200); $$5 = middle - half; $$9 = middle + half } \
         else { middle = int(($$6 + $$10) / 2); half = int(($$10 - $$6) / 200); $$6 = middle - half; $$10 = middle + half } } \
     { print } END { exit !thin }' $(1) > $(2)
+endef
+
+# $(call raise_idle_power,REPORT,OUTPUT): the idle figure set to twice its
+# limit.
+define raise_idle_power
+$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+    report["figures"]["$(IDLE_FIGURE)"] = 2 * $(IDLE_LIMIT_MW); json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+    $(1) $(2)
 endef
 
 # -----------------------------------------------------------------------------
@@ -116,10 +134,10 @@ own_netlist = true
 endif
 
 OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew \
-                    own-current-density
+                    own-current-density own-idle-power
 
 OWN_FAULT_TARGETS = own-fault-scan-enable-cut own-fault-resets-tied-off own-fault-narrow-die \
-                    own-fault-no-clock-tree own-fault-current-density
+                    own-fault-no-clock-tree own-fault-current-density own-fault-idle-power
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_FAULT_TARGETS)
 
@@ -231,13 +249,25 @@ own-current-density:
 	    status=$$?; $(call own_verdict,current_density,$(OWN_BUILD)/power/current_density.log,$$status)
 
 # -----------------------------------------------------------------------------
+# Idle power
+# -----------------------------------------------------------------------------
+
+own-idle-power:
+	@mkdir -p $(OWN_BUILD)/power $(OWN_BAD_DIR)
+	@$(call own_input,idle_power,$(IDLE_REPORT))
+	@$(if $(filter 1,$(OWN_BAD)),$(call raise_idle_power,$(IDLE_REPORT),$(IDLE_JUDGED)),true)
+	@$(PYTHON) scripts/check_report_figure.py $(IDLE_JUDGED) --name idle_power --figure $(IDLE_FIGURE) \
+	    --max $(IDLE_LIMIT_MW) --unit mW > $(OWN_BUILD)/power/idle_power.log 2>&1; \
+	    status=$$?; $(call own_verdict,idle_power,$(OWN_BUILD)/power/idle_power.log,$$status)
+
+# -----------------------------------------------------------------------------
 # Faults planted in place
 # -----------------------------------------------------------------------------
 
 # Sign-off plants each fault in a throw-away copy of the project and then runs
-# the unchanged check there. These targets overwrite the flow's results, so
-# they refuse to run without OWN_FAULT_COPY=1.
-own_fault_copy = $(if $(filter 1,$(OWN_FAULT_COPY)),true,{ echo "$@ overwrites $(OWN_RESULTS) and runs only with OWN_FAULT_COPY=1"; exit 1; })
+# the unchanged check there. These targets overwrite the flow's results or the
+# copied idle report, so they refuse to run without OWN_FAULT_COPY=1.
+own_fault_copy = $(if $(filter 1,$(OWN_FAULT_COPY)),true,{ echo "$@ overwrites the input of its check and runs only with OWN_FAULT_COPY=1"; exit 1; })
 
 own-fault-scan-enable-cut:
 	@$(own_fault_copy)
@@ -270,3 +300,9 @@ own-fault-current-density:
 	@$(call own_input,current_density,$(OWN_DEF))
 	@$(call thin_stripes,$(OWN_DEF),$(OWN_DEF).fault)
 	@mv $(OWN_DEF).fault $(OWN_DEF)
+
+own-fault-idle-power:
+	@$(own_fault_copy)
+	@$(call own_input,idle_power,$(IDLE_REPORT))
+	@$(call raise_idle_power,$(IDLE_REPORT),$(IDLE_REPORT).fault)
+	@mv $(IDLE_REPORT).fault $(IDLE_REPORT)

@@ -79,6 +79,10 @@ def passes(master):
 def is_scan_flop(master):
     return re.fullmatch(r"sg13g2_sdf\w+", master) is not None
 
+# Spare flops have their inputs tied and lie on no chain.
+def is_spare(name):
+    return name.startswith("spare_")
+
 # -----------------------------------------------------------------------------
 # Trace
 # -----------------------------------------------------------------------------
@@ -102,7 +106,8 @@ def chain_loads(net, parity=0, depth=0):
             found += chain_loads(pins[output], parity ^ flip, depth + 1)
     return found
 
-scan_flops = sum(1 for master, _ in cells.values() if is_scan_flop(master))
+scan_flops = {name for name, (master, _) in cells.items() if is_scan_flop(master) and not is_spare(name)}
+spare_flops = {name for name, (master, _) in cells.items() if is_scan_flop(master) and is_spare(name)}
 faults = []
 lengths = []
 parities = []
@@ -127,6 +132,8 @@ for number in range(CHAINS):
         if load in chained:
             faults.append(f"chain {number} loops at {load}")
             break
+        if load in spare_flops:
+            faults.append(f"chain {number} holds spare flop {load}")
         chained.add(load)
         length += 1
         first = first or load
@@ -137,8 +144,10 @@ for number in range(CHAINS):
     parities.append(parity)
     report.append(f"chain {number:<2} {length:>5} flops  parity {parity}  {first}  ...  {last}")
 
-if len(chained) != scan_flops:
-    faults.append(f"{len(chained)} of {scan_flops} scan flops lie in a chain")
+unchained = sorted(scan_flops - chained)
+if unchained:
+    faults.append(f"{len(scan_flops) - len(unchained)} of {len(scan_flops)} scan flops lie in a chain, "
+                  f"not {unchained[0]}")
 
 # -----------------------------------------------------------------------------
 # Output
@@ -146,12 +155,15 @@ if len(chained) != scan_flops:
 
 with open(options.report, "w") as output:
     output.write("\n".join(report) + "\n")
-    output.write(f"scan flops {scan_flops}, chained {len(chained)}\n")
+    output.write(f"scan flops {len(scan_flops)}, chained {len(chained & scan_flops)}\n")
+    output.write(f"spare flops left out: {len(spare_flops)}\n")
 with open(options.args, "w") as output:
     for number in range(CHAINS):
         output.write(f"+chain_length{number}={lengths[number]} +chain_parity{number}={parities[number]}\n")
+    output.write(f"+spare_flops={len(spare_flops)}\n")
 
 if faults:
     print(f"FAIL scan_shift {faults[0]} ({len(faults)} faults, see {options.report})")
     sys.exit(1)
 print(f"Chains: lengths {' '.join(map(str, lengths))}, parities {' '.join(map(str, parities))}")
+print(f"Chains: spare flops left out: {len(spare_flops)}")

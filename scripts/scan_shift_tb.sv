@@ -92,11 +92,17 @@ module scan_shift_tb;
     int    first_bad [CHAINS];
     int    cycles;
     int    failed;
+    int    spare_flops;
     string lengths;
     string fault;
 
     initial begin
         cycles = 0;
+        if (!$value$plusargs("spare_flops=%d", spare_flops)) begin
+            $display("FAIL scan_shift no count of spare flops");
+            $error("missing plusargs");
+            $finish;
+        end
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (!$value$plusargs($sformatf("chain_length%0d=%%d", chain), length[chain]) ||
                 !$value$plusargs($sformatf("chain_parity%0d=%%d", chain), parity[chain]) ||
@@ -149,7 +155,8 @@ module scan_shift_tb;
             $display("FAIL scan_shift %0d chains wrong, %s", failed, fault);
             $error("scan shift failed");
         end else begin
-            $display("PASS scan_shift 8 chains of lengths%s, %0d shifts, every bit at its scan_out", lengths, cycles);
+            $display("PASS scan_shift 8 chains of lengths%s, %0d shifts, every bit at its scan_out, spare flops left out: %0d",
+                     lengths, cycles, spare_flops);
         end
         $finish;
     end

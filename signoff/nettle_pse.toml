@@ -12,9 +12,26 @@ include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_base.toml", "si
 from_ns = "sustained_from_ns"
 to_ns   = "sustained_to_ns"
 
+# Release 1.3 goals
+
+# Sustained power 6% under release 1.2's 48.35 mW
+[[goal]]
+figure = "power_mw"
+max = 45.4
+
+# Closure aim of +1.0 ns less 0.2 ns that power recovery may trade
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.8
+
+# Hold 0.1 ns over the 0.05 ns hold uncertainty
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.1
+
 # Own checks of the layout, each seen to fail on a planted fault
 
-# Scan shift: the first scan flop's enable tied low in the final netlist
+# Scan shift: the first chained scan flop's enable tied low in the final netlist
 [[fault]]
 name = "scan_enable_cut"
 build = "make -f scripts/own_checks.mk own-fault-scan-enable-cut OWN_FAULT_COPY=1"
@@ -63,3 +80,12 @@ command = "make -f scripts/own_checks.mk own-current-density OWN_IR_DIRS=build/o
 says = "FAIL current_density over the limit on TopMetal1"
 needs = ["build/flow/results/6_final.def", "build/own/currents-end-feed/VDD.current.csv",
          "build/own/currents-end-feed/VSS.current.csv"]
+
+# Idle power: the figure set to twice its limit in the idle run's report,
+# which make signoff copies out of that run's folder before the whole sign-off
+[[fault]]
+name = "idle_power_raised"
+build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1 IDLE_REPORT=build/own/idle/report.json"
+command = "make -f scripts/own_checks.mk own-idle-power IDLE_REPORT=build/own/idle/report.json"
+says = "FAIL idle_power power_mw 5.000 mW against at most 2.5 mW"
+needs = ["build/own/idle/report.json"]
