@@ -4,6 +4,7 @@
 
 module bank_xbar (
   input  logic             clk,
+  input  logic             engine_clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
@@ -41,6 +42,9 @@ module bank_xbar (
   // Read address rotation
   // ---------------------------------------------------------------------------
 
+  // The read side runs on the engine clock. The write side stays on clk,
+  // because loads write the banks while the engine is stopped.
+
   // Leg m lies in bank (s + m) mod 4, so bank b serves leg (b - s) mod 4.
   logic       address_clk;
   logic [1:0] rotate_issue;
@@ -50,7 +54,7 @@ module bank_xbar (
   logic       valid_legs;
 
   clock_gate u_address_gate (
-    .clk     (clk),
+    .clk     (engine_clk),
     .en      (rd_valid),
     .test_en (scan_en),
     .gclk    (address_clk)
@@ -63,7 +67,7 @@ module bank_xbar (
     rotate_issue <= rd_rotate;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_rd_en  <= 4'd0;
       valid_out   <= 1'b0;
@@ -86,7 +90,7 @@ module bank_xbar (
   logic [3:0][31:0]  bank_out;
 
   clock_gate u_out_gate (
-    .clk     (clk),
+    .clk     (engine_clk),
     .en      (valid_out),
     .test_en (scan_en),
     .gclk    (out_clk)
@@ -104,7 +108,7 @@ module bank_xbar (
   logic legs_clk;
 
   clock_gate u_legs_gate (
-    .clk     (clk),
+    .clk     (engine_clk),
     .en      (valid_legs),
     .test_en (scan_en),
     .gclk    (legs_clk)

@@ -100,6 +100,12 @@ module coh_accum (
   // New sums
   // ---------------------------------------------------------------------------
 
+  // The butterfly output changes in every pass cycle, so the lags are held
+  // at zero outside the write-back of the last inverse pass.
+  logic [1:0][31:0] lag_operand;
+
+  assign lag_operand = coh_write ? lags : '0;
+
   // The first segment of a period takes the signed lag value alone.
   logic [1:0][31:0] new_sum;
 
@@ -109,7 +115,7 @@ module coh_accum (
         logic signed [15:0] lag_value;
         logic signed [15:0] signed_value;
         logic signed [15:0] old_value;
-        lag_value    = lags[half][16*part +: 16];
+        lag_value    = lag_operand[half][16*part +: 16];
         old_value    = old_sum[half][16*part +: 16];
         signed_value = negate ? saturate16(-17'(lag_value)) : lag_value;
         if (first_segment) begin

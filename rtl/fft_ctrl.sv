@@ -13,6 +13,7 @@ module fft_ctrl (
   output logic            busy,
   output logic            reads_done,
   output logic            done,
+  output logic            active,
 
   // bank reads, registered by the crossbar
   output logic            rd_valid,
@@ -52,6 +53,7 @@ module fft_ctrl (
   localparam logic [8:0] LAST_ISSUE = 9'd255;
   localparam logic [8:0] PASS_END   = 9'd266;
   localparam int         DEPTH      = 10;
+  localparam logic [3:0] DRAIN      = 4'd11;
 
   // ---------------------------------------------------------------------------
   // Address helpers
@@ -117,6 +119,28 @@ module fft_ctrl (
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Engine clock request
+  // ---------------------------------------------------------------------------
+
+  // The engine clock runs while busy and for DRAIN cycles after the last
+  // issue. Busy alone covers a pass that ends, but an abort clears busy and
+  // the tags while the butterfly and crossbar stages still hold valid bits.
+  // The counter changes only in cycles in which it keeps the clock running.
+  logic [3:0] drain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 4'd0;
+    end else if (issue) begin
+      drain <= DRAIN;
+    end else if (drain != 4'd0) begin
+      drain <= drain - 4'd1;
+    end
+  end
+
+  assign active = busy | (drain != 4'd0);
 
   // ---------------------------------------------------------------------------
   // Read addresses

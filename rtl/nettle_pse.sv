@@ -342,6 +342,22 @@ module nettle_pse #(
   // Transform engine
   // ---------------------------------------------------------------------------
 
+  // The engine clock feeds the controller, the butterfly, the twiddle table
+  // and the crossbar's read side, and stops while no pass issues or drains.
+  // A start opens it for the edge at which the controller takes the start.
+  logic engine_active;
+  logic engine_enable;
+  logic engine_clk;
+
+  assign engine_enable = fft_start | engine_active;
+
+  clock_gate u_engine_gate (
+    .clk     (clk),
+    .en      (engine_enable),
+    .test_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
   logic             rd_valid;
   logic [1:0]       rd_rotate;
   logic [3:0][7:0]  rd_words;
@@ -359,7 +375,7 @@ module nettle_pse #(
   logic [3:0][7:0]  wr_words;
 
   fft_ctrl u_fft_ctrl (
-    .clk              (clk),
+    .clk              (engine_clk),
     .rst_n            (crst_n),
     .scan_en          (scan_en),
     .start            (fft_start),
@@ -368,6 +384,7 @@ module nettle_pse #(
     .busy             (fft_busy),
     .reads_done       (fft_reads_done),
     .done             (fft_done),
+    .active           (engine_active),
     .rd_valid         (rd_valid),
     .rd_rotate        (rd_rotate),
     .rd_words         (rd_words),
@@ -400,6 +417,7 @@ module nettle_pse #(
 
   bank_xbar u_bank_xbar (
     .clk          (clk),
+    .engine_clk   (engine_clk),
     .rst_n        (crst_n),
     .scan_en      (scan_en),
     .rd_valid     (rd_valid),
@@ -465,7 +483,7 @@ module nettle_pse #(
   logic             twiddle_bypass;
 
   twiddle_rom u_twiddle_rom (
-    .clk      (clk),
+    .clk      (engine_clk),
     .rst_n    (crst_n),
     .scan_en  (scan_en),
     .valid    (bfly_valid),
@@ -479,7 +497,7 @@ module nettle_pse #(
   logic [3:0][31:0] product_points;
 
   fft_butterfly u_fft_butterfly (
-    .clk            (clk),
+    .clk            (engine_clk),
     .rst_n          (crst_n),
     .scan_en        (scan_en),
     .in_valid       (bfly_valid),
@@ -501,6 +519,7 @@ module nettle_pse #(
     .spectrum_word  (capture_word),
     .scaled         (scaled),
     .product_points (product_points),
+    .code_valid     (spec_write),
     .code_points    (out_points),
     .code_word      (spec_write_word)
   );

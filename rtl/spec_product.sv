@@ -14,6 +14,7 @@ module spec_product (
   output logic [3:0][31:0] product_points,
 
   // code transform output
+  input  logic             code_valid,
   input  logic [3:0][31:0] code_points,
   output logic [63:0]      code_word
 );
@@ -48,10 +49,17 @@ module spec_product (
   // Spectrum bytes
   // ---------------------------------------------------------------------------
 
+  // The butterfly output changes in every pass cycle, and only the code
+  // transform's write-back takes the bytes, so the points are held at zero
+  // outside it.
+  logic [3:0][31:0] code_operand;
+
+  assign code_operand = code_valid ? code_points : '0;
+
   always_comb begin
     for (int leg = 0; leg < 4; leg++) begin
-      code_word[16*leg +: 8]     = spectrum_byte(code_points[leg][15:0]);
-      code_word[16*leg + 8 +: 8] = spectrum_byte(code_points[leg][31:16]);
+      code_word[16*leg +: 8]     = spectrum_byte(code_operand[leg][15:0]);
+      code_word[16*leg + 8 +: 8] = spectrum_byte(code_operand[leg][31:16]);
     end
   end
 
@@ -96,15 +104,21 @@ module spec_product (
   // Multipliers
   // ---------------------------------------------------------------------------
 
+  // The scaled points change in every pass cycle, so they are held at zero
+  // while the multiply registers are closed. The hold sits on the operand
+  // from the butterfly's scale register, never inside its multiplier paths.
+  logic [3:0][31:0]   operand;
   logic signed [15:0] z_real [4];
   logic signed [15:0] z_imag [4];
   logic signed [7:0]  c_real [4];
   logic signed [7:0]  c_imag [4];
 
+  assign operand = valid_spectrum ? scaled : '0;
+
   always_comb begin
     for (int leg = 0; leg < 4; leg++) begin
-      z_real[leg] = scaled[leg][15:0];
-      z_imag[leg] = scaled[leg][31:16];
+      z_real[leg] = operand[leg][15:0];
+      z_imag[leg] = operand[leg][31:16];
       c_real[leg] = spectrum[16*leg +: 8];
       c_imag[leg] = spectrum[16*leg + 8 +: 8];
     end

@@ -82,6 +82,39 @@ gate-check:
 	done
 
 # -----------------------------------------------------------------------------
+# Operand holds and engine clock
+# -----------------------------------------------------------------------------
+
+# The check probes the isolated multiplier operands and the engine clock gate
+# inside the design, so it is built on its own like the port check, with its
+# monitor bound into the testbench. The check must fail with
+# ISOLATION_BAD=operands or ISOLATION_BAD=engine, which force those enables
+# high, and with ISOLATION_BAD=drain and test=overrun, which stops the engine
+# clock with busy and leaves an aborted pass undrained.
+ISOLATION_DIR     = build/isolation-check
+ISOLATION_RUNS    = workload overrun compute_reset twosearch
+ISOLATION_BAD    ?=
+ISOLATION_DEFINES = $(if $(filter operands,$(ISOLATION_BAD)),-DISOLATION_FORCE_OPERANDS) \
+                    $(if $(filter engine,$(ISOLATION_BAD)),-DISOLATION_FORCE_ENGINE) \
+                    $(if $(filter drain,$(ISOLATION_BAD)),-DISOLATION_FORCE_NO_DRAIN)
+
+.PHONY: isolation-check
+isolation-check:
+	rm -rf $(ISOLATION_DIR) && mkdir -p $(ISOLATION_DIR)
+	verilator --binary -j 2 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= $(ISOLATION_DEFINES) \
+	    --x-initial unique --x-assign unique --top-module nettle_pse_tb --Mdir $(ISOLATION_DIR)/obj \
+	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv tb/isolation_check.sv \
+	    > $(ISOLATION_DIR)/build.log 2>&1 || { tail -30 $(ISOLATION_DIR)/build.log; exit 1; }
+	for run in $(ISOLATION_RUNS); do \
+	    $(ISOLATION_DIR)/obj/bench +test=$$run > $(ISOLATION_DIR)/$$run.log 2>&1; \
+	    grep -h "^isolation:\|^ISOLATION FAIL" $(ISOLATION_DIR)/$$run.log; \
+	    grep -q "BENCH PASS" $(ISOLATION_DIR)/$$run.log && grep -q "^ISOLATION PASS" $(ISOLATION_DIR)/$$run.log \
+	        || { tail -5 $(ISOLATION_DIR)/$$run.log; echo "FAIL isolation_check $$run"; exit 1; }; \
+	    echo "isolation_check $$run passed"; \
+	done
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
