@@ -27,6 +27,16 @@ define synthesize
 endef
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# laypnr's tree builder takes its leaf slew aim from -max_slew, and without it
+# aims at 0.77 of the clock-path limit. CTS_ARGS replaces the flow's options,
+# so the cluster size is repeated.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  $(if $(CTS_SLEW_AIM),-max_slew $(CTS_SLEW_AIM))
+
+# -----------------------------------------------------------------------------
 # Layout sessions outside the stock flow
 # -----------------------------------------------------------------------------
 
