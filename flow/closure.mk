@@ -14,6 +14,11 @@ export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
 # The library's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8
 
+# Leaf slew that the tree aims at, at the slow corner, in ns, under the
+# constraints' clock-path limit of 0.150 ns. The tree builder holds any aim
+# to 0.9 of that limit, so this reaches the leaves as 0.135 ns.
+export CTS_SLEW_AIM ?= 0.140
+
 # SRAM clock pins ahead of the mean register arrival at the slow corner, in ns.
 # Routing adds 0.04 to 0.09 ns to the advance that the tree shows, so a target
 # of 0.50 ns puts the routed advance near the middle of the 0.3 to 0.8 ns
@@ -29,6 +34,12 @@ export SRAM_CLOCK_ADVANCE ?= 0.50
 # reads about 0.04 ns less hold there than the repair's estimates.
 export HOLD_SLACK_MARGIN  ?= 0.10
 export SETUP_SLACK_MARGIN ?= 0.00
+
+# Power recovery after the tree slows paths down to this setup slack at the
+# slow corner, the 0.80 ns that sign-off must read. On placement estimates the
+# recovery keeps 0.15 to 0.2 ns more in hand, and sign-off read up to 0.12 ns
+# less than the tree's estimate on the routed layout.
+export RECOVER_SETUP_MARGIN ?= 0.80
 
 # -----------------------------------------------------------------------------
 # Global routing
@@ -56,3 +67,8 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # sign-off must read at the fast corner, and setup keeps what routing left.
 ECO_HOLD_MARGIN  ?= 0.13
 ECO_SETUP_MARGIN ?= 0.00
+
+# Recovery on the extracted database keeps this setup slack in the functional
+# mode. Sign-off read up to 0.10 ns less than the flow after such a recovery,
+# against the 0.80 ns that it must read.
+ECO_RECOVER_MARGIN ?= 0.95

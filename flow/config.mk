@@ -69,6 +69,10 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
+# Spare cells join after global placement and repair, with the chains
+# already stitched, and are legalized with the rest.
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/spares.tcl
+
 # Timing-driven global placement also sizes and buffers, and meets the compute
 # clock at placement where the plain placer left the accumulators 1 ns short.
 # The chains survive it, with inverter pairs on some scan nets.

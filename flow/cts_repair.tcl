@@ -109,6 +109,14 @@ puts [format "Clock: SRAM advance %.3f ns slow, %.3f ns fast, target %.2f ns, %d
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+
+# Power recovery gives back the setup slack above the margin, and a second
+# hold pass mends what the smaller cells took. The first repair is undone
+# whole where it ends worse than it began, which left 0.27 ns of setup slack
+# after one tree, so a setup repair to the margin comes first.
+repair_timing -setup -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+repair_timing -recover_power 100 -setup_margin $::env(RECOVER_SETUP_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(RECOVER_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose

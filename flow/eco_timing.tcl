@@ -40,8 +40,16 @@ report_eco_slack before
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
+# Power is recovered in the functional mode alone, because the shift mode's
+# slack would let it slow the functional paths. Hold repair then keeps the
+# recovery's margin.
+set setup_margin $::env(ECO_SETUP_MARGIN)
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+if {$mode eq "func"} {
+    repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
+    set setup_margin [expr {max($setup_margin, $::env(ECO_RECOVER_MARGIN))}]
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

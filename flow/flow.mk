@@ -42,12 +42,12 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO)
                    flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
                    flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
 GPLACE_KEY    := $(call key,$(FLOORPLAN_KEY) $(PLACE_DENSITY),flow/pins.tcl flow/scan_stitch.tcl)
-PLACE_KEY     := $(call key,$(GPLACE_KEY),flow/write_def.tcl)
-CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN), \
-                   flow/closure.mk flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
+PLACE_KEY     := $(call key,$(GPLACE_KEY),flow/spares.tcl flow/write_def.tcl)
+CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(RECOVER_SETUP_MARGIN) \
+                   $(CTS_SLEW_AIM),flow/closure.mk flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
 GRT_KEY       := $(call key,$(CTS_KEY),flow/fastroute.tcl flow/input_diodes.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk flow/decap.tcl)
-ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN), \
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN), \
                    flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc)
 FINAL_KEY     := $(call key,$(ECO_KEY),flow/closure.mk)
 
@@ -68,7 +68,7 @@ LATER_STAMPS = $(addprefix $(STAMPS)/,$(addsuffix .*,$(1)))
 # database, with the mode's constraints.
 routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_eco_$(1) \
     ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=5_2_eco_$(1).sdc \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN)
 
 # -----------------------------------------------------------------------------
 # Stages
