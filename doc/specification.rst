@@ -757,6 +757,55 @@ The sample port is on the north edge, over the channel west of ``u_bank0``.
 The peak report, the AHB-Lite port, the interrupt, the clocks, the resets and
 the test ports are on the south edge, in the east channel.
 
+11.5 Spare cells
+----------------
+
+Spare cells give a metal-only change a free gate near any point of the logic
+band. They are added after global placement and repair, once the scan chains
+are stitched, and detailed placement makes them legal with the rest. Each
+cluster holds the cells listed below, with every input held low by tie cells
+of at most eight pins each and every output open.
+
+========== ======================= ==========
+Function   Cell                    Area (um2)
+========== ======================= ==========
+nand2      ``sg13g2_nand2_1``      7.26
+nor2       ``sg13g2_nor2_1``       7.26
+inv        ``sg13g2_inv_1``        5.44
+a21oi      ``sg13g2_a21oi_1``      9.07
+o21ai      ``sg13g2_o21ai_1``      9.07
+mux2       ``sg13g2_mux2_1``       18.14
+xor2       ``sg13g2_xor2_1``       14.52
+buf        ``sg13g2_buf_1``        7.26
+flop       ``sg13g2_sdfrbpq_1``    63.50
+tie        3 x ``sg13g2_tielo``    21.77
+========== ======================= ==========
+
+Instances are named ``spare_NN_FUNCTION`` after their cluster (for example
+``spare_07_nand2``, ``spare_07_flop`` and ``spare_07_tie_1``). The logic and
+tie cells are kept from repair with ``set_dont_touch``. The flop is left
+free, because the tree builder stops on a kept flop. Its clock and reset are
+tied low, so it is in no scan chain and on no clock tree.
+
+The reach of a change is set by the wire that it adds. Metal3 is the slower
+of the two upper routing layers in the kit's values (1.54 ohm/um and
+0.183 fF/um, against 0.63 ohm/um and 0.166 fF/um on Metal4), so an
+unbuffered wire of length L has an RC product of 2.82e-4 ps/um2 times L^2.
+Its own 10 to 90% transition of 0.9 RC stays under 0.050 ns, a third of the
+0.150 ns limit, up to 444 um, and its 50% delay of 0.38 RC is then 21 ps, or
+0.25% of the 8.51 ns period. The reach is taken as 440 um. A spare of size 1
+drives such a wire (about 84 fF) in about 0.44 ns at the slow corner, 5% of
+the period, so a change on a critical path uses the spare buffer on the way.
+
+The clusters stand on a grid of 13 columns at 250 um and 3 rows at 270 um,
+centred on the core and on the band between the south SRAMs (top at
+242.4 um) and the north SRAMs (bottom at 878.4 um). Every row site of the
+band lies within about 260 um of a cluster, and every row site outside the
+SRAMs within 383 um, the farthest in the corner west of ``u_coh_lo``. The
+placement script checks this against the reach. The 39 clusters hold 351
+gates and flops, 1.0% of the netlist's 34,000 cells, and 117 tie cells, with
+6,369 um2 in all.
+
 12 Power grid
 =============
 
@@ -913,21 +962,22 @@ about 0 ns (the input hold, after repair) and about 4.9 ns (the output hold)
 at the slow corner.
 
 Every pin of both trees is held to a transition of 0.150 ns in both modes
-(``set_max_transition -clock_path``), and the tree is built to that limit
-at the slow corner. The limit comes from the kit's characterization at the
-slow corner. The scan flops' clock-to-Q grows with the clock transition,
-from 0.311 ns at 0.05 ns to 0.360 ns at 0.15 ns (``sg13g2_sdfrbpq_1``,
-5 fF), and a slower edge costs every register path more than 50 ps. The
-other bounds lie further out. The flops' setup and hold move together and
-leave their window within 0.01 ns up to 0.5 ns, and their minimum pulse
-width stays under 0.83 ns against the 4.25 ns half period of ``clk``. The
-gate ``sg13g2_slgcp_1`` loses 50 ps at 0.176 ns, and the SRAMs' access time
-at about 0.17 ns. The SRAMs' hold rises by about 0.09 ns for each 0.1 ns of
-clock transition, which the branch's advance absorbs. The period alone would
-allow more (5% of 8.51 ns is 0.43 ns), so the characterization sets the
-limit. The SRAM libraries measure transition between 30% and 70% of the
-swing, the cells between 20% and 80%, so the timer reads an SRAM clock pin at
-4/3 of the cells' figure for the same edge, and the limit is held in that
+(``set_max_transition -clock_path``), and the tree is built to that limit at
+the slow corner. The leaves are aimed at 0.140 ns, which the tree builder
+holds to 0.9 of the limit, so they are built for 0.135 ns. The limit comes
+from the kit's characterization at the slow corner. The scan flops' clock-to-Q
+grows with the clock transition, from 0.311 ns at 0.05 ns to 0.360 ns at 0.15
+ns (``sg13g2_sdfrbpq_1``, 5 fF), and a slower edge costs every register path
+more than 50 ps. The other bounds lie further out. The flops' setup and hold
+move together and leave their window within 0.01 ns up to 0.5 ns, and their
+minimum pulse width stays under 0.83 ns against the 4.25 ns half period of
+``clk``. The gate ``sg13g2_slgcp_1`` loses 50 ps at 0.176 ns, and the SRAMs'
+access time at about 0.17 ns. The SRAMs' hold rises by about 0.09 ns for each
+0.1 ns of clock transition, which the branch's advance absorbs. The period
+alone would allow more (5% of 8.51 ns is 0.43 ns), so the characterization
+sets the limit. The SRAM libraries measure transition between 30% and 70% of
+the swing, the cells between 20% and 80%, so the timer reads an SRAM clock pin
+at 4/3 of the cells' figure for the same edge, and the limit is held in that
 reading.
 
 Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with
@@ -941,7 +991,8 @@ Every flop is a scan flop. There are eight chains: chains 0 to 6 on ``clk``
 of about 720 flops each, and chain 7 on ``hclk``. No chain mixes clocks, so no
 lockup latches are needed, and no chain ends on a synchronizer's first stage.
 Flops are swapped after the floorplan and stitched by location after global
-placement. ``scan_en`` gets a buffer tree. The scan ports stand in the RTL,
+placement. The spare flops of section 11.5 come later and are in no chain.
+``scan_en`` gets a buffer tree. The scan ports stand in the RTL,
 with ``scan_out`` tied low until stitching.
 
 15 Budgets

@@ -458,6 +458,7 @@ def pins_of(netlist, libraries, name, direction=None, role=None, clock=None):
 SYNTHESIZED = re.compile(r"_\d+_")
 CLOCK_TREE = "clock tree"
 INSERTED = "repair buffers, ties, diodes"
+SPARES = "spare cells"
 PORTS_ONLY = "logic to block outputs"
 UNLOADED = "unloaded"
 FILL = "fill"
@@ -694,12 +695,18 @@ def build():
 
     # Units
     gates = {name for name, entry in netlist.cells.items() if libraries[entry["cell"]]["gate"]}
-    registers = {name for name, group in group_of.items() if group == "sequential" and name in netlist.cells}
-    terminal = {name: unit_of_name(name) or ("(top level)" if name in registers else None)
+    # Spare cells have tied inputs and open outputs, so they form a row of
+    # their own and their flops count as no clock's registers.
+    spares = {name for name in netlist.cells if name.startswith("spare_")}
+    registers = {name for name, group in group_of.items()
+                 if group == "sequential" and name in netlist.cells and name not in spares}
+    terminal = {name: None if name in spares else unit_of_name(name) or ("(top level)" if name in registers else None)
                 for name in netlist.cells}
     owner = {}
     for name in netlist.cells:
-        if terminal[name]:
+        if name in spares:
+            owner[name] = SPARES
+        elif terminal[name]:
             owner[name] = terminal[name]
         elif groups.get(name) == "clock":
             owner[name] = CLOCK_TREE
