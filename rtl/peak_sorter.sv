@@ -40,12 +40,13 @@ module peak_sorter #(
   assign reporting   = remaining != '0;
   assign report_load = reporting & (~pk_tvalid | pk_tready);
 
-  // Open through the scan and the report only. The list inserts the input
-  // register only in the cycle after lag_valid, so it need not follow lag
-  // and energy at other times.
+  // Open through the scan and the report only, so the input register holds
+  // lag and energy at other times. The list also loads on clear and then
+  // writes the held values into entries that are not valid, which no report
+  // reaches because every scan inserts all 512 lags.
   clock_gate u_control_gate (
     .clk     (clk),
-    .en      (lag_valid | new_valid | scan_done | report_load | pk_tvalid | report_done),
+    .en      (lag_valid | new_valid | scan_done | reporting | pk_tvalid | report_done),
     .test_en (scan_en),
     .gclk    (control_clk)
   );

@@ -168,9 +168,10 @@ module seg_sched (
                      | ((state == SCAN) & scan_last)
                      | ((state == REPORT) & report_done);
 
-  // The pulse flags are cleared in the cycle after they are set.
-  assign state_load = state_event | overrun_event | segment_start | segment_end
-                    | fft_start | fft_abort | search_end | search_ok | overrun;
+  // The pulse flags are cleared in the cycle after they are set. fft_abort,
+  // search_ok and overrun are set only with search_end, whose term clears
+  // them too, and segment_end is a state event.
+  assign state_load = state_event | overrun_event | segment_start | fft_start | search_end;
 
   clock_gate u_state_gate (
     .clk     (clk),

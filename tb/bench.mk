@@ -57,22 +57,26 @@ port-check:
 
 # Each clock gate added for release 1.3 must be open in exactly the cycles in
 # which its register group loads, and each register that no longer follows
-# its input in every cycle must still hold that input where it is read.
-# tb/gate_check.sv probes the design from around the bench, so it is built
-# on its own with GATE_CHECK. GATE_CHECK_BAD=1 builds a design whose perf
-# gate never closes, and the check must fail on it.
-GATE_CHECK_DIR  = build/gate-check$(if $(filter 1,$(GATE_CHECK_BAD)),-bad)
-GATE_CHECK_RUNS = workload coh1 coh8 ncoh16 saturate twosearch ahb overrun compute_reset
-GATE_CHECK_JOBS = 2
+# its input in every cycle must still hold that input where it is read. The
+# regated modules must also match their copies from before the gates, port by
+# port. tb/gate_check.sv probes the design from around the bench, so it is
+# built on its own with GATE_CHECK. GATE_CHECK_BAD=1 builds a design whose perf
+# gate never closes and GATE_CHECK_BAD=2 one whose state gate misses its TAIL
+# term, and the check must fail on both.
+GATE_CHECK_DIR    = build/gate-check$(if $(GATE_CHECK_BAD),-bad$(GATE_CHECK_BAD))
+GATE_CHECK_RUNS   = workload coh1 coh8 ncoh16 saturate twosearch ahb overrun fabric_reset compute_reset \
+                    both_resets reset_after_accept
+GATE_CHECK_JOBS   = 2
+GATE_CHECK_FAULTS = $(if $(filter 1,$(GATE_CHECK_BAD)),-DGATE_CHECK_OPEN)$(if $(filter 2,$(GATE_CHECK_BAD)),-DGATE_CHECK_EARLY)
 
 .PHONY: gate-check
 gate-check:
 	rm -rf $(GATE_CHECK_DIR) && mkdir -p $(GATE_CHECK_DIR)
 	verilator --binary -j $(GATE_CHECK_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DGATE_CHECK $(if $(filter 1,$(GATE_CHECK_BAD)),-DGATE_CHECK_OPEN) \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DGATE_CHECK $(GATE_CHECK_FAULTS) \
 	    --x-initial unique --x-assign unique --top-module gate_check_tb --Mdir $(GATE_CHECK_DIR)/obj \
-	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv tb/gate_check.sv \
-	    > $(GATE_CHECK_DIR)/build.log 2>&1 || { tail -30 $(GATE_CHECK_DIR)/build.log; exit 1; }
+	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv \
+	    tb/gate_reference.sv tb/gate_check.sv > $(GATE_CHECK_DIR)/build.log 2>&1 || { tail -30 $(GATE_CHECK_DIR)/build.log; exit 1; }
 	for run in $(GATE_CHECK_RUNS); do \
 	    $(GATE_CHECK_DIR)/obj/bench +test=$$run > $(GATE_CHECK_DIR)/$$run.log 2>&1; \
 	    grep -q "BENCH PASS" $(GATE_CHECK_DIR)/$$run.log && grep -q "^PASS gate_check" $(GATE_CHECK_DIR)/$$run.log \
