@@ -355,3 +355,134 @@ refusal without a compute reset, fail when ``hclk`` pauses for several
 ``clk`` cycles around a reset, which a running clock of fixed period does
 not do. Between the 14 ratios and above ten they hold only to a depth of
 150 steps.
+
+5 Findings on the power recovery of release 1.3
+===============================================
+
+5.1 Changes of the clock structure and the operand isolation
+------------------------------------------------------------
+
+The register gates of section 17.4 of the specification, and the operand
+isolation and engine trunk gate of sections 17.5 and 17.6, were each
+reviewed before they were laid out, by a review with no part in them, given
+the statement of work and the change alone. Both worked cycle traces, and
+each ran simulations of its own: unit miters of the changed units against
+their release 1.2 copies under random inputs and compute resets (up to 30
+million cycles each, no mismatch), and monitors of the engine clock around
+every start, last issue and reset of the bench's runs (no cycle with the
+trunk closed and an enable or an engine output high). The cases held: the
+first capturing edge after each start, the clearing edge of each one-cycle
+flag, the last write-back of a pass, back-to-back transforms, abort, gates
+behind the gated trunk, scan shift and capture with the test enables, each
+reset alone and both together in mid-pass, the AHB register writes on
+``hclk`` and the compute domain's capture of them, and the isolated
+operands' consumers. The review of the operand isolation and the trunk gate
+found no fault. The findings on the register gates are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The register file's new ``scan_en`` port was left unconnected in
+       both formal harnesses, so the solver could open the configuration
+       gate at any step.
+     - low
+     - Both harnesses tie it low.
+     - ``make proofs``, every task.
+   * - DR-26
+     - ``make gate-check`` left out the sample writer's widened gate and
+       the three reset runs, and restated each enable as its load
+       condition, so a term missing from both was not seen.
+     - low
+     - The gate and the runs are added, and five units are compared with
+       their release 1.2 copies output by output in every cycle.
+     - ``make gate-check`` (12 runs); fails with the state gate's TAIL term
+       dropped and with the performance gate held open.
+   * - DR-27
+     - The port input ``pk_tready`` reached the sorter's gate enable for
+       nothing, and four terms of the state gate's enable were redundant.
+     - low
+     - The sorter's enable uses ``reporting``; the redundant terms are
+       dropped after a proof that both enables are unchanged in every
+       reachable state.
+     - ``make gate-check``; the equality proofs of both enables (PDR, run
+       once).
+   * - DR-28
+     - The sorter's list also loads the held input register on ``clear``
+       and writes it into entries that are not valid, which a comment
+       denied. No report reaches them, because every scan inserts all 512
+       lags.
+     - low
+     - The comment states it.
+     - ``make gate-check``, report beats compared for valid entries.
+
+5.2 Work order
+--------------
+
+The order for the power recovery (specification, section 17) was reviewed
+against the statement of work, release 1.2's sources and records and the
+sign-off command's notes before it was issued. Its five findings are listed
+below with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-29
+     - Release 1.2's patches applied as they stood left ``func.sdc`` and
+       ``shift.sdc`` sourcing the ECO's build copy of ``common.sdc``, which a
+       clean checkout no longer builds, and the main sign-off configuration
+       lacked ``u_cfg_cdc.refused`` among the synchronized crossings.
+     - high
+     - The fold keeps ``constraints/common.sdc`` as the source of both modes
+       and adds the crossing to the list. It landed only after CI and the
+       crossings check passed on a clean checkout.
+     - CI on a clean clone of commit 78ded76 (984 s); sign-off crossings on
+       its synthesized netlist, 6 of 6 items.
+   * - DR-30
+     - A spare scan flop with its clock tied lies on no chain, so the CI
+       floorplan check and the own scan shift simulation failed with scan
+       flops outside the chains.
+     - high
+     - Spare flops lie on no chain by design. Both checks leave out cells
+       named ``spare_*``, report their count, and still fail on any other
+       unchained scan flop.
+     - ``make check-floorplan`` and the own scan shift on the release
+       layout; each seen to fail on a scratch netlist with an unchained
+       non-spare flop.
+   * - DR-31
+     - The idle run is a power-only partial run, so a goal on idle power is
+       never judged, and the goals check fails there on the locked goals
+       that have no figure.
+     - medium
+     - The own check ``own-idle-power`` reads the idle run's report and
+       fails above 2.5 mW, with a planted fault of its own.
+     - ``make signoff``: own checks and the fault ``idle_power_raised``.
+   * - DR-32
+     - A trunk gate that follows the bank enables closes during each pass's
+       11-cycle drain, so the last butterflies never write back.
+     - medium
+     - The engine's gate opens on a start, a running pass and 11 cycles
+       after each issue.
+     - Locked bench, 12 runs; ``make isolation-check`` fails with the drain
+       removed.
+   * - DR-33
+     - The leaf floor pooled registers across gates. Each gate needs its
+       own leaves and, above 64 registers, a middle level, so the floor is
+       about 590 tree cells and the saving at most 0.7 mW.
+     - medium
+     - The floor is stated for each gate and the estimates use it
+       (specification, section 17.3).
+     - Records power-3 and power-4, estimate against measured saving.
+

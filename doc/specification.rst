@@ -1110,3 +1110,198 @@ at least +0.92 ns (func, slow) and hold at least +0.108 ns (fast). The margin
 covers the parasitics of the rerouted neighbours, which the repair does not
 touch.
 
+
+17 Power recovery of release 1.3
+================================
+
+17.1 Scope
+----------
+
+Release 1.3 lowers the power of the block at the sustained load and in the
+idle state, with the function, the testbench, the outline, the pins and the
+power grid of release 1.2 unchanged, so that the chip can take the new
+macro without a change at the top. It is a new implementation from RTL.
+Record power-2 gave the breakdown of release 1.2's load, and record power-3
+is the baseline of this release: release 1.2's design built from RTL by the
+unchanged flow, at 48.742 mW sustained, 26.447 mW over the whole workload
+run and 3.863 mW idle. Every RTL change below answers a row of power-3's
+tables.
+
+17.2 Targets
+------------
+
+The targets are listed below. Power is read by the sign-off power check at
+its corner (typical, 1.20 V, 25 C) with extracted parasitics, on the
+workload and windows of section 6.6.
+
+============================= ========== ===============================================
+Figure                        Target     Reason
+============================= ========== ===============================================
+Sustained power               <= 45.4 mW 6% under release 1.2's 48.35 mW
+Idle power                    <= 2.5 mW  the free-running trunk, synchronizers, sample
+                                         writes and leakage, about two thirds of 3.74 mW
+Whole-run power               recorded
+Setup slack, slow, both modes >= +0.8 ns closure aim +1.0 ns less 0.2 ns for recovery
+Hold slack, fast, both modes  >= +0.1 ns closure aim, unchanged
+Cells and cell area           recorded   before and after, records power-3 and power-4
+============================= ========== ===============================================
+
+Release 1.2 was closed with about 1 ns of setup slack at the slow corner
+(+0.94 ns, +1.005 ns in power-3). The chip adds metal fill, whose
+capacitance the block's parasitics do not hold, and the top's clock
+insertion differs from the block's by a few tenths of a nanosecond at the
+ports, so 0.8 ns is kept as the margin, and power recovery may trade down
+to it and not past it. Every limit of the sign-off configuration stays as
+in release 1.2.
+
+17.3 Candidates
+---------------
+
+The candidates are listed below with their estimated saving at the
+sustained load, from power-3's tables, ranked by that saving. The costs are
+in cells, timing and risk.
+
+== ==================================== ========== ======== =============================================
+#  Change                               Sustained  Idle     Cost and risk
+== ==================================== ========== ======== =============================================
+1  Operand isolation of the spectral    about 1.3  0        128 AND gates on the butterfly's output into
+   product's 16 multipliers             mW                  the multipliers; no register path lengthened
+2  Clock gates for the 381 registers    about 0.9  about    about 10 gates and their leaves; each enable
+   that no gate covers, less the        mW         1.0 mW   must equal the group's load condition, so
+   synchronizers, handshake flops and                       a wrong enable is a functional fault
+   free-running counters
+3  Leaves filled to each gate's floor   up to 0.5  small    tree settings only; skew and the SRAM
+   (702 tree cells behind gates                             advance must hold
+   against about 590)
+4  Power recovery of the repair         about 0.5  small    setup slack traded down to +0.8 ns
+   buffers (4,002 rebuffer cells,
+   2.0 mW)
+5  Gate on the ``clk`` trunk ahead of   about 0.2  about    one gate; closes only with no pass issuing
+   the transform engine's gates         mW         0.5 mW   or draining (11 cycles after the last issue)
+6  Gate on the SRAM clock branch        about 0.1  0.4 mW   the SRAM advance window and the flow's
+   with the SRAM enables                mW                  detached SRAM clock pins; not taken
+== ==================================== ========== ======== =============================================
+
+The sum of the first five is about 3.4 mW against the 3.34 mW that the
+target needs from the baseline, so the target holds only if most of each
+estimate is realized. The leaf floor is stated for each gate: a gate of n
+registers needs at least n/8 leaf buffers, rounded up, and a middle level
+above them when n is over 64.
+
+17.4 Clock gates of the registers
+---------------------------------
+
+Nine clock gates and one widened gate cover 309 of the 381 registers that
+no gate covered in power-3. Each enable is the group's own load condition,
+so a register captures in exactly the cycles it did before, and each gate
+takes ``scan_en`` on its test input. The gates are listed below.
+
+=================================== ========= ==================================================
+Gate                                Registers Enable
+=================================== ========= ==================================================
+``u_seg_sched.u_state_gate``        26        a change of state, position or period, and the
+                                              clearing edge of each one-cycle flag
+``u_seg_sched.u_code_gate``         9         a segment start or a code point
+``u_seg_sched.u_sample_gate``       47        a sample load's start, its run and the three
+                                              cycles in which its read pipeline drains
+``u_seg_sched.u_scan_control_gate`` 16        a scan read, its pipeline, the scan's end flags
+                                              and the clear of the count after the scan
+``u_seg_sched.u_timer_gate``        26        a running segment or transform timer, and the
+                                              clear of the transform timer
+``u_seg_sched.u_perf_gate``         26        the clear at a search's start and the record at
+                                              each segment's end
+``u_peak_sorter.u_control_gate``    40        the input register's load, and the report's
+                                              start, beats and end
+``u_ahb_regs.u_config_gate``        46        a committed write of CODE, SEARCH or PILOT
+                                              (``hclk``)
+``u_coh_accum.u_valid_gate``        12        a coherent read or write, and the clear of each
+                                              valid and enable flag
+``u_smp_writer.u_shift_gate``       +21       a sample beat (the beat counters join the shift
+                                              registers)
+=================================== ========= ==================================================
+
+Three registers no longer follow their inputs in every cycle:
+``smp_rd_addr`` holds its last address between loads, and ``new_lag`` and
+``new_energy`` hold between scans. Each is read only in cycles after its
+gate was open, which ``make gate-check`` compares against a copy that loads
+in every cycle.
+
+The 72 registers left on the free-running clocks are the synchronizers and
+the start and end handshake of ``cfg_cdc``, the reset synchronizers, the
+pipeline valid bits of the datapath (which are themselves gate enables), the
+memory port enables of the sequencer, which follow requests in about 13% of
+the cycles, the register file's data-phase registers, which load on every
+transfer, and groups of six flops or fewer, which would cost a gate and its
+own leaf for a few microwatts.
+
+17.5 Operand isolation
+----------------------
+
+Three operands that change in every pass cycle are held at zero while the
+registers that use them are closed, so that the logic between stays still.
+They are listed below.
+
+===================================== ============================= ==================================
+Operand                               Enable                        Logic held still
+===================================== ============================= ==================================
+``scaled`` into ``u_spec_product``    ``valid_spectrum``, the       16 multipliers of the spectral
+                                      multiply gate's own enable    product
+``code_points`` into the spectrum     ``spec_write``                the conversion to spectrum bytes
+bytes                                                               and the sequencer's write data
+``lags`` into ``u_coh_accum``         ``coh_write``                 the new sums' negation, addition
+                                                                    and saturation
+===================================== ============================= ==================================
+
+Each operand is an AND of the register output with the enable, 320 gates in
+all. Every consumer captures the result only in cycles with the enable high,
+so the function is unchanged. The gates sit on the spectral product's
+16x8 multipliers, which are shorter than the butterfly's 16x10 multipliers
+and bypass, and not on the butterfly's own paths. ``make isolation-check``
+fails where an isolated operand changes in a cycle whose enable was low in
+that cycle and the one before.
+
+17.6 Gated trunk of the transform engine
+----------------------------------------
+
+``u_engine_gate`` drives ``engine_clk``, which clocks ``u_fft_ctrl``,
+``u_fft_butterfly``, ``u_twiddle_rom`` and the read side of
+``u_bank_xbar``, their clock gates included. The crossbar's write side and
+the SRAMs stay on ``clk``, because the sample and code loads write the banks
+while the engine is idle. The gate's enable is
+``fft_start | busy | (drain != 0)``. The drain counter in ``u_fft_ctrl``
+loads 11 at each read issue and counts down, so the gate stays open for the
+11 cycles in which the last butterfly of a pass reaches its write-back, and
+after an abort until the last valid bit has left the pipeline. Every term
+comes from a register. ``fft_start`` opens the gate for the edge that loads
+``busy``, and back-to-back transforms keep it open, because ``busy`` falls
+at the edge where the next start rises. While the gate is closed every value
+that the ``clk`` side reads from the engine is zero. The engine's gates stand
+behind this one, and their latches stay transparent while it is closed, so
+each sees its own enable at the first pulse. The gate takes ``scan_en`` on
+its test input like every other.
+
+In the workload run the engine's clock passes 40,080 of 78,520 cycles, and
+13,360 of the 15,668 cycles of the sustained window.
+
+17.7 Layout
+-----------
+
+The outline, macro and pin placement, power grid and routing layers are
+those of release 1.2. The die is set from its frozen size (section 11.2)
+rather than sized again from the cell area. The spare cells of section 11.5
+are added after global placement. The tree's leaves are aimed at a slew of
+0.140 ns (section 13). After the tree, setup is repaired to the recovery
+margin of 0.80 ns, and power recovery then resizes cells down to that margin
+and no further. On the extracted routed database, recovery in the
+functional mode keeps 0.95 ns, because sign-off read 0.10 ns less setup
+there than the repair's timing in one trial. Hold repair follows each
+recovery with the same margins as before.
+
+The leaf floor of section 17.3 was not reached. The tree builder puts a
+root buffer behind each gate, because ``sg13g2_slgcp_1`` cannot drive its
+branch, splits two or three ways at the upper levels where the floor
+assumes eight, and adds leaves where a gate's registers are spread (the 64
+registers of ``u_seg_sched.u_capture_gate`` span about 1,300 um). Settings
+of cluster diameter, skew bound, buffer list and timing awareness gave as
+many cells or more. Reaching the floor would need each gate's registers
+placed together.
