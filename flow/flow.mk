@@ -209,6 +209,11 @@ layout-image: $(FINAL_STAMP)
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	    > $(FLOW_OUT)/logs/6_layout_image.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/6_layout_image.log; exit 1; }
 
+# Spare cell map of the integration notes
+.PHONY: spare-table
+spare-table: $(FINAL_STAMP)
+	$(PYTHON) scripts/spare_table.py $(RESULTS)/6_final.def --output doc/spares.rst
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
