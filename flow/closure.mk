@@ -65,7 +65,9 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 
 # Hold is repaired on extracted parasitics with a margin over the 0.1 ns that
 # sign-off must read at the fast corner, and setup keeps what routing left.
-ECO_HOLD_MARGIN  ?= 0.13
+# Sign-off read 0.03 ns less than the repair on the scan paths out of the
+# engine's clock, which arrives two gates late.
+ECO_HOLD_MARGIN  ?= 0.16
 ECO_SETUP_MARGIN ?= 0.00
 
 # Recovery on the extracted database keeps this setup slack in the functional
