@@ -625,7 +625,10 @@ module gate_check_tb;
               128'(u_coh_accum_reference.energy_valid));
       compare("u_coh_accum.energy_index", 1'b1, 128'(bench.dut.u_coh_accum.energy_index),
               128'(u_coh_accum_reference.energy_index));
-      compare("u_coh_accum.energy", 1'b1, 128'(bench.dut.u_coh_accum.energy),
+      // The energy register also loads in the two cycles after the last
+      // coherent write, where the isolated lags now give other values that
+      // no valid energy carries.
+      compare("u_coh_accum.energy", bench.dut.u_coh_accum.energy_valid, 128'(bench.dut.u_coh_accum.energy),
               128'(u_coh_accum_reference.energy));
       compare("u_coh_accum.partial_read", 1'b1, 128'(bench.dut.u_coh_accum.partial_read),
               128'(u_coh_accum_reference.partial_read));
