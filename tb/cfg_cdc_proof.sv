@@ -363,6 +363,199 @@ module proof_tag (
 endmodule
 
 // ===========================================================================
+// Transform kind with and without its reset
+// ===========================================================================
+
+// The engine takes fft_kind only with fft_start. The scheduler with every
+// input free must present the kind of the state that it has just entered at
+// each start. The script of the task kind_unreset removes the reset of
+// fft_kind, whose start value is then free. With EARLY set, the kind must
+// also keep its reset value up to the first start, which the register
+// without its reset does not.
+module proof_kind #(
+  parameter bit EARLY = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        search_start,
+  input  logic [2:0]  coh_len_m1,
+  input  logic [3:0]  ncoh_len_m1,
+  input  logic [7:0]  pilot,
+  input  logic        quarter_done,
+  input  logic [1:0]  quarter_slot,
+  input  logic [7:0]  next_quarter,
+  input  logic [1:0]  next_slot,
+  input  logic [63:0] smp_rd_data,
+  input  logic        code_ready,
+  input  logic [1:0]  chip_i_neg,
+  input  logic [1:0]  chip_q_neg,
+  input  logic        fft_busy,
+  input  logic        fft_reads_done,
+  input  logic        fft_done,
+  input  logic        spec_read,
+  input  logic [7:0]  spec_read_index,
+  input  logic        spec_write,
+  input  logic [7:0]  spec_write_index,
+  input  logic [63:0] spec_write_word,
+  input  logic        ncoh_read,
+  input  logic [7:0]  ncoh_read_index,
+  input  logic        ncoh_write,
+  input  logic [7:0]  ncoh_write_index,
+  input  logic [63:0] ncoh_write_word,
+  input  logic [63:0] mem_rdata,
+  input  logic        report_done
+);
+
+  (* gclk *) logic global_clock;
+  logic powered = 1'b0;
+
+  always_ff @(posedge global_clock) begin
+    powered <= 1'b1;
+  end
+
+  always @(*) begin
+    if (!powered) begin
+      assume (!rst_n);
+    end
+  end
+
+  logic             search_end;
+  logic             search_ok;
+  logic             overrun;
+  logic [12:0]      perf_segment;
+  logic [12:0]      perf_transform;
+  logic             smp_rd_en;
+  logic [8:0]       smp_rd_addr;
+  logic             code_seed;
+  logic [15:0]      code_target;
+  logic             code_step;
+  logic             load_valid;
+  logic [7:0]       load_index;
+  logic [3:0][31:0] load_points;
+  logic             fft_start;
+  logic [1:0]       fft_kind;
+  logic             fft_abort;
+  logic             antenna;
+  logic             first_segment;
+  logic             last_segment;
+  logic             first_period;
+  logic             negate;
+  logic             mem_en;
+  logic             mem_we;
+  logic [8:0]       mem_addr;
+  logic [63:0]      mem_wdata;
+  logic [63:0]      capture_word;
+  logic             lag_valid;
+  logic [8:0]       lag;
+  logic [23:0]      energy;
+  logic             scan_done;
+
+  seg_sched u_seg_sched (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (1'b0),
+    .search_start     (search_start),
+    .coh_len_m1       (coh_len_m1),
+    .ncoh_len_m1      (ncoh_len_m1),
+    .pilot            (pilot),
+    .search_end       (search_end),
+    .search_ok        (search_ok),
+    .overrun          (overrun),
+    .perf_segment     (perf_segment),
+    .perf_transform   (perf_transform),
+    .quarter_done     (quarter_done),
+    .quarter_slot     (quarter_slot),
+    .next_quarter     (next_quarter),
+    .next_slot        (next_slot),
+    .smp_rd_en        (smp_rd_en),
+    .smp_rd_addr      (smp_rd_addr),
+    .smp_rd_data      (smp_rd_data),
+    .code_seed        (code_seed),
+    .code_target      (code_target),
+    .code_ready       (code_ready),
+    .code_step        (code_step),
+    .chip_i_neg       (chip_i_neg),
+    .chip_q_neg       (chip_q_neg),
+    .load_valid       (load_valid),
+    .load_index       (load_index),
+    .load_points      (load_points),
+    .fft_start        (fft_start),
+    .fft_kind         (fft_kind),
+    .fft_abort        (fft_abort),
+    .fft_busy         (fft_busy),
+    .fft_reads_done   (fft_reads_done),
+    .fft_done         (fft_done),
+    .antenna          (antenna),
+    .first_segment    (first_segment),
+    .last_segment     (last_segment),
+    .first_period     (first_period),
+    .negate           (negate),
+    .spec_read        (spec_read),
+    .spec_read_index  (spec_read_index),
+    .spec_write       (spec_write),
+    .spec_write_index (spec_write_index),
+    .spec_write_word  (spec_write_word),
+    .ncoh_read        (ncoh_read),
+    .ncoh_read_index  (ncoh_read_index),
+    .ncoh_write       (ncoh_write),
+    .ncoh_write_index (ncoh_write_index),
+    .ncoh_write_word  (ncoh_write_word),
+    .mem_en           (mem_en),
+    .mem_we           (mem_we),
+    .mem_addr         (mem_addr),
+    .mem_wdata        (mem_wdata),
+    .mem_rdata        (mem_rdata),
+    .capture_word     (capture_word),
+    .lag_valid        (lag_valid),
+    .lag              (lag),
+    .energy           (energy),
+    .scan_done        (scan_done),
+    .report_done      (report_done)
+  );
+
+  // states that follow a start, and their kinds
+  localparam logic [3:0] CODE_FFT = 4'd3;
+  localparam logic [3:0] FWD0     = 4'd5;
+  localparam logic [3:0] INV0     = 4'd6;
+  localparam logic [3:0] FWD1     = 4'd8;
+  localparam logic [3:0] INV1     = 4'd9;
+
+  logic       expected_valid;
+  logic [1:0] expected_kind;
+
+  always_comb begin
+    expected_valid = 1'b1;
+    expected_kind  = 2'd0;
+    case (4'(u_seg_sched.state))
+      CODE_FFT:   expected_kind = 2'd0;
+      FWD0, FWD1: expected_kind = 2'd1;
+      INV0, INV1: expected_kind = 2'd2;
+      default:    expected_valid = 1'b0;
+    endcase
+  end
+
+  logic started;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+    end else if (fft_start) begin
+      started <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && fft_start) begin
+      assert (expected_valid && fft_kind == expected_kind);
+    end
+    if (EARLY && rst_n && !started && !fft_start) begin
+      assert (fft_kind == 2'd0);
+    end
+  end
+
+endmodule
+
+// ===========================================================================
 // Start handshake under the specified clocks and reset lengths
 // ===========================================================================
 
