@@ -1305,3 +1305,20 @@ registers of ``u_seg_sched.u_capture_gate`` span about 1,300 um). Settings
 of cluster diameter, skew bound, buffer list and timing awareness gave as
 many cells or more. Reaching the floor would need each gate's registers
 placed together.
+
+The ``clk`` register skew was traced on the routed layout of the trial
+runs (0.165 ns before the changes of this release, 0.190 ns after). The
+earliest sinks are ungated registers near ``u_smp_buf`` (such as
+``u_seg_sched.smp_rd_addr``), at the end of a long trunk path with two small
+delay buffers, and the latest are the registers of
+``u_coh_accum.u_energy_gate``, 525 um from their gate, whose stage from gate
+to first buffer alone takes 0.20 ns. The tree builder balanced the two at
+0.079 ns on its placement estimate. After routing the long trunk path runs
+0.20 ns faster than estimated and the gated path, dominated by cell delay,
+only 0.09 ns faster. The skew is therefore the estimate's error on wire
+against cell delay, and is left as it is, since setup and hold close with
+it.
+
+The decoupling of section 12.6 was derived from a busy cycle of release
+1.1's load. The sustained load falls by about 10% in this release, and the
+need with it, so the 3,500 pF placed stand above the 3.45 nF derived there.
