@@ -12,16 +12,15 @@ for each sector-carrier, in the strip between the antenna sample distributor
 hard macro of 3,273.81 x 1,091.27 um on IHP SG13G2, with its own clocks,
 resets, register port and scan chains.
 
-Release 1.2 is release 1.1 with the start and status crossing changed by a
-functional ECO of its final layout (specification, section 16). The ECO
-added 25 cells beside the crossing on sites of fill and moved none, so the
-outline, pins, power grid, clock trees and every figure of placement, power
-and drop below are those of release 1.1, and the ECO's sign-off in run
-release-1.2 read them again within its recorded margins. The figures below
-come from run release-1.1, the release judged from a clean checkout of
-commit ed15043, except where release 1.2 changed them: the resets of section
-5, the scan chains of section 6 and the views of section 8, which come from
-run release-1.2. A figure from any other run names that run.
+Release 1.3 has the function of release 1.2 at lower power (specification,
+section 17). It is a new implementation from RTL, with clock gates on
+registers that no gate covered, three isolated operands and a gated clock
+trunk for the transform engine. The outline, pins, power grid, resets and
+scan ports are those of release 1.2, so a top built for release 1.2 takes
+release 1.3 without a change of floorplan, wiring or power straps. The
+layout was built again and now holds spare cells (section 7). The figures
+below come from run release-1.3, the sign-off of a clean clone of commit
+8f74629 (``make signoff``), and a figure from any other run names that run.
 
 1 Placement
 ===========
@@ -34,7 +33,7 @@ inside it with the margins listed below, and every cell and SRAM of the
 block lies in the core.
 
 ========== ========== ======================================================
-Edge       Margin     Contents of the margin (final layout, run release-1.1)
+Edge       Margin     Contents of the margin (final layout, run release-1.3)
 ========== ========== ======================================================
 north      21.53 um   pins, their wires into the core, the stripe ends
 south      22.68 um   pins, their wires into the core, the stripe ends
@@ -46,9 +45,9 @@ The 165 signal pins are Metal2 rectangles of 0.20 x 0.72 um on the die edge,
 their centres on a 0.48 um grid from the block's origin and at least 0.96 um
 apart. The sample port stands on the north edge, 809.76 to 825.12 um from the
 west edge, and every other pin on the south edge, 3,046.56 to 3,243.36 um from
-the west edge (abstract of run release-1.1). The supply pins are the vertical
-TopMetal1 stripes of section 3. The abstract blocks Metal1 to TopMetal1 over
-the whole die and leaves TopMetal2 free.
+the west edge (final layout of run release-1.3). The supply pins are the
+vertical TopMetal1 stripes of section 3. The abstract blocks Metal1 to
+TopMetal1 over the whole die and leaves TopMetal2 free.
 
 1.2 Orientation
 ---------------
@@ -126,8 +125,10 @@ groups.
 ======
 
 The table below lists every signal pin, generated from the abstract of run
-release-1.1, the RTL top level and the constraints of both modes. Positions
-are pin centres in um from the west edge in R0. The mode columns give the
+release-1.1, the RTL top level and the constraints of both modes. The
+abstract of run release-1.3 has the same pins and differs only in their
+antenna areas (section 9). Positions are pin centres in um from the west
+edge in R0. The mode columns give the
 external delay, maximum / minimum in ns, that the block was closed with,
 counted from the mean clock arrival at the block's port registers
 (specification, section 15.1). A clock pin shows its period instead, a reset
@@ -142,7 +143,7 @@ Along the edge the bits of a bus follow in the text order of their names (0,
 10 to 19, 1, 20 and so on), so a row gives the range and the abstract gives
 each bit. The inputs ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and
 ``hwdata[31:24]`` are not read, and ``hrdata[31:29]`` are driven low (run
-release-1.1). They can be connected to the bus like the other bits.
+release-1.3). They can be connected to the bus like the other bits.
 
 3 Power
 =======
@@ -152,8 +153,8 @@ periphery supplies are joined to ``VDD`` inside it. Its supply pins are
 vertical TopMetal1 stripes over the whole core, 2.20 um wide at a pitch of
 151.2 um for each net, with ``VSS`` half a pitch from ``VDD``. Their width
 and pitch are derived in the specification, section 12.4. The stripes of
-the abstract of run release-1.1 are listed below, with x measured from the
-west edge in R0.
+the final layout of run release-1.3, at the positions of release 1.2, are
+listed below, with x measured from the west edge in R0.
 
 ===== ============ ========================= ===========================
 Net   Full-height  Centres, x (um)           Extent, y (um)
@@ -186,7 +187,7 @@ VSS   10 um   150, 330, 510, 690, 870, 1,050
 The static drop limit is 3% of the supply on each rail, for the block's grid
 and the top's together. The block's grid is designed for 2% from the strap
 crossings to the cells, which leaves 1% to the top's straps and bumps
-(specification, section 12.2). Run release-1.1 measured the drop at the
+(specification, section 12.2). Run release-1.3 measured the drop at the
 sustained load with two feeds, listed below. The first has ideal supplies at
 the 268 crossings of these straps with the stripes (133 on ``VDD``, 135 on
 ``VSS``), as the sign-off's drop check feeds the block. The second has them
@@ -197,40 +198,42 @@ limit that is left to the top.
 ================= ========= ========= ======= =====================
 Feed              ``VDD``   ``VSS``   Worst   Left to the top
 ================= ========= ========= ======= =====================
-strap crossings   2.205 mV  1.489 mV  0.184%  2.816% (33.8 mV)
-stripe ends       5.733 mV  5.043 mV  0.478%  2.522% (30.3 mV)
+strap crossings   1.745 mV  1.668 mV  0.145%  2.855% (34.3 mV)
+stripe ends       5.332 mV  4.926 mV  0.444%  2.556% (30.7 mV)
 ================= ========= ========= ======= =====================
 
 Both drops are static, at the typical corner and the sustained load. With
 the straps in place the block uses less than a tenth of its 2%, so the top
 keeps more than its own 1%. The top's straps and bumps were not modelled.
-Every segment and via of both rails carries at most 26.5% of the kit's DC
-current limit with either feed, the worst being a cell's own Metal1 supply
-pin (run ir-2).
+Every segment and via of both rails carries at most 30.0% of the kit's DC
+current limit with either feed, the worst being a short Metal1 segment of
+``VDD`` with the stripe-end feed (current-density check of run release-1.3).
 
 The power of each instance is listed below for the three load states of the
 specification, section 6.6, at the typical corner, with ``clk`` at 117.5 MHz
-and ``hclk`` at 50 MHz, and without glitch power (run release-1.1). The
+and ``hclk`` at 50 MHz, and without glitch power (run release-1.3). The
 current is that of each supply net at 1.2 V.
 
 ============ ======================================== ======== ====== ========
 State        Window of the workload run               Power    SRAMs  Current
 ============ ======================================== ======== ====== ========
-sustained    second coherent period, 133.3 us         48.34 mW 19.57  40.3 mA
-average      whole run, one search of six segments,   26.16 mW 7.25   21.8 mA
+sustained    second coherent period, 133.3 us         44.00 mW 19.51  36.7 mA
+average      whole run, one search of six segments,   22.90 mW 7.22   19.1 mA
              668.3 us
-idle         one quarter after the search, 66.5 us    3.74 mW  0.02   3.1 mA
+idle         one quarter after the search, 66.5 us    1.87 mW  0.02   1.6 mA
 ============ ======================================== ======== ====== ========
 
 The top budgets each copy's supply for the sustained load, which a copy
 holds for as long as its searches follow each other, so four copies draw
-193 mW. The average depends on the length of the searches and of the gaps
+176 mW. The average depends on the length of the searches and of the gaps
 between them, and is given for comparison. In the idle state only the
-sample writer, the clock trees and the registers without a clock gate draw
-power. The transform passes fill 81.7% of the sustained window, which is
-the specification's 6,400 of 7,833 cycles of a segment period (run power-2).
-The block holds 3,500 pF of decap cells, sized for the charge of one cycle
-of a transform pass (specification, section 12.6).
+sample writes, the free-running clock trunks, the registers without a clock
+gate and leakage draw power. Release 1.2 drew 48.35 mW at the sustained
+load and 3.74 mW idle (specification, section 17.2), so the supply budget of
+release 1.2 covers release 1.3. The transform passes fill 81.7% of the
+sustained window, which is the specification's 6,400 of 7,833 cycles of a
+segment period. The block holds 3,500 pF of decap cells, sized for the
+charge of one cycle of a transform pass (specification, section 12.6).
 
 4 Clocks
 ========
@@ -242,79 +245,90 @@ The two clocks are asynchronous to each other. The conditions that the block
 was closed with are listed below. The pin transition is the rising edge of
 the driving cell into the pin, and the pin capacitance is the rise
 capacitance of the timing models, for the slow, typical and fast corners in
-turn. The transitions come from the timing reports of run release-1.1 and
+turn. The transitions come from the timing reports of run release-1.3 and
 the capacitances from its views, and both modes give the same figures.
 
 ======== ========== =========== ============= ============== ======================= ======================
 Clock    Period     Period      Uncertainty,  Driving cell   Pin transition (ns)     Pin capacitance (fF)
          ``func``   ``shift``   setup / hold
 ======== ========== =========== ============= ============== ======================= ======================
-``clk``  8.510 ns   40.000 ns   0.26 / 0.05   sg13g2_buf_8   0.090 / 0.052 / 0.029   84.1 / 84.7 / 85.5
-``hclk`` 20.000 ns  40.000 ns   0.60 / 0.05   sg13g2_buf_8   0.099 / 0.058 / 0.032   93.8 / 94.3 / 94.9
+``clk``  8.510 ns   40.000 ns   0.26 / 0.05   sg13g2_buf_8   0.081 / 0.048 / 0.028   74.6 / 74.9 / 75.3
+``hclk`` 20.000 ns  40.000 ns   0.60 / 0.05   sg13g2_buf_8   0.099 / 0.057 / 0.031   94.0 / 94.5 / 95.1
 ======== ========== =========== ============= ============== ======================= ======================
 
 The uncertainties are the same in both modes. Every cell and net delay was
 derated by 5% early and late. Inside the block every pin of both clock trees
 is held to a transition of 0.150 ns in both modes (specification, section
-13), and the worst at the slow corner is 0.147 ns, on the ``hclk`` trunk
-(run cts-3). The block's internal paths are not in the
-timing models and were verified only at these transitions, so the top should
-deliver transitions no slower than these at the clock pins.
+13). The clock-slew check of run release-1.3 reads a worst of 0.143 ns
+at the slow corner, at the input of the first buffer behind
+``u_fft_butterfly.u_multiply_gate``, and 0.069 ns at the fast corner. The
+block's internal paths are not in the timing models and were verified only
+at the pin transitions above, so the top should deliver transitions no
+slower than these at the clock pins.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay of each clock is listed below in ns. The early and late
-figures are the clock-tree arcs of the timing models of run release-1.1, read
+figures are the clock-tree arcs of the timing models of run release-1.3, read
 at the pin transitions of section 4.1. The functional and shift models give
 the same figures to the picosecond. The mean arrival is the sign-off's mean
-clock arrival at the port registers (run release-1.1), which counts from the
-input of the driving cell and so holds its delay of 0.07 to 0.08 ns at the
-slow corner.
+clock arrival at the port registers (run release-1.3), which counts from the
+input of the driving cell and so holds its delay of 0.06 ns (``clk``) and
+0.07 to 0.08 ns (``hclk``) at the slow corner.
 
 =================== ========= ========= ========= ========= ============ ============
 Corner              ``clk``   ``clk``   ``hclk``  ``hclk``  ``clk``      ``hclk``
                     early     late      early     late      mean arrival mean arrival
 =================== ========= ========= ========= ========= ============ ============
-slow, 1.08 V, 125 C 1.000     1.623     1.227     1.264     1.701        1.345
-typ, 1.20 V, 25 C   0.662     1.038     0.783     0.810     1.075        0.833
-fast, 1.32 V, -40 C 0.462     0.698     0.525     0.541     0.720        0.544
+slow, 1.08 V, 125 C 1.486     2.094     0.630     0.658     2.164        0.714
+typ, 1.20 V, 25 C   0.965     1.341     0.403     0.423     1.360        0.451
+fast, 1.32 V, -40 C 0.667     0.897     0.272     0.286     0.901        0.301
 =================== ========= ========= ========= ========= ============ ============
 
 The shift mode has the same mean arrivals, because its clock paths are those
 of the functional mode. Around the mean, the port registers spread by at most
-0.103 ns at the slow corner, in both modes (the sign-off's port skew).
+0.122 ns at the slow corner, in both modes (the sign-off's port skew).
+
+The clock gates of release 1.3 change nothing at the ports. The gated trunk
+of the transform engine and the new register gates (specification, sections
+17.4 and 17.6) lie inside the trees, and of the figures given here they
+change only the insertion delays. With the rebuilt layout, the mean arrival
+at the slow corner is 0.463 ns later for ``clk`` and 0.631 ns earlier for
+``hclk`` than in release 1.2, so a top that balanced its clocks for release
+1.2 must balance them again with the figures above.
 
 The early figure of ``clk`` belongs to the SRAM branch. The 14 SRAM clock
 pins hang on a branch of their own that runs ahead of the register tree, so
 that the SRAM read paths gain the advance (run cts-1), and the tree aims that
 branch at 0.50 ns ahead of the registers (run cts-3). The clock-tree check of
-run release-1.1 reads an advance of 0.515 to 0.550 ns at the slow corner and
-0.195 to 0.211 ns at the fast corner, near the middle of the planned 0.3 to
-0.8 ns (specification, section 13). No port register sits on that branch, so the
-top balances its clock against the late figure.
+run release-1.3 reads an advance of 0.495 to 0.520 ns at the slow corner and
+0.182 to 0.198 ns at the fast corner, near the middle of the planned 0.3 to
+0.8 ns (specification, section 13). No port register sits on that branch, so
+the top balances its clock against the late figure.
 
 4.3 Clock to output
 -------------------
 
 The delays from the clock pin to the outputs, as timed from the functional
-models by the check of the views of run release-1.1, are listed below in ns,
-earliest to latest. The shift models give the same ranges within 0.001 ns.
+models by the check of the views of run release-1.3, are listed below in ns,
+earliest to latest. The shift models give the same ranges.
 
 ====================================================== ======== ============== ============== ==============
 Outputs                                                Clock    Slow           Typical        Fast
 ====================================================== ======== ============== ============== ==============
-``pk_tvalid``, ``pk_tlast``, ``pk_tdata``              ``clk``  2.208 to 2.513 1.432 to 1.615 0.976 to 1.103
-``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``     ``hclk`` 1.864 to 3.714 1.200 to 2.382 0.818 to 1.596
-``scan_out[6:0]``                                      ``clk``  2.196 to 3.268 1.413 to 2.078 0.958 to 1.401
-``scan_out[7]``                                        ``hclk`` 2.425 to 2.436 1.546 to 1.553 1.043 to 1.046
+``pk_tvalid``, ``pk_tlast``, ``pk_tdata``              ``clk``  2.707 to 2.977 1.736 to 1.926 1.176 to 1.318
+``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``     ``hclk`` 1.267 to 3.140 0.808 to 1.985 0.548 to 1.308
+``scan_out[6:0]``                                      ``clk``  2.733 to 3.150 1.765 to 2.009 1.188 to 1.346
+``scan_out[7]``                                        ``hclk`` 1.256 to 1.275 0.805 to 0.820 0.548 to 0.558
 ====================================================== ======== ============== ============== ==============
 
 The rows leave out ``hrdata[31:29]``, which are driven low and have no arc.
-The register file and its read mux sit 1.2 to 1.6 mm from the south-east
-pins, so most of an AHB output's delay is wire, driven by one
-``sg13g2_buf_8`` beside the output's last gate, and the rest is the
-``hclk`` insertion and the read mux. In release 1.0 small buffers left
+The ranges differ from release 1.2's with the layout and the insertion
+delays of section 4.2. The registers of the register file lie 0.31 to 0.78
+mm west of the south-east pins, and most of an AHB output's delay is wire,
+driven by one ``sg13g2_buf_8`` beside the output's last gate. The rest is
+the ``hclk`` insertion and the read mux. In release 1.0 small buffers left
 midway along these runs gave the AHB outputs up to 4.426 ns at the slow
 corner. That was a defect of the flow, and the runs now have the strong
 buffer at their start (run outputs-1).
@@ -360,7 +374,7 @@ instance reports are therefore counted from that beat. The chip must either
 release the compute reset so that this beat falls on a frame boundary of the
 sector-carrier, or correct the reported lags by the offset.
 
-Release 1.2 places no bound on the ratio of the two clock periods. A
+Since release 1.2 no bound is placed on the ratio of the two clock periods. A
 compute reset of at least its minimum length may end at any time after a
 START: the START then gives either one search or DONE with OK clear, never a
 second search (specification, section 10.4; design review, DR-17 to DR-24).
@@ -376,28 +390,27 @@ serpentine through vertical strips 100 um wide, from west to east, and cut into
 chains of equal length, so that chain 0 covers the west end of the ``clk``
 flops and chain 6 their east end. No chain mixes clocks, so no lockup latches
 are needed, and no chain ends on a synchronizer stage. The chains are listed
-below with their lengths from the scan shift check of the ECO in run
-release-1.2. The ECO added ``refused`` to chain 1 and the two stages of its
-synchronizer to chain 7.
+below with their lengths from the scan shift check of run release-1.3.
+The spare flops of section 7 are on no chain.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Input            Output
 ===== ======== ======= ================ =================
-0     ``clk``  628     ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  630     ``scan_in[1]``   ``scan_out[1]``
-2     ``clk``  628     ``scan_in[2]``   ``scan_out[2]``
-3     ``clk``  629     ``scan_in[3]``   ``scan_out[3]``
-4     ``clk``  628     ``scan_in[4]``   ``scan_out[4]``
+0     ``clk``  629     ``scan_in[0]``   ``scan_out[0]``
+1     ``clk``  629     ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``  629     ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``  630     ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``  629     ``scan_in[4]``   ``scan_out[4]``
 5     ``clk``  629     ``scan_in[5]``   ``scan_out[5]``
-6     ``clk``  629     ``scan_in[6]``   ``scan_out[6]``
+6     ``clk``  630     ``scan_in[6]``   ``scan_out[6]``
 7     ``hclk`` 98      ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ======= ================ =================
 
 The chains shift at 25 MHz (40 ns) on both clock pins. The scan ports have 8
 ns of external delay each way in the shift mode (section 2), and the shift
-mode closes with 26.640 ns of setup slack at the slow corner and 0.128 ns of
-hold slack at the fast corner (run release-1.1). In the same run, a
-simulation of the routed netlist shifted 1,290 cycles through all eight
+mode closes with 26.641 ns of setup slack at the slow corner and 0.134 ns of
+hold slack at the fast corner (run release-1.3). In the same run, a
+simulation of the routed netlist shifted 1,292 cycles through all eight
 chains with both clocks in phase and found every bit at its output.
 
 Shift needs ``test_mode`` and ``scan_en`` at 1 and both reset pins high.
@@ -407,29 +420,78 @@ gates. Both test inputs are static in each mode and no path from them is
 timed, so the tester changes them only while both clocks are stopped. Capture
 is outside the specification (specification, section 3.3).
 
-7 Fill and density
+7 Spare cells
+=============
+
+The block holds spare cells, so that a metal-only change finds a free gate
+near any point of the logic band (specification, section 11.5). Each of
+the 39 clusters holds one cell of every function listed below. Three
+``sg13g2_tielo`` cells in each cluster hold every spare input low, and every
+spare output is open. The instances are named ``spare_NN_FUNCTION`` after
+their cluster, for example ``spare_07_nand2`` and ``spare_07_flop``. The
+cells of the final layout of run release-1.3 are listed below.
+
+========== ======================= ====== ==========
+Function   Cell                    Cells  Area (um2)
+========== ======================= ====== ==========
+nand2      ``sg13g2_nand2_1``      39     283.0
+nor2       ``sg13g2_nor2_1``       39     283.0
+inv        ``sg13g2_inv_1``        39     212.3
+a21oi      ``sg13g2_a21oi_1``      39     353.8
+o21ai      ``sg13g2_o21ai_1``      39     353.8
+mux2       ``sg13g2_mux2_1``       39     707.6
+xor2       ``sg13g2_xor2_1``       39     566.1
+buf        ``sg13g2_buf_1``        39     283.0
+flop       ``sg13g2_sdfrbpq_1``    39     2,476.7
+tie        ``sg13g2_tielo``        117    849.1
+all                                468    6,368.5
+========== ======================= ====== ==========
+
+The logic spares and their tie cells carry ``dont_touch``, so repair neither
+resizes nor removes them. The spare flop is a scan flop with reset, but its
+clock and reset are tied low, so it is on no scan chain and no clock tree.
+The chain lengths of section 6 and the scan shift check leave the spare
+flops out, and the check reports their count (39 in run release-1.3).
+
+The spare cells only leak, since every input is held and no output drives a
+load. The power check of run release-1.3 gives them 0.07 uW at the typical
+corner in each load state of section 3, which the row of spare cells in
+record power-4 shows as 0.000 mW.
+
+A change reaches a spare over an unbuffered Metal3 wire of up to 440 um
+(specification, section 11.5). The clusters stand on a grid of 13 columns
+and 3 rows over the band between the SRAM rows, and every row site of the
+band lies within about 260 um of a cluster. The map below gives each
+cluster's position in the final layout of run release-1.3, in um from the
+lower-left corner of the die in R0.
+
+.. include:: spares.rst
+
+8 Fill and density
 ==================
 
 Every standard-cell row of the block is filled with cells. In the layout of
-run release-1.1 the rows hold 92,294 decap cells (87,193 ``sg13g2_decap_8``
-and 5,101 ``sg13g2_decap_4``), which give the 3,500 pF derived in the
+run release-1.3 the rows hold 92,309 decap cells (87,178 ``sg13g2_decap_8``
+and 5,131 ``sg13g2_decap_4``), which give the 3,500 pF derived in the
 specification, section 12.6, and are placed before detailed routing. After
-routing, 52,468 plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+routing, 51,096 plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 close the rows. The block holds no metal fill and no Activ or GatPoly fill
 beyond what these cells draw, and its margins hold only the shapes of section
 1.1. The chip's fill step must therefore fill the block's area on every layer,
 around the block's own shapes, as it fills the top's area.
 
-The sign-off DRC of run release-1.1 did not check density, and it checked
+The sign-off DRC of run release-1.3 did not check density, and it checked
 the SRAMs as black boxes. The kit's density deck holds the Activ rules
 AFil.g to AFil.g3, the GatPoly rule GFil.g, the global rules Mn.j and Mn.k
 and the windowed rules MnFil.h and MnFil.k for Metal1 to Metal5, the rules
 TM1.c, TM1.d, TM2.c and TM2.d for the two top metals, and the rules LBE.i
-and Slt.i. Run density-2 ran that deck on the GDS of run signoff-5, the same
-layout. Eleven rules, all of them minimum densities, fail on the block without fill, and
-the others have no marker. The eleven are listed below with the block's own
-density over the whole die, or the number of 800 x 800 um windows that miss
-for the windowed rules. Every rule of the deck must pass on the filled chip.
+and Slt.i. Run density-2 ran that deck on the GDS of run signoff-5, the
+layout of release 1.1, and the deck was not run again on the layout of
+release 1.3. Eleven rules, all of them minimum densities, failed on the
+block without fill, and the others had no marker. The eleven are listed
+below with the block's own density over the whole die, or the number of
+800 x 800 um windows that miss for the windowed rules, in the layout of
+release 1.1. Every rule of the deck must pass on the filled chip.
 
 ============== ==================================== ========= ===========
 Rule           Measure                              Minimum   Block
@@ -448,17 +510,17 @@ TM2.c          TopMetal2, whole die                 25%       0.0%
 ============== ==================================== ========= ===========
 
 Fill adds capacitance that the block's parasitics do not hold. The block was
-closed with 0.940 ns of setup slack at the slow corner and 0.128 ns of hold
-slack at the fast corner (run release-1.1), and the chip's timing with fill
+closed with 0.920 ns of setup slack at the slow corner and 0.134 ns of hold
+slack at the fast corner (run release-1.3), and the chip's timing with fill
 should be read against these margins.
 
-8 Views
+9 Views
 =======
 
-The hand-off views of release 1.2 are listed below. They were written in run
-release-1.2 from the ECO's final layout that its sign-off judged, with the
-patched constraints (``make eco-views``). The abstract is byte for byte that
-of release 1.1, so the pin table of section 2 is unchanged.
+The hand-off views of release 1.3 are listed below. They were written in run
+release-1.3 from the final layout that its sign-off judged (``make views``).
+The abstract differs from release 1.2's only in the antenna areas of the
+pins, so the pin table of section 2 is unchanged.
 
 =========================== =================================== ================= ================
 View                        Files                               Corners           Modes
@@ -475,10 +537,11 @@ Constraints                 ``nettle_pse_func.sdc``,            all             
                             ``nettle_pse_shift.sdc``
 =========================== =================================== ================= ================
 
-The GDS has the bytes that the ECO's sign-off of run release-1.2 judged
-(SHA-256 ``3d1b48baa337a770...``). The netlist holds the decap cells and antenna
-diodes but no plain filler. The abstract gives every signal pin its gate area
-and diffusion area, each equal to the total over the cell pins on its net.
+The GDS has the bytes that the sign-off of run release-1.3 judged (SHA-256
+``f59ffae10a928b36...``). The netlist holds the decap cells, antenna diodes
+and spare cells but no plain filler. The abstract gives every signal pin its
+gate area and diffusion area, each equal to the total over the cell pins on
+its net.
 Each of the 66 inputs that reach a gate carries an antenna diode beside every
 receiving gate, 69 diodes in all, so that the top's antenna check sees their
 diffusion on the pin (run antenna-2).
@@ -501,29 +564,30 @@ on the falling edge, so that a power tool reads the sustained load's clock
 power at the workload's period. The power is that of the sign-off's power
 check, counted over the sustained window (333.5 to 466.9 us of the workload
 run, specification, section 6.6), and each model's header names the window.
-The figures are listed below. Most of the leakage at the typical and fast
-corners is that of the decap cells (71.0 of 81.2 uW at typ, 263.6 of 287.5
-uW at fast).
+The figures of run release-1.3 are listed below. Most of the leakage at the
+typical and fast corners is that of the decap cells (71.0 of 81.5 uW at typ,
+263.6 of 288.3 uW at fast).
 
 ====== ============ ================== ==================
 Corner Leakage (uW) ``clk`` energy     ``hclk`` energy
                     (pJ per cycle)     (pJ per cycle)
 ====== ============ ================== ==================
-slow   66.18        334.9              4.68
-typ    81.19        405.5              5.92
-fast   287.6        510.6              7.30
+slow   67.52        305.5              1.95
+typ    81.50        369.9              2.46
+fast   288.3        466.3              3.03
 ====== ============ ================== ==================
 
-At the typical corner the views give 48.02 mW at the sustained load against
-the ECO's sign-off's 48.35 mW, within 3% as the views' check requires. A top that
-budgets the idle state reads 3.74 mW from section 3, not from the models.
+At the typical corner the views give 43.68 mW at the sustained load against
+the sign-off's 44.00 mW, within 3% as the views' check requires. A top that
+budgets the idle state reads 1.87 mW from section 3, not from the models.
 
 The views have the known limits below.
 
 - The kit's extraction rules hold a single nominal model and no RC corners.
   The three parasitic files are one extraction, each written in its corner's
-  session, and differ only in the last digit of at most 23 values. Wire
-  resistance does not follow the corner's temperature.
+  session, and in run release-1.3 the typical and fast files differ from the
+  slow file in 50 and 55 values. Wire resistance does not follow the
+  corner's temperature.
 - No workload of scan shifting exists, so the shift models carry the
   functional workload's clock energy. That is not the power of shifting,
   where every chain moves data through all of its registers each cycle.
@@ -532,7 +596,7 @@ The views have the known limits below.
   periods reads the same energy per cycle.
 - The models leave out the exceptions given with ``-to``, so the
   ``scan_out`` arcs are plain clock-to-output arcs. Their area
-  (3,308,201 um2) is not that of the die.
+  (3,307,415 um2) is not that of the die.
 - The constraint files are the block's own, with each port budget tied to the
   register clock pin nearest the mean arrival. They serve to time the block
   with its netlist and parasitics, not as constraints of the top.
