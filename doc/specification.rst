@@ -1322,3 +1322,27 @@ it.
 The decoupling of section 12.6 was derived from a busy cycle of release
 1.1's load. The sustained load falls by about 10% in this release, and the
 need with it, so the 3,500 pF placed stand above the 3.45 nF derived there.
+
+17.8 Results
+------------
+
+The results against the targets are listed below, from the sign-off of run
+release-1.3. Record power-4 gives each change's measured saving against its
+estimate.
+
+============================= ========== =========== ===========
+Figure                        Target     Power-3     Release 1.3
+============================= ========== =========== ===========
+Sustained power               <= 45.4 mW 48.742 mW   43.999 mW
+Idle power                    <= 2.5 mW  3.863 mW    1.866 mW
+Whole-run power               recorded   26.447 mW   22.902 mW
+Setup slack, slow, both modes >= +0.8 ns +1.005 ns   +0.920 ns
+Hold slack, fast, both modes  >= +0.1 ns +0.115 ns   +0.134 ns
+Synthesized cells             recorded   35,436      36,028
+Standard-cell area            recorded   650,688 um2 673,465 um2
+============================= ========== =========== ===========
+
+The operand isolation and the engine's gate saved 3.8 mW against an estimate
+of about 1.5 mW, because the repair buffers on the isolated nets stopped
+switching as well. Power recovery recovered nothing, and the leaf floor was
+not reached (section 17.7).
