@@ -36,5 +36,6 @@ power-3,2026-12-24,78ded76,folded release 1.2 from RTL: make gds and power/slack
 power-4-r1,2026-12-25,0172040,register gates: make gds and power/slack (47.685 mW sustained; 2.293 idle),0.470,0.000,0.091,0,n/a,n/a
 power-4-r12,2026-12-25,a08f4df,and operand isolation and engine trunk gate (43.858 mW; 2.016 idle),0.708,0.000,0.107,0,n/a,n/a
 power-4-int1,2026-12-25,e77f301,and spares; slew aim; setup repair and recovery (43.983 mW; 2.037 idle),0.947,0.000,0.103,0,n/a,n/a
-power-4-int2,2026-12-25,3927811,and review fixes of the register gates (43.821 mW; 1.857 idle),0.920,0.000,0.102,0,n/a,1644139
+power-4-int2,2026-12-25,3927811,and review fixes of the register gates (43.821 mW; 1.857 idle),0.920,0.000,0.102,0,n/a,1651647
 power-4-int3,2026-12-25,890754d,and routed hold margin 0.16 ns (43.999 mW; 1.866 idle),0.920,0.000,0.134,0,n/a,n/a
+release-1.3,2026-12-25,8f74629,clean clone: make signoff (SIGNOFF PASS) and make views and --release (SIGNOFF PASS); 43.999 mW sustained; 1.866 idle,0.920,0.000,0.134,0,0,1660037
