@@ -125,8 +125,8 @@ groups.
 ======
 
 The table below lists every signal pin, generated from the abstract of run
-release-1.1, the RTL top level and the constraints of both modes. The
-abstract of run release-1.3 has the same pins and differs only in their
+release-1.3, the RTL top level and the constraints of both modes. No row
+differs from the table of release 1.2, and the abstract differs only in its
 antenna areas (section 9). Positions are pin centres in um from the west
 edge in R0. The mode columns give the
 external delay, maximum / minimum in ns, that the block was closed with,
