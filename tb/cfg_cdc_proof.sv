@@ -257,6 +257,23 @@ module proof_scan (
     end
   end
 
+  // Lemmas for induction
+  // The clock can stop for any number of steps, so the check above is not
+  // inductive at any depth and pdr did not end on it alone. Every state but
+  // IDLE and every stage of the scan pipeline follow search_start, and a
+  // closed gate only holds its registers, so the lemmas hold whatever the
+  // enables of the sequencer's gates are.
+  localparam logic [3:0] IDLE = 4'd0;
+
+  always @(*) begin
+    if (4'(u_seg_sched.state) != IDLE) begin
+      assert (started);
+    end
+    if (|{u_seg_sched.scan_delay, u_seg_sched.scan_finish, scan_done}) begin
+      assert (started);
+    end
+  end
+
 endmodule
 
 // After search_start the tag equals the mutant's until the next reset
