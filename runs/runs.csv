@@ -39,3 +39,6 @@ power-4-int1,2026-12-25,e77f301,and spares; slew aim; setup repair and recovery 
 power-4-int2,2026-12-25,3927811,and review fixes of the register gates (43.821 mW; 1.857 idle),0.920,0.000,0.102,0,n/a,1651647
 power-4-int3,2026-12-25,890754d,and routed hold margin 0.16 ns (43.999 mW; 1.866 idle),0.920,0.000,0.134,0,n/a,n/a
 release-1.3,2026-12-25,8f74629,clean clone: make signoff (SIGNOFF PASS) and make views and --release (SIGNOFF PASS); 43.999 mW sustained; 1.866 idle,0.920,0.000,0.134,0,0,1660037
+antenna-4,2026-12-25,8f74629,stricter antenna deck on the 1.3 layout (0 markers),n/a,n/a,n/a,0,0,n/a
+density-3,2026-12-25,8f74629,kit density deck on the 1.3 layout (11 minimum rules fail without fill),n/a,n/a,n/a,n/a,n/a,n/a
+ir-3,2026-12-25,8f74629,worst current density traced (30.0% on a decap pin finger that carries its row's current; 26.5% in 1.2),n/a,n/a,n/a,n/a,n/a,n/a
