@@ -344,8 +344,7 @@ The two resets are listed below.
 =========================== ================================ ==================================
 Item                        ``rst_n`` (compute)              ``hresetn`` (fabric)
 =========================== ================================ ==================================
-Minimum low time            4 ``clk`` cycles (34.04 ns)      4 ``hclk`` and 4 ``clk`` cycles,
-                                                             80 ns at the nominal clocks
+Minimum low time            4 ``clk`` cycles (34.04 ns)      4 ``hclk`` cycles (80 ns)
 Domain leaves reset         second rising ``clk`` edge       second rising ``hclk`` edge
                             after the pin rises              after the pin rises
 Alone, it                   ends a running search at once,   returns the registers to their
@@ -378,8 +377,23 @@ Since release 1.2 no bound is placed on the ratio of the two clock periods. A
 compute reset of at least its minimum length may end at any time after a
 START: the START then gives either one search or DONE with OK clear, never a
 second search (specification, section 10.4; design review, DR-17 to DR-24).
-``hresetn`` must stay low for at least four cycles of each clock, counted at
-the pin. Release 1.1 required an ``hclk`` period under four ``clk`` periods.
+Release 1.1 required an ``hclk`` period under four ``clk`` periods.
+
+The reset controller must hold ``hresetn`` low for at least four ``hclk``
+cycles and ``rst_n`` for at least four ``clk`` cycles, each counted at its
+pin, with no term in the other clock. Releases 1.2 and 1.3 also required four
+``clk`` cycles of ``hresetn`` (design review, DR-19), and release 1.4 removes
+that term. A controller built for those releases meets the new minimum
+unchanged.
+
+A fabric reset that withdraws a request just captured by the compute domain
+can leave BUSY at 1 with no search running for at most four ``clk`` plus
+three ``hclk`` cycles after ``hresetn`` falls. A START or a configuration
+write in that window gets ERROR, and BUSY then falls without DONE. At the
+nominal clocks the window ends before the fabric domain leaves a reset of
+minimum length.
+Software that waits for BUSY to read 0 after a fabric reset before it writes
+START never meets it (interface specification, section 5).
 
 6 Scan
 ======

@@ -122,10 +122,12 @@ Field       Meaning
 =========== ===================================================================
 BUSY        a search is requested or running; set by an accepted START, low
             again when the search has ended in the ``clk`` domain and that
-            has crossed to ``hclk``. It also reads 1 after a fabric reset while
-            a search of before the reset is still running.
-DONE        a requested search has ended. Cleared by writing 1, by an accepted
-            START and by a fabric reset.
+            has crossed to ``hclk``. After a fabric reset it also reads 1
+            while the compute domain still holds a request or a search of
+            before the reset (section 5).
+DONE        a requested search has ended. Set in the cycle in which BUSY
+            falls, so STATUS never reads DONE and BUSY both 1. Cleared by
+            writing 1, by an accepted START and by a fabric reset.
 OK          the last search sent its whole report. Valid while DONE is set.
 OVERRUN     an overrun has occurred since the last search was accepted or the
             compute domain was reset.
@@ -149,8 +151,8 @@ accepted START on, so a write in the next transfer is already refused.
 The search is accepted in the ``clk`` domain within a few cycles. Its first
 segment is made of the first two quarters (512 beats each, counted from beat
 0) that begin after that. The search ends after its report has been accepted,
-or at an overrun with no report, and DONE is raised about three ``hclk``
-cycles later.
+or at an overrun with no report. BUSY falls and DONE is raised together,
+nine ``clk`` cycles and two or three ``hclk`` edges later.
 
 5 Outcomes of meeting requests
 ==============================
@@ -183,17 +185,20 @@ request waits                                     progress is cut off with ``pk_
 Compute reset while the report waits on           as above: ``pk_tvalid`` falls with the reset; the beat is
 ``pk_tready``                                     not sent again
 Compute reset after the last report beat was      the report was complete; DONE is set and OK may read
-accepted and before the fabric has seen ``run``   either value, and PERF may read the reset counters
-fall (eight ``clk`` and up to three ``hclk``
-cycles)
+accepted and before DONE is raised (nine ``clk``  either value, and PERF may read the reset counters
+and up to three ``hclk`` cycles)
 Fabric reset during a search                      the search continues and sends its report; DONE is not
-                                                  raised for it; BUSY reads 1 until it ends, so a new START
-                                                  is refused until then
-Fabric reset within four ``clk`` cycles of the    no search starts, or the search runs as in the row above
-capture of a START                                (BUSY reads 1 from the first cycle after the reset)
+                                                  raised for it; BUSY reads 1 from the first cycle after
+                                                  the reset until it ends, and a START or a CODE, SEARCH
+                                                  or PILOT write until then gets ERROR
+Fabric reset within four ``clk`` cycles of the    either the search runs as in the row above, or no search
+capture of a START                                starts and BUSY reads 1 with nothing running for at most
+                                                  four ``clk`` plus three ``hclk`` cycles after ``hresetn``
+                                                  falls; a START or a CODE, SEARCH or PILOT write in that
+                                                  window gets ERROR; BUSY then falls without DONE
 Fabric reset during a transfer                    the transfer is abandoned; registers take their reset values
-Access in the first cycle after ``hresetn``       handled normally; a START is accepted if the compute domain
-rises (after its two synchronizer edges)          is idle and out of reset
+Access in the first cycle after ``hresetn``       handled normally; a START is accepted if BUSY and CRESET
+rises (after its two synchronizer edges)          read 0
 Both resets together                              every register, flag and search is cleared; the next
                                                   accepted beat is beat 0
 ================================================= ==========================================================
@@ -202,9 +207,16 @@ Both resets together                              every register, flag and searc
 ===============
 
 ``rst_n`` must stay low for at least 4 ``clk`` cycles, and ``hresetn`` for at
-least 4 ``hclk`` cycles and at least 4 ``clk`` cycles, whichever is longer,
-with both clocks running. Both lengths are counted at the pins. No other
-relation between the two clocks is required: any ratio of their periods is
-allowed. The fabric domain leaves
-reset at the second rising edge of ``hclk`` after ``hresetn`` rises, and
-transfers before then are ignored.
+least 4 ``hclk`` cycles, with both clocks running. Both lengths are counted at
+the pins. No other relation between the two clocks is required: any ratio of
+their periods is allowed. Releases 1.2 and 1.3 also required ``hresetn`` to
+stay low for at least 4 ``clk`` cycles, and release 1.4 removes that term.
+The fabric domain leaves reset at the second rising edge of ``hclk`` after
+``hresetn`` rises, and transfers before then are ignored.
+
+A fabric reset that withdraws a request that the compute domain has just
+captured can leave BUSY at 1 with no search running for a short window, in
+which transfers are refused (section 5). At the nominal clocks the window ends
+before the fabric domain leaves a reset of minimum length. Software that waits
+for BUSY to read 0 after a fabric reset before it writes START never meets
+it.

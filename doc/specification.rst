@@ -131,12 +131,17 @@ Reset       Minimum low time          What it must cover
 =========== ========================= ==========================================
 ``rst_n``   4 ``clk`` cycles          two reset synchronizer stages, two cycles
                                       for the no-reset synchronizers to settle
-``hresetn`` 4 ``hclk`` cycles and     a search accepted from a request that
-            4 ``clk`` cycles,         the reset withdrew reaches ``hclk`` as
-            whichever is longer       busy (section 10.4) before the fabric
-                                      leaves reset
+``hresetn`` 4 ``hclk`` cycles (80 ns) two reset synchronizer stages, and
+                                      ``active`` of a search accepted from a
+                                      request that the reset withdrew reaches
+                                      ``hclk`` as BUSY (section 10.4) before
+                                      the fabric leaves reset
 together    the longer of the two     power-up
 =========== ========================= ==========================================
+
+Both lengths are counted at the pins. Releases 1.2 and 1.3 also required
+``hresetn`` to stay low for four ``clk`` cycles (design review, DR-19).
+Release 1.4 removes that term by the metal-only change of section 18.
 
 3.3 Modes
 ---------
@@ -626,11 +631,13 @@ Signal          From          To           Scheme
 ``start_req``   ``hclk``      ``clk``      synchronizer, level of a four-phase handshake
 configuration   ``hclk``      ``clk``      qualified, captured on the synchronized request
 ``run``         ``clk``       ``hclk``     synchronizer, acknowledge and busy level
+``active``      ``clk``       ``hclk``     synchronizer, capture or search in the compute
+                                           domain
 ``result_ok``   ``clk``       ``hclk``     synchronizer, level
 ``overrun``     ``clk``       ``hclk``     synchronizer, level
 ``creset``      ``clk``       ``hclk``     synchronizer, compute domain in reset
 ``refused``     ``clk``       ``hclk``     synchronizer, request refused after a compute reset
-performance     ``clk``       ``hclk``     qualified, captured when ``run`` falls
+performance     ``clk``       ``hclk``     qualified, captured when DONE is raised
 =============== ============= ============ =============================================
 
 10.2 Start handshake
@@ -642,23 +649,40 @@ running, and has seen ``start_req`` low since its last acceptance or its last
 reset. It then captures the configuration and watches ``start_req`` for four
 more cycles. If the request stays high, the search starts and ``run`` rises.
 If it falls (a fabric reset), the capture is dropped and no search starts.
-The ``hclk`` domain lowers ``start_req`` when it sees ``run`` high.
+The ``hclk`` domain lowers ``start_req`` and enters its running state when it
+sees ``run`` high.
 
 ``run`` falls no earlier than eight cycles after the search ends, and not
 before the ``clk`` domain has seen ``start_req`` low. The fabric has then seen
 ``run`` high whatever the ratio of the clocks, so a search is never shorter
 than the fabric's view of it.
 
+The ``clk`` domain also registers ``active``, the OR of the synchronized
+request and ``run``. Like the synchronizers it has no reset, so that a
+compute reset cannot lower it while the request is still seen. It rises one
+cycle after the
+request is seen, stays high through the capture, the watch and the search,
+and falls one cycle after the request is seen low with no search running,
+or one cycle after ``run`` falls. The ``hclk`` domain sees a search while
+``run`` or ``active`` reads high after its synchronizer. BUSY reads 1 while
+the request, the running state or either of these levels is high.
+
 10.3 End of a search
 --------------------
 
 The ``clk`` domain sets ``result_ok`` when the last report entry is accepted.
 An overrun or a compute reset ends a search with ``result_ok`` low.
-``result_ok`` is cleared when the next search is accepted. The ``hclk`` domain
-raises DONE when it sees ``run`` fall after a search that it requested, and
-takes the performance counters at the same time. ``result_ok`` and the
-overrun flag change at least eight ``clk`` cycles before ``run`` falls, so
-the fabric sees their new values no later than the fall, at any clock ratio.
+``result_ok`` is cleared when the next search is accepted.
+
+The ``hclk`` domain leaves its running state at the first ``hclk`` edge at
+which both ``run`` and ``active`` read low, raises DONE at that edge for a
+search that it requested, and takes the performance counters with it. DONE
+therefore rises at the edge at which BUSY falls, at every clock ratio, and
+STATUS never reads DONE and BUSY both set. DONE follows the end of a search by
+nine ``clk`` cycles, or more while the request is still seen high, and two or
+three ``hclk`` edges. ``result_ok`` and the overrun flag change at least eight
+``clk`` cycles before ``run`` falls and nine before ``active`` falls, so the
+fabric sees their new values no later than DONE, at any clock ratio.
 
 10.4 Resets of one domain
 -------------------------
@@ -672,24 +696,66 @@ reset until it has seen ``start_req`` low, ``in_reset`` is high (CRESET reads
 1, and START gets ERROR). A request that it sees high in that time raises
 ``refused``, which stays high until the request is seen low, and ``in_reset``
 falls one cycle after ``refused``. The ``hclk`` domain takes ``refused``, seen
-while its request is still high, as the answer to that request: it lowers
-``start_req`` and raises DONE with OK clear, as for a search that a compute
-reset ended. A request that had already been answered is low by then, so its
-refusal changes nothing in the ``hclk`` domain, and a request that rises after
-the ``clk`` domain has seen it low is accepted as usual. Every START therefore
-gives one search or one refusal, never two searches, and DONE for each.
+together with ``active`` while its request is still high, as the answer to
+that request: it lowers ``start_req`` and, once ``active`` has fallen after
+the request and crossed back, raises DONE with OK clear, as for a search that
+a compute reset ended. ``refused`` and ``active`` rise on the same ``clk``
+edge but cross apart, and a refusal taken alone would raise DONE before
+``active`` arrives and raises BUSY again (design review, DR-39). A
+request that had already been answered is low by then, so its refusal changes
+nothing in the ``hclk`` domain, and a request that rises after the ``clk``
+domain has seen it low is accepted as usual. Every START therefore gives one
+search or one refusal, never two searches, and DONE for each.
 
-A fabric reset lowers ``start_req``. A capture in its watch window is dropped,
-or, if the request fell in the last cycles of the watch, the search runs
-without a DONE, since the present ``hclk`` state did not request it. BUSY reads
-1 while it runs, because ``hresetn`` stays low long enough for ``run`` to reach
-``hclk`` first (section 3.2): the watch can accept up to three ``clk`` cycles
-after the request falls, and ``run`` takes up to three ``hclk`` edges to
-cross, two of which the reset synchronizer covers. A search left running from
-before a fabric reset raises no DONE, whatever ends it.
+A fabric reset clears ``start_req``, the running state and DONE, but not the
+synchronizers, so ``run`` and ``active`` keep reaching ``hclk`` across it.
+Whatever the compute domain holds at the reset raises no DONE, since the
+present ``hclk`` state did not request it, and holds BUSY high until it has
+ended. A START or a write to CODE, SEARCH or PILOT in that time gets ERROR.
 
-No bound on the ratio of the clock periods remains. The minimum reset lengths
-of section 3.2 are the only timing that the crossing asks of the system.
+A search that was running, or that the watch accepts from the withdrawn
+request, runs to its end and sends its report. The watch can accept up to
+three ``clk`` cycles after the request falls, but only a capture made before
+the request fell, so ``active`` is already high when ``hresetn`` falls. It
+reaches ``hclk`` within three ``hclk`` edges, before the fabric leaves a reset
+of the length of section 3.2. BUSY therefore reads 1 from the first cycle
+after the reset until the search has ended and both levels have crossed back
+low, and then falls without DONE. No START after the reset can take the old
+search as its own.
+
+A request that the compute domain saw but did not start (a capture that the
+watch drops) raises BUSY with no search for at most four ``clk`` cycles plus
+three ``hclk`` cycles after ``hresetn`` falls. ``start_req`` falls with the
+reset, and its synchronized copy falls within three ``clk`` edges (two
+synchronizer stages, and one edge more if the first stage resolves late). At
+the next ``clk`` edge the watch drops the capture and ``active`` falls, and
+the output of its synchronizer falls within three ``hclk`` edges. A START or a
+write to CODE, SEARCH or PILOT in that window gets ERROR with nothing running,
+and BUSY then falls without DONE. With ``hresetn`` at its minimum the window
+ends before the fabric leaves reset when the ``hclk`` period is at least two
+``clk`` periods, as at the nominal clocks. Software that waits for BUSY to
+read 0 after a fabric reset before it writes START never meets the window.
+
+The bounds that the crossing leaves are listed below. None of them is a
+bound on the ratio of the clock periods, and the ``clk`` term of the fabric
+reset's minimum (design review, DR-19) is gone.
+
+========================== ======================================================= ==============
+Bound                      Value or outcome                                        Given in
+========================== ======================================================= ==============
+``rst_n`` low              at least 4 ``clk`` cycles                               section 3.2
+``hresetn`` low            at least 4 ``hclk`` cycles                              section 3.2
+BUSY with no search        at most 4 ``clk`` plus 3 ``hclk`` cycles after          this section
+                           ``hresetn`` falls, transfers refused with ERROR
+Compute reset before DONE  between the last report beat and DONE (9 ``clk`` and    design review,
+                           up to 3 ``hclk`` cycles), OK reads either value, and    DR-18
+                           with OK set PERF may read the reset counters
+Short compute reset        with no request pending and under about 3 ``hclk``      design review,
+                           cycles, it may not show as CRESET                       DR-20
+Compute reset at DONE      PERF can mix old and cleared bits, and is valid only    design review,
+                           while DONE and OK read 1 with no compute reset after    DR-21
+                           the START
+========================== ======================================================= ==============
 
 11 Floorplan
 ============
@@ -991,7 +1057,8 @@ Every flop is a scan flop. There are eight chains: chains 0 to 6 on ``clk``
 of about 720 flops each, and chain 7 on ``hclk``. No chain mixes clocks, so no
 lockup latches are needed, and no chain ends on a synchronizer's first stage.
 Flops are swapped after the floorplan and stitched by location after global
-placement. The spare flops of section 11.5 come later and are in no chain.
+placement. The spare flops of section 11.5 come later and are in no chain,
+except the three that the change of section 18 brings into use.
 ``scan_en`` gets a buffer tree. The scan ports stand in the RTL,
 with ``scan_out`` tied low until stitching.
 
@@ -1346,3 +1413,173 @@ The operand isolation and the engine's gate saved 3.8 mW against an estimate
 of about 1.5 mW, because the repair buffers on the isolated nets stopped
 switching as well. Power recovery recovered nothing, and the leaf floor was
 not reached (section 17.7).
+
+18 Metal-only change of release 1.4
+===================================
+
+18.1 Scope
+----------
+
+Release 1.4 is release 1.3 (commit 8f74629) with the BUSY level of section
+10.2 added, made as a metal-only change on the spare cells of section 11.5.
+Release 1.3's RTL, constraints and flow stay as they are, so that the same
+checkout rebuilds its database. The change is held in patches in ``eco/``
+that the build applies to a copy, and a scripted stage rewires spare cells
+on a saved copy of release 1.3's final database. No cell is added, removed,
+resized or moved, and the base layers keep every shape. No port, register
+field or reset value changes.
+
+The patched netlist adds three registers and changes the next-state
+functions of ``start_req`` and ``run_state``. In gates:
+
+======================== ======================================================
+Patched logic            Gates
+======================== ======================================================
+``active``               ``start_seen | run``, one flop
+``u_sync_active``        two flops, no reset
+``search_seen``          ``run_fabric | active_fabric``, into BUSY and DONE
+``run_state`` next state release 1.3's next state ``| run_state & active_fabric``
+refusal taken            ``refused_fabric & active_fabric`` in place of ``refused_fabric``
+======================== ======================================================
+
+The OR of BUSY and the AND-NOT of DONE already exist as gates whose
+``run_fabric`` input moves to ``search_seen``. The new next state of
+``run_state`` keeps release 1.3's gates and adds the new term after them.
+The refusal is taken only with ``active_fabric`` (section 10.4), so the gate
+``_63383_``, the NOR of ``run_fabric`` and ``refused_fabric`` that feeds
+``start_req`` and ``run_state``, is replaced by a spare AOI gate of
+``run_fabric`` and ``refused_fabric & active_fabric``. ``_63383_`` is left
+without a load, its wire is removed, and it stays in place with its inputs
+on their nets, so that none floats.
+
+18.2 Spare map
+--------------
+
+Each new gate and flop takes a spare of the nearest clusters to the logic
+that it joins (clusters 10, 11 and 23, around ``cfg_cdc``). The map is kept
+in ``eco/spare_map.toml`` and is the stage's input.
+
+=================== =============================== ======================================================
+Spare               Becomes                         Connections
+=================== =============================== ======================================================
+``spare_23_nor2``   ``~(start_seen | run)``         ``u_sync_start`` stage 2 and ``run``
+``spare_23_inv``    ``active``'s D                  ``spare_23_nor2``
+``spare_23_buf``    clock of ``active``             from the ``clk`` net of two clock gates
+``spare_23_flop``   ``active``                      reset pin on a tie-high cell
+``spare_10_flop``   ``u_sync_active`` stage 1       ``hclk`` leaf 0, reset pin on a tie-high cell
+``spare_11_flop``   ``u_sync_active`` stage 2       ``hclk`` leaf 2, reset pin on a tie-high cell
+``spare_10_nor2``   ``~search_seen``                ``run_fabric`` and ``active_fabric``
+``spare_10_inv``    ``search_seen``                 into the BUSY and DONE gates
+``spare_10_a21oi``  neither run nor a refusal       ``refused_fabric``, ``active_fabric``, ``run_fabric``
+``spare_11_a21oi``  ``~run_state`` next state       ``run_state``, ``active_fabric``, old next state
+``spare_11_inv``    ``run_state`` next state        into ``run_state``'s D
+=================== =============================== ======================================================
+
+Every spare pin lies within the reach of 440 um of another pin of its net
+(section 11.5), which the stage checks. ``active`` and the synchronizer
+flops have no reset, so their reset pins join the nets of existing
+``sg13g2_tiehi`` cells nearby, because the clusters hold tie-low cells
+only.
+
+18.3 Clock connections
+----------------------
+
+A new flop joins a clock leaf of fewer than eight sinks that drives flops
+only, and the leaf's slew with the new branch and pin must stay under the
+0.150 ns limit at the slow corner. The synchronizer stages join the ``hclk``
+leaves ``clknet_leaf_0_hclk`` (six flops, branch of 76 um) and
+``clknet_leaf_2_hclk`` (two flops, 11 um). Both are ``sg13g2_buf_8`` leaves
+with few sinks, far under the limit. No ``clk`` leaf of fewer than eight
+flops lies within reach of a cluster near ``cfg_cdc``, so ``active`` is
+clocked through its own cluster's ``sg13g2_buf_1``, which takes the clock
+from ``clknet_leaf_10_clk``, the net of two clock gates 83 um away. The slew
+of each net, recomputed on the extracted layouts of release 1.3 and of the
+change, is listed below (make eco-leaf-slew).
+
+======================= ============== ============== ==========
+Net                     Release 1.3    Release 1.4    Limit
+======================= ============== ============== ==========
+``clknet_leaf_0_hclk``  0.044 ns       0.055 ns       0.150 ns
+``clknet_leaf_2_hclk``  0.044 ns       0.047 ns       0.150 ns
+``clknet_leaf_10_clk``  0.058 ns       0.068 ns       0.150 ns
+``eco_active_clk``      (new)          0.055 ns       0.150 ns
+======================= ============== ============== ==========
+
+``active`` is therefore clocked about one buffer earlier than the
+registers that feed it, which costs its setup check nothing of note in the
+8.51 ns period and adds to its hold margin.
+
+18.4 Scan
+---------
+
+Each new flop enters a chain of its own clock. ``active`` sits in chain 5
+between two peak-sorter flops. The synchronizer stages sit in chain 7, the
+``hclk`` chain, one after the other between ``u_ahb_regs.cfg_tag[4]`` and
+``u_ahb_regs.data_word[1]``, so that stage 1 feeds only stage 2 and no chain
+ends on it. Chain 5 grows to 630 flops and chain 7 to 100. The other 36
+spare flops stay out of the chains.
+
+18.5 Synchronizer spacing
+-------------------------
+
+Spare flops stand one per cluster, so the two stages of ``u_sync_active``
+are 282 um apart. The wire adds 4 ps of RC delay and about 50 fF to stage 1's
+output, which the slow corner's clock-to-output of 0.564 ns includes. Stage 2
+then sees the data 1.29 ns after the ``hclk`` edge, leaving 18.4 ns of the
+20 ns period for the first stage to resolve, against about 18.8 ns for the
+adjacent stages of the other synchronizers. The wire takes about 2% of the
+resolution time.
+
+18.6 Stage
+----------
+
+The stage (make eco-metal, eco/metal.mk) runs on a saved copy of release
+1.3's final database:
+
+1. The map's connections are applied to the final DEF. Every spare pin
+   leaves its tie net, and the moved pins leave their nets.
+2. Nets that are new or lose a pin are routed whole. Their old wire must lie
+   on Metal1 to Metal3, which the stage checks. Nets whose wires cover a
+   spare pin that must be reached are routed whole too, on the same
+   condition.
+3. Nets that only gain a pin keep their wire, including the clock leaves and
+   the nets on which a new gate takes its inputs. Each gets a branch from the
+   new pin to the nearest of its old pins that can be reached.
+4. The nets of step 2 are routed in a scratch session from the DEF, in which
+   every other net's wire is held as special wiring, with the router limited
+   to Metal2 and Metal3 and Via1 and Via2. The branches follow in a second
+   session that also holds the first session's routes, with each branch's
+   net opened only on the pin that the branch starts from.
+5. Both sessions' routes are spliced into the DEF, and any marker of the
+   router on a drawn net stops the stage.
+6. The database is rebuilt from the DEF, extracted, and streamed to GDS.
+
+No repair runs, because none may add a cell. Setup and hold of the changed
+paths are closed by the choice of spares and leaves.
+
+18.7 Masks and targets
+----------------------
+
+The change draws Metal1 (the landing of Via1), Via1, Metal2, Via2 and
+Metal3. Every mask from Via3 up, including Metal4, Metal5, the power grid and
+TopMetal1, and every base layer keep their shapes. The sign-off
+configuration of the change holds these as a frozen table against release
+1.3's final DEF. Its targets are listed below.
+
+========================== ================================================
+Figure                     Target
+========================== ================================================
+Cells added                0
+Cells removed              0
+Cells resized              0
+Cells moved                0
+Nets rerouted              at most 49, the trial's 39 and ten more
+Setup slack, slow          at least +0.900 ns, release 1.3's less 0.02 ns
+Hold slack, fast           at least +0.114 ns, release 1.3's less 0.02 ns
+========================== ================================================
+
+The constraints and the crossing list find the crossing's ends by their RTL
+names, which the mapped spares do not have, so the change's configuration
+adds its own lines for ``spare_23_flop`` into ``spare_10_flop``
+(``eco/spare_crossing.sdc``) and its own crossing entry. The patched copy
+that continuous integration synthesizes keeps the RTL names.

@@ -79,9 +79,12 @@ def passes(master):
 def is_scan_flop(master):
     return re.fullmatch(r"sg13g2_sdf\w+", master) is not None
 
-# Spare flops have their inputs tied and lie on no chain.
+# Spare flops have their inputs tied and lie on no chain. A spare that a
+# metal-only change has brought into use takes its clock from the tree and
+# is chained like any other.
 def is_spare(name):
-    return name.startswith("spare_")
+    clock = cells[name][1].get("CLK", "")
+    return name.startswith("spare_") and re.fullmatch(r"spare_\d+_low_\d+", clock) is not None
 
 # -----------------------------------------------------------------------------
 # Trace
