@@ -258,6 +258,8 @@ started twice at ratios of 2.35 and above. The findings are listed below.
        ``rst_n`` 16 ns after ``run`` fell, DONE and OK set, PERF 0). The
        window is eight ``clk`` cycles and up to three ``hclk`` cycles, about
        30 ``clk`` cycles at a ratio of 10. Release 1.1 behaves the same.
+       In release 1.4 DONE also waits for ``active``, one ``clk`` cycle
+       after ``run``, so the window is nine ``clk`` cycles.
      - medium
      - Specified, no change: interface section 5 gives the outcome for the
        whole window. A fixed result would need the result and the counters
@@ -282,7 +284,9 @@ started twice at ratios of 2.35 and above. The findings are listed below.
      - The formal harness ``proof_ratio`` with ``hresetn`` at its minimum,
        proved at ``hclk`` periods down to a third of ``clk``'s;
        ``test=reset_after_accept`` at ratio 0.7, where four ``hclk`` cycles
-       alone would still suffice (they fail below about 0.5).
+       alone would still suffice (they fail below about 0.5). Removed in
+       release 1.4 by the BUSY level ``active`` (DR-34 to DR-41): ``hresetn``
+       needs four ``hclk`` cycles alone.
    * - DR-20
      - With ``hclk`` slower than about six ``clk`` periods, a compute reset
        of minimum length with no request pending may never show as CRESET
@@ -486,3 +490,143 @@ below with the run or test that covers each.
        (specification, section 17.3).
      - Records power-3 and power-4, estimate against measured saving.
 
+6 Findings on the metal-only change of release 1.4
+===================================================
+
+6.1 Work order
+--------------
+
+The order for the metal-only change that removes the ``clk`` term of the
+fabric reset's minimum (DR-19; specification, section 18) was reviewed
+against the statement of work, release 1.3's specification, crossing, spare
+plan and stage, and the sign-off command's notes on frozen checks and ECOs
+before it was issued. Its five findings are listed below with the run or
+test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-34
+     - ``hclk`` four times faster than ``clk``: a capture raises the new
+       level, ``hresetn`` falls, and the watch drops the capture after the
+       fabric has left a reset of four ``hclk`` cycles. The first transfer
+       after the reset gets ERROR with no search running, and BUSY can read
+       0, then 1, then 0. Release 1.3's four ``clk`` cycles hid both inside
+       the reset.
+     - high
+     - The outcome is stated with its bound (specification, section 10.4;
+       interface, sections 5 and 6): BUSY with no search for at most four
+       ``clk`` plus three ``hclk`` cycles after ``hresetn`` falls.
+     - ``test=reset_after_accept`` of the patched bench accepts a refused
+       transfer with no search only inside that window, at ratios 0.20 to
+       10.2. The longest measured was 28.6 ns against a bound of 39.2 ns at
+       ratio 0.20. The review of section 6.2 measured 31.6 ns against
+       40.4 ns at 0.25.
+   * - DR-35
+     - The nets that gain a pin (clock leaves, the level's sources, BUSY,
+       scan hops) run partly on Metal4 and Metal5. Destroying and rerouting
+       them, as release 1.2's stage does, changes those masks and moves
+       neighbours and trunks, and a long Metal2 branch can break an antenna
+       rule that only a diode, an added cell, would mend.
+     - high
+     - The stage keeps every wire of a net that only gains a pin and draws
+       a branch, routed in a scratch session that holds all other wiring as
+       special nets, on Metal2 and Metal3 only (specification, section
+       18.6). No branch broke an antenna rule, so no jumper was needed.
+     - ECO sign-off: frozen (every mask from Via3 up and the base layers),
+       antenna, drc and lvs; the stricter antenna deck on the change's GDS
+       (run eco-5).
+   * - DR-36
+     - Leaves are built for 0.135 ns. A branch of 250 um on a strong leaf
+       lifts its slew to 0.17 to 0.21 ns, over the 0.150 ns limit.
+     - high
+     - A flop joins a leaf only if its slew, recomputed with the branch on
+       the extracted layout, stays under the limit. The chosen ``hclk``
+       leaves hold two and six flops (0.044 ns); ``active`` takes its own
+       cluster's buffer from a ``clk`` net of two clock gates.
+     - make eco-leaf-slew (0.047 to 0.068 ns); the own clock-slew check and
+       the ECO sign-off on the change's layout.
+   * - DR-37
+     - The constraints and the crossing list find the crossing by RTL names,
+       which the spares lack. The new crossing is then timed as a
+       synchronous ``clk`` to ``hclk`` path, over 1 ns short, and the
+       crossings check fails.
+     - high
+     - The change's configuration adds ``eco/spare_crossing.sdc`` and a
+       crossing entry that name the spares. The patched copy that CI
+       synthesizes keeps the RTL names.
+     - ECO sign-off: crossings, slack, exceptions and constrained.
+   * - DR-38
+     - ``hclk`` four times faster: the synchronized level falls up to three
+       ``hclk`` cycles after DONE rises, so STATUS reads DONE with BUSY and a
+       START from the interrupt gets ERROR.
+     - medium
+     - DONE and the clear of the running state wait for ``active`` as well
+       (one spare gate), so DONE rises on the edge where BUSY falls.
+     - The patched bench checks DONE against BUSY on every STATUS read, in
+       every run; the proof ``done_idle`` of ``make proofs`` at any ratio.
+
+6.2 Review and proofs of the change
+-----------------------------------
+
+The change was reviewed before it was drawn by a reviewer with no part in
+it, given the statement of work and the change alone. The review simulated
+the patched crossing with the register file, both reset synchronizers and a
+search stub at eleven ratios from 0.1 to 10, eight phases each, with the
+first synchronizer stages resolving one edge late at random: 319,200 cases
+of a fabric reset of four ``hclk`` cycles in every cycle of the request and
+the watch with a START in each of the first seven cycles after it, 319,200
+with shorter fabric resets, 159,600 with both resets, 36,660 with a compute
+reset alone and 3,520 plain searches. No search was lost, duplicated or
+taken by the wrong START, and BUSY covered every withdrawn request that ran.
+The free-ratio proofs of the patched copy found a further case. The findings
+below were all fixed before the change was drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-39
+     - ``hclk`` at two ``clk`` periods, a START, then a compute reset while
+       the request waits. ``refused`` and ``active`` rise on one ``clk`` edge
+       and cross apart. With the refusal first, the fabric takes it, raises
+       DONE, and then ``active`` arrives and raises BUSY with DONE set.
+     - medium
+     - The fabric takes a refusal only with ``active`` seen as well. One
+       spare AOI gate replaces the NOR of ``run_fabric`` and
+       ``refused_fabric``, which is left without a load.
+     - Proofs ``ratio_any`` (unbounded, any ratio) and ``ratio_bmc``
+       (150 steps), property ``done_idle``; both failed before the fix.
+   * - DR-40
+     - A compute reset alone of four ``clk`` cycles after ``run`` has risen
+       and before the fabric has cleared ``start_req``, at ratios 1.03 to
+       10: with ``active`` cleared by ``rst_n``, the fabric raises DONE, and
+       the request still seen after the reset raises ``active`` and BUSY
+       again for one or two ``hclk`` cycles (573 of 36,660 cases).
+     - medium
+     - ``active`` has no reset, like the synchronizers, so a compute reset
+       cannot lower it while the request is still seen. The reviewer's
+       alternative, ``(start_seen & ~in_reset) | run``, also passed their
+       sweep and was not taken, because it needs another gate.
+     - The compute-reset sweep of the patched ``test=reset_after_accept``,
+       which fails on the version with the reset; proof ``done_idle``.
+   * - DR-41
+     - The stated outcome of DR-34 contradicted the interface specification
+       (a START is accepted if the compute domain is idle), and the
+       integration notes still asked for four ``clk`` cycles of
+       ``hresetn``.
+     - low
+     - Interface sections 4.2, 5 and 6 and integration section 5 state the
+       window and the new minimum.
+     - Documents of release 1.4.

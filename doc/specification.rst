@@ -1499,7 +1499,7 @@ change, is listed below (make eco-leaf-slew).
 ======================= ============== ============== ==========
 Net                     Release 1.3    Release 1.4    Limit
 ======================= ============== ============== ==========
-``clknet_leaf_0_hclk``  0.044 ns       0.055 ns       0.150 ns
+``clknet_leaf_0_hclk``  0.044 ns       0.056 ns       0.150 ns
 ``clknet_leaf_2_hclk``  0.044 ns       0.047 ns       0.150 ns
 ``clknet_leaf_10_clk``  0.058 ns       0.068 ns       0.150 ns
 ``eco_active_clk``      (new)          0.055 ns       0.150 ns

@@ -123,3 +123,23 @@ eco-metal-own-checks:
 eco-metal-views: $(METAL_GDS_STAMP)
 	$(MAKE) --no-print-directory views RESULTS=$(METAL_RESULTS) FINAL_STAMP=$(METAL_GDS_STAMP) \
 	    VIEWS_SIGNOFF=build/signoff-eco VIEWS_SDC_DIR=$(ECO_SDC_DIR)
+
+# -----------------------------------------------------------------------------
+# Decks on the change's GDS
+# -----------------------------------------------------------------------------
+
+# The stricter antenna deck and the kit's density report, as on the release
+# layout, with their reports in the change's build folder.
+METAL_DECK_ARGS = DECK_GDS=$(METAL_RESULTS)/6_final.gds DECK_OUT=$(METAL_FLOW)
+
+.PHONY: eco-metal-antenna-strict eco-metal-density-report eco-spare-table
+
+eco-metal-antenna-strict: $(METAL_GDS_STAMP)
+	$(MAKE) --no-print-directory antenna-strict $(METAL_DECK_ARGS)
+
+eco-metal-density-report: $(METAL_GDS_STAMP)
+	$(MAKE) --no-print-directory density-report $(METAL_DECK_ARGS)
+
+# The integration notes' spare map, with the spares in use marked
+eco-spare-table: $(METAL_GDS_STAMP)
+	$(PYTHON) scripts/spare_table.py $(METAL_RESULTS)/6_final.def --output doc/spares.rst

@@ -1,6 +1,5 @@
-diff -ru a/tb/cfg_cdc_proof.sby b/tb/cfg_cdc_proof.sby
---- a/tb/cfg_cdc_proof.sby
-+++ b/tb/cfg_cdc_proof.sby
+--- a/tb/cfg_cdc_proof.sby	2026-12-25 03:35:08.994669073 +0000
++++ b/tb/cfg_cdc_proof.sby	2026-12-25 03:35:12.086388716 +0000
 @@ -29,16 +29,20 @@
  fixed_1_7 pdr fixed ratio
  fixed_1_10 pdr fixed ratio
@@ -16,7 +15,8 @@ diff -ru a/tb/cfg_cdc_proof.sby b/tb/cfg_cdc_proof.sby
  ratio_bmc: mode bmc
  ratio_bmc: depth 150
  ratio_reach: mode cover
- ratio_reach: depth 100
+-ratio_reach: depth 100
++ratio_reach: depth 160
 +ratio_release: mode bmc
 +ratio_release: depth 150
  multiclock on
@@ -59,10 +59,9 @@ diff -ru a/tb/cfg_cdc_proof.sby b/tb/cfg_cdc_proof.sby
 +# release 1.3 crossing, which the make target copies from rtl/ into the job
 +# folder
 +ratio_release: cfg_cdc_release.sv
-diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
---- a/tb/cfg_cdc_proof.sv
-+++ b/tb/cfg_cdc_proof.sv
-@@ -804,7 +804,7 @@
+--- a/tb/cfg_cdc_proof.sv	2026-12-25 03:35:08.994556021 +0000
++++ b/tb/cfg_cdc_proof.sv	2026-12-25 03:35:08.999052583 +0000
+@@ -821,7 +821,7 @@
  // period chosen in the first step from its range, and hclk starts at a free
  // level and point of its half period. Each reset is asserted at any step and
  // released at any step after its minimum: rst_n after 4 rising clk edges,
@@ -71,7 +70,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
  // compute side are free. These tasks read sync_2ff_formal.sv, whose first
  // stage may resolve one edge late.
  module proof_ratio #(
-@@ -812,7 +812,7 @@
+@@ -829,7 +829,7 @@
    parameter int CLK_HALF_MAX  = 3,
    parameter int HCLK_HALF_MIN = 1,
    parameter int HCLK_HALF_MAX = 30,
@@ -80,7 +79,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
    parameter bit FREE_CLOCKS   = 1'b0
  ) (
    input  logic [$clog2(CLK_HALF_MAX+1)-1:0]  clk_half_pick,
-@@ -908,7 +908,6 @@
+@@ -925,7 +925,6 @@
    logic       hresetn = 1'b0;
    logic [2:0] rst_edges = 3'd0;
    logic [2:0] hrst_edges = 3'd0;
@@ -88,7 +87,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
  
    always_ff @(posedge global_clock) begin
      if (rst_n) begin
-@@ -926,18 +925,14 @@
+@@ -943,18 +942,14 @@
      end
      if (hresetn) begin
        if (hrst_assert) begin
@@ -110,7 +109,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
          hresetn <= 1'b1;
        end
      end
-@@ -1085,6 +1080,7 @@
+@@ -1102,6 +1097,7 @@
    logic       unanswered = 1'b0;
    logic       unaccepted = 1'b0;
    logic       asked = 1'b0;
@@ -118,7 +117,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
    logic       reset_seen = 1'b0;
    logic [2:0] low_edges = 3'd0;
  
-@@ -1108,6 +1104,12 @@
+@@ -1125,6 +1121,12 @@
      end
  
      if (request_new) begin
@@ -131,7 +130,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
        reset_seen <= !crst_n;
      end else if (!crst_n) begin
        reset_seen <= 1'b1;
-@@ -1134,7 +1136,8 @@
+@@ -1151,7 +1153,8 @@
    // BUSY with no search running, outside the resets, counted in rounds. A
    // round ends once both clocks have risen, so it is at most one period of
    // the slower clock at a fixed ratio, and a bound on rounds holds at every
@@ -141,7 +140,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
    logic                            waiting;
    logic                            clk_risen = 1'b0;
    logic                            hclk_risen = 1'b0;
-@@ -1166,15 +1169,23 @@
+@@ -1183,15 +1186,23 @@
    // A withdrawn request can still be accepted at the first three clk edges
    // after its fall, while the synchronizer with a late first stage shows it.
    // A request that the clk domain sees is answered by a capture, a refusal
@@ -166,7 +165,7 @@ diff -ru a/tb/cfg_cdc_proof.sv b/tb/cfg_cdc_proof.sv
      if (crst_n && high_edges == 2'd3 && u_cfg_cdc.start_seen) begin
        no_deadlock: assert (u_cfg_cdc.armed || u_cfg_cdc.watching || u_cfg_cdc.run
                             || u_cfg_cdc.in_reset || u_cfg_cdc.u_sync_run.stage1
-@@ -1236,6 +1247,9 @@
+@@ -1253,6 +1264,9 @@
      reach_slow_refusal: cover (slow && refusal);
      reach_slow_done_after_reset: cover (slow && done_new && reset_seen);
      reach_late_request: cover (u_cfg_cdc.start_req && u_cfg_cdc.u_sync_start.held);

@@ -249,18 +249,23 @@ check-power-sources: $(FINAL_STAMP)
 # diode on the net, as protection. A copy built at run time counts a diode only
 # where it joins the gate below the metal under check, which shows what a
 # top-level wire on a block pin would see.
+# DECK_GDS and DECK_OUT name another layout and report folder, such as those
+# of the metal-only change.
+DECK_GDS ?= $(RESULTS)/6_final.gds
+DECK_OUT ?= $(FLOW_OUT)
+
 ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_STRICT = $(FLOW_OUT)/antenna/strict.drc
+ANTENNA_STRICT = $(DECK_OUT)/antenna/strict.drc
 
 .PHONY: antenna-strict
 antenna-strict: $(FINAL_STAMP)
-	mkdir -p $(FLOW_OUT)/antenna
+	mkdir -p $(DECK_OUT)/antenna
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)
-	klayout -b -r $(ANTENNA_STRICT) -rd input=$(RESULTS)/6_final.gds -rd topcell=nettle_pse \
-	    -rd report=$(FLOW_OUT)/antenna/strict.lyrdb > $(FLOW_OUT)/antenna/strict.log 2>&1 \
-	    || { tail -20 $(FLOW_OUT)/antenna/strict.log; exit 1; }
-	$(PYTHON) scripts/count_markers.py $(FLOW_OUT)/antenna/strict.lyrdb
+	klayout -b -r $(ANTENNA_STRICT) -rd input=$(DECK_GDS) -rd topcell=nettle_pse \
+	    -rd report=$(DECK_OUT)/antenna/strict.lyrdb > $(DECK_OUT)/antenna/strict.log 2>&1 \
+	    || { tail -20 $(DECK_OUT)/antenna/strict.log; exit 1; }
+	$(PYTHON) scripts/count_markers.py $(DECK_OUT)/antenna/strict.lyrdb
 
 # -----------------------------------------------------------------------------
 # Density
@@ -268,12 +273,12 @@ antenna-strict: $(FINAL_STAMP)
 
 # The block carries no metal fill, so the kit's minimum density rules are left
 # to the top's fill. This reports the block's own densities for the top.
-DENSITY_DIR = $(FLOW_OUT)/density
+DENSITY_DIR = $(DECK_OUT)/density
 
 .PHONY: density-report
 density-report: $(FINAL_STAMP)
 	rm -rf $(DENSITY_DIR) && mkdir -p $(DENSITY_DIR)
-	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(RESULTS)/6_final.gds \
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(DECK_GDS) \
 	    --topcell=nettle_pse --density_only --density_thr=4 --run_dir=$(DENSITY_DIR) > $(DENSITY_DIR)/density.log 2>&1; \
 	    test -f $(DENSITY_DIR)/6_final_nettle_pse_density.lyrdb || { tail -20 $(DENSITY_DIR)/density.log; exit 1; }
 	$(PYTHON) scripts/count_markers.py --report $(DENSITY_DIR)/6_final_nettle_pse_density.lyrdb

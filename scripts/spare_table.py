@@ -57,14 +57,26 @@ def main():
         if missing:
             fail(f"cluster {number:02d} lacks {', '.join(missing)}")
 
+    # Spares in use: a pin on a net other than the cluster's tie nets
+    used = defaultdict(set)
+    nets = text[text.find("\nNETS "):text.find("\nEND NETS")]
+    for block in nets.split(";"):
+        name = re.match(r"\s*-\s+(\S+)", block)
+        if not name or re.fullmatch(r"spare_\d+_low_\d+", name.group(1)):
+            continue
+        for number, function in re.findall(r"\(\s*spare_(\d+)_(\w+)\s+\w+\s*\)", block):
+            if not function.startswith("tie"):
+                used[int(number)].add(function)
+
     # Table
     rows = []
     for number, members in sorted(clusters.items()):
         xs = [x for _, x, _ in members.values()]
         ys = [y for _, _, y in members.values()]
+        in_use = ", ".join(function for function in FUNCTIONS if function in used[number]) or "none"
         rows.append((f"{number:02d}", f"{min(xs):,.2f} to {max(xs):,.2f}", f"{min(ys):,.2f} to {max(ys):,.2f}",
-                     str(len(members)), str(ties[number])))
-    header = ("Cluster", "x (um)", "y (um)", "Cells", "Ties")
+                     str(len(members)), str(ties[number]), in_use))
+    header = ("Cluster", "x (um)", "y (um)", "Cells", "Ties", "In use")
     widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
     rule = " ".join("=" * width_ for width_ in widths)
     line = lambda row: " ".join(value.ljust(widths[i]) for i, value in enumerate(row)).rstrip()
@@ -96,7 +108,9 @@ def main():
            "The plan view below places each cluster's number at its position, with north up::",
            ""] + plan + [
            "",
-           "The clusters are listed below with the extent of their cells.",
+           f"The clusters are listed below with the extent of their cells and the spares in use "
+           f"({sum(len(functions) for functions in used.values())} cells in "
+           f"{sum(1 for functions in used.values() if functions)} clusters).",
            "",
            rule, line(header), rule] + [line(row) for row in rows] + [rule, ""]
     with open(args.output, "w") as handle:
