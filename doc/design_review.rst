@@ -548,10 +548,11 @@ test that covers each.
      - high
      - A flop joins a leaf only if its slew, recomputed with the branch on
        the extracted layout, stays under the limit. The chosen ``hclk``
-       leaves hold two and six flops (0.044 ns); ``active`` takes its own
-       cluster's buffer from a ``clk`` net of two clock gates.
-     - make eco-leaf-slew (0.047 to 0.068 ns); the own clock-slew check and
-       the ECO sign-off on the change's layout.
+       leaves hold two and six flops (0.044 and 0.041 ns); ``active`` takes
+       its own cluster's buffer from the net of ``cfg_cdc``'s leaf buffers,
+       95 um away. A trial branch of 183 um to that net read 0.180 ns.
+     - make eco-leaf-slew (0.047 to 0.132 ns); the own clock-slew and
+       clock-tree checks and the ECO sign-off on the change's layout.
    * - DR-37
      - The constraints and the crossing list find the crossing by RTL names,
        which the spares lack. The new crossing is then timed as a

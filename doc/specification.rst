@@ -1455,19 +1455,19 @@ on their nets, so that none floats.
 18.2 Spare map
 --------------
 
-Each new gate and flop takes a spare of the nearest clusters to the logic
-that it joins (clusters 10, 11 and 23, around ``cfg_cdc``). The map is kept
-in ``eco/spare_map.toml`` and is the stage's input.
+Each new gate and flop takes a spare of the clusters around ``cfg_cdc``
+(clusters 10, 11, 12 and 23). The map is kept in ``eco/spare_map.toml`` and
+is the stage's input.
 
 =================== =============================== ======================================================
 Spare               Becomes                         Connections
 =================== =============================== ======================================================
 ``spare_23_nor2``   ``~(start_seen | run)``         ``u_sync_start`` stage 2 and ``run``
 ``spare_23_inv``    ``active``'s D                  ``spare_23_nor2``
-``spare_23_buf``    clock of ``active``             from the ``clk`` net of two clock gates
-``spare_23_flop``   ``active``                      reset pin on a tie-high cell
-``spare_10_flop``   ``u_sync_active`` stage 1       ``hclk`` leaf 0, reset pin on a tie-high cell
-``spare_11_flop``   ``u_sync_active`` stage 2       ``hclk`` leaf 2, reset pin on a tie-high cell
+``spare_10_buf``    clock of ``active``             from the ``clk`` net of ``cfg_cdc``'s leaf buffers
+``spare_10_flop``   ``active``                      reset pin on a tie-high cell
+``spare_11_flop``   ``u_sync_active`` stage 1       ``hclk`` leaf 2, reset pin on a tie-high cell
+``spare_12_flop``   ``u_sync_active`` stage 2       ``hclk`` leaf 4, reset pin on a tie-high cell
 ``spare_10_nor2``   ``~search_seen``                ``run_fabric`` and ``active_fabric``
 ``spare_10_inv``    ``search_seen``                 into the BUSY and DONE gates
 ``spare_10_a21oi``  neither run nor a refusal       ``refused_fabric``, ``active_fabric``, ``run_fabric``
@@ -1476,10 +1476,10 @@ Spare               Becomes                         Connections
 =================== =============================== ======================================================
 
 Every spare pin lies within the reach of 440 um of another pin of its net
-(section 11.5), which the stage checks. ``active`` and the synchronizer
-flops have no reset, so their reset pins join the nets of existing
-``sg13g2_tiehi`` cells nearby, because the clusters hold tie-low cells
-only.
+(section 11.5), 282 um at most, which the stage checks. ``active`` and the
+synchronizer flops have no reset, so their reset pins join the nets of
+existing ``sg13g2_tiehi`` cells nearby, because the clusters hold tie-low
+cells only.
 
 18.3 Clock connections
 ----------------------
@@ -1487,47 +1487,52 @@ only.
 A new flop joins a clock leaf of fewer than eight sinks that drives flops
 only, and the leaf's slew with the new branch and pin must stay under the
 0.150 ns limit at the slow corner. The synchronizer stages join the ``hclk``
-leaves ``clknet_leaf_0_hclk`` (six flops, branch of 76 um) and
-``clknet_leaf_2_hclk`` (two flops, 11 um). Both are ``sg13g2_buf_8`` leaves
-with few sinks, far under the limit. No ``clk`` leaf of fewer than eight
-flops lies within reach of a cluster near ``cfg_cdc``, so ``active`` is
-clocked through its own cluster's ``sg13g2_buf_1``, which takes the clock
-from ``clknet_leaf_10_clk``, the net of two clock gates 83 um away. The slew
-of each net, recomputed on the extracted layouts of release 1.3 and of the
+leaves ``clknet_leaf_2_hclk`` (two flops, branch of 11 um) and
+``clknet_leaf_4_hclk`` (six flops, among them the fabric reset's
+synchronizer, 131 um). No ``clk`` leaf of fewer than eight flops lies within
+reach of ``cfg_cdc``, so ``active`` is clocked through the ``sg13g2_buf_1``
+of its own cluster. The buffer takes the clock from ``clknet_9_5__f_clk``,
+which drives the leaf buffers of ``cfg_cdc``'s own registers, 95 um away, so
+that ``active`` is clocked one buffer after that net, like its neighbours. A
+first trial took the clock from the net of two clock gates instead. That
+clocked ``active`` 0.58 ns ahead of the other registers and raised the
+``clk`` register skew from 0.202 to 0.668 ns, and a branch of 183 um to the
+leaf-buffer net from cluster 23 broke the slew limit (0.180 ns). The slew of
+each net, recomputed on the extracted layouts of release 1.3 and of the
 change, is listed below (make eco-leaf-slew).
 
 ======================= ============== ============== ==========
 Net                     Release 1.3    Release 1.4    Limit
 ======================= ============== ============== ==========
-``clknet_leaf_0_hclk``  0.044 ns       0.056 ns       0.150 ns
+``clknet_9_5__f_clk``   0.079 ns       0.132 ns       0.150 ns
 ``clknet_leaf_2_hclk``  0.044 ns       0.047 ns       0.150 ns
-``clknet_leaf_10_clk``  0.058 ns       0.068 ns       0.150 ns
-``eco_active_clk``      (new)          0.055 ns       0.150 ns
+``clknet_leaf_4_hclk``  0.041 ns       0.060 ns       0.150 ns
+``eco_active_clk``      (new)          0.052 ns       0.150 ns
 ======================= ============== ============== ==========
 
-``active`` is therefore clocked about one buffer earlier than the
-registers that feed it, which costs its setup check nothing of note in the
-8.51 ns period and adds to its hold margin.
+``active``'s clock arrives at 2.106 ns at the slow corner, within the spread
+of the ``clk`` registers (skew 0.202 ns, as in release 1.3).
 
 18.4 Scan
 ---------
 
-Each new flop enters a chain of its own clock. ``active`` sits in chain 5
-between two peak-sorter flops. The synchronizer stages sit in chain 7, the
-``hclk`` chain, one after the other between ``u_ahb_regs.cfg_tag[4]`` and
+Each new flop enters a chain of its own clock. ``active`` sits in chain 1
+between two sequencer flops (``u_seg_sched.transform_timer[6]`` and
+``[4]``). The synchronizer stages sit in chain 7, the ``hclk`` chain, one
+after the other between ``u_ahb_regs.cfg_tag[4]`` and
 ``u_ahb_regs.data_word[1]``, so that stage 1 feeds only stage 2 and no chain
-ends on it. Chain 5 grows to 630 flops and chain 7 to 100. The other 36
+ends on it. Chain 1 grows to 630 flops and chain 7 to 100. The other 36
 spare flops stay out of the chains.
 
 18.5 Synchronizer spacing
 -------------------------
 
 Spare flops stand one per cluster, so the two stages of ``u_sync_active``
-are 282 um apart. The wire adds 4 ps of RC delay and about 50 fF to stage 1's
-output, which the slow corner's clock-to-output of 0.564 ns includes. Stage 2
-then sees the data 1.29 ns after the ``hclk`` edge, leaving 18.4 ns of the
-20 ns period for the first stage to resolve, against about 18.8 ns for the
-adjacent stages of the other synchronizers. The wire takes about 2% of the
+are 235 um apart. The wire adds 3 ps of RC delay and its capacitance adds
+about 0.1 ns to stage 1's clock-to-output at the slow corner. Stage 2 sees
+the data 0.511 ns after stage 1's clock edge, against 0.407 ns for the
+adjacent stages of ``u_sync_run``, which leaves 18.49 ns of the 20 ns period
+for stage 1 to resolve, against 18.61 ns. The wire takes about 0.6% of the
 resolution time.
 
 18.6 Stage
@@ -1542,20 +1547,26 @@ The stage (make eco-metal, eco/metal.mk) runs on a saved copy of release
    on Metal1 to Metal3, which the stage checks. Nets whose wires cover a
    spare pin that must be reached are routed whole too, on the same
    condition.
-3. Nets that only gain a pin keep their wire, including the clock leaves and
+3. Nets that only gain a pin keep their wire, including the clock nets and
    the nets on which a new gate takes its inputs. Each gets a branch from the
    new pin to the nearest of its old pins that can be reached.
-4. The nets of step 2 are routed in a scratch session from the DEF, in which
-   every other net's wire is held as special wiring, with the router limited
-   to Metal2 and Metal3 and Via1 and Via2. The branches follow in a second
-   session that also holds the first session's routes, with each branch's
-   net opened only on the pin that the branch starts from.
-5. Both sessions' routes are spliced into the DEF, and any marker of the
-   router on a drawn net stops the stage.
+4. The router draws them in scratch sessions from the DEF, in which every
+   other net's wire is held as special wiring, limited to Metal2 and Metal3
+   with Via1 and Via2. A branch's own net is opened within 0.8 um of the pin
+   that the branch starts from. The first session draws everything at once,
+   so that every pin finds access. The nets routed whole are then drawn
+   again with every old wire held whole, and each branch alone after them
+   with only its own net opened, so that no route keeps room that another
+   net's old wire needs.
+5. Any marker of the router on a net that its session draws stops the stage.
+   The last route of each net and branch is spliced into the DEF. An old
+   segment that a branch meets between its ends is split there, with its
+   shape unchanged, so that the extracted wire holds the junction.
 6. The database is rebuilt from the DEF, extracted, and streamed to GDS.
 
 No repair runs, because none may add a cell. Setup and hold of the changed
-paths are closed by the choice of spares and leaves.
+paths are closed by the choice of spares and leaves. The one dead gate,
+``_63383_``, keeps its inputs on their nets.
 
 18.7 Masks and targets
 ----------------------
@@ -1580,6 +1591,6 @@ Hold slack, fast           at least +0.114 ns, release 1.3's less 0.02 ns
 
 The constraints and the crossing list find the crossing's ends by their RTL
 names, which the mapped spares do not have, so the change's configuration
-adds its own lines for ``spare_23_flop`` into ``spare_10_flop``
+adds its own lines for ``spare_10_flop`` into ``spare_11_flop``
 (``eco/spare_crossing.sdc``) and its own crossing entry. The patched copy
 that continuous integration synthesizes keeps the RTL names.

@@ -33,10 +33,17 @@ METAL_LEFS = TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)
              ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
 METAL_TOOL = $(PYTHON) scripts/eco_spares.py
 
-# $(call metal_route,SCRATCH,OUTPUT,LOG): one scratch session of the router.
-metal_route = $(METAL_LEFS) ECO_SCRATCH=$(1) ECO_ROUTED=$(2) ECO_GUIDE=$(1:.def=.guide) ECO_DRC=$(1:.def=.drc) \
+# $(call metal_session,NAME): a scratch session of the router on NAME.def,
+# stopped by any marker on the nets that it draws. The first routes every
+# net and branch together, so that each finds its pins; the nets routed whole
+# then go again with every old wire held, and each branch alone after them
+# with only its own net opened on its pin.
+metal_session = $(METAL_LEFS) ECO_SCRATCH=$(METAL_WORK)/$(1).def ECO_ROUTED=$(METAL_WORK)/$(1)_routed.def \
+    ECO_GUIDE=$(METAL_WORK)/$(1).guide ECO_DRC=$(METAL_WORK)/$(1).drc \
     ECO_LAYER_LOW=$(METAL_LAYER_LOW) ECO_LAYER_HIGH=$(METAL_LAYER_HIGH) NUM_CORES=$(METAL_CORES) \
-    $(call layout_script,flow/eco_spare_route.tcl,$(3))
+    $(OPENROAD_EXE) -no_splash -exit flow/eco_spare_route.tcl > $(METAL_WORK)/$(1).log 2>&1 \
+    || { tail -20 $(METAL_WORK)/$(1).log; exit 1; }; \
+    $(METAL_TOOL) drc --report $(METAL_WORK)/$(1).drc --scratch $(METAL_WORK)/$(1).def
 
 .PHONY: eco-metal eco-metal-gds
 
@@ -51,17 +58,22 @@ $(METAL_STAMP): $(FINAL_STAMP)
 	cp $(addprefix $(RESULTS)/,6_final.odb 6_final.def 6_final.sdc 6_final.v 6_final.gds) $(METAL_DIR)/start/
 	$(METAL_TOOL) apply --map $(METAL_MAP) --start $(METAL_DIR)/start/6_final.def \
 	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	    --rewired $(METAL_WORK)/rewired.def --scratch $(METAL_WORK)/nets.def --plan $(METAL_WORK)/plan.json \
+	    --rewired $(METAL_WORK)/rewired.def --scratch $(METAL_WORK)/scratch.def --plan $(METAL_WORK)/plan.json \
 	    | tee $(METAL_WORK)/apply.log
-	$(call metal_route,$(METAL_WORK)/nets.def,$(METAL_WORK)/nets_routed.def,$(METAL_WORK)/nets_route.log)
-	$(METAL_TOOL) drc --plan $(METAL_WORK)/plan.json --report $(METAL_WORK)/nets.drc --stage nets
-	$(METAL_TOOL) branches --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def \
-	    --routed $(METAL_WORK)/nets_routed.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --scratch $(METAL_WORK)/branches.def
-	$(call metal_route,$(METAL_WORK)/branches.def,$(METAL_WORK)/branches_routed.def,$(METAL_WORK)/branches_route.log)
-	$(METAL_TOOL) drc --plan $(METAL_WORK)/plan.json --report $(METAL_WORK)/branches.drc --stage branches
+	$(call metal_session,scratch)
+	$(METAL_TOOL) again --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def \
+	    --routed $(METAL_WORK)/scratch_routed.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --scratch $(METAL_WORK)/nets.def
+	$(call metal_session,nets)
+	routed="$(METAL_WORK)/scratch_routed.def $(METAL_WORK)/nets_routed.def"; \
+	branches=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(METAL_WORK)/plan.json"))["branches"]))'); \
+	for branch in $$(seq 0 $$(( branches - 1 ))); do \
+	    $(METAL_TOOL) again --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def --routed $$routed \
+	        --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --scratch $(METAL_WORK)/branch_$${branch}.def --branch $$branch || exit 1; \
+	    $(call metal_session,branch_$${branch}) || exit 1; \
+	    routed="$$routed $(METAL_WORK)/branch_$${branch}_routed.def"; \
+	done; \
 	$(METAL_TOOL) splice --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def \
-	    --routed $(METAL_WORK)/nets_routed.def --branches $(METAL_WORK)/branches_routed.def \
-	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --output $(METAL_WORK)/eco.def
+	    --routed $$routed --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --output $(METAL_WORK)/eco.def
 	$(METAL_LEFS) ECO_DEF=$(METAL_WORK)/eco.def ECO_DB=$(METAL_RESULTS)/6_1_fill.odb \
 	    $(call layout_script,flow/eco_spare_db.tcl,$(METAL_FLOW)/logs/6_eco_db.log)
 	cat $(METAL_DIR)/start/6_final.sdc eco/spare_crossing.sdc > $(METAL_RESULTS)/5_route.sdc
@@ -80,7 +92,7 @@ $(METAL_GDS_STAMP): $(METAL_STAMP)
 # Slow-corner slew of each clock net that gains a pin, and of the spare
 # buffer's output, on release 1.3's layout and on the change's, from each
 # layout's own extraction.
-METAL_LEAVES = clknet_leaf_0_hclk clknet_leaf_2_hclk clknet_leaf_10_clk
+METAL_LEAVES = clknet_9_5__f_clk clknet_leaf_2_hclk clknet_leaf_4_hclk
 METAL_LEAF_LIMIT = 0.150
 
 .PHONY: eco-leaf-slew

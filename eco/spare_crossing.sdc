@@ -8,7 +8,7 @@
 set spare_clk_period [get_property [get_clocks clk] period]
 
 # Level into its first synchronizer stage, held to one compute period
-set_max_delay $spare_clk_period -ignore_clock_latency -from [get_cells spare_23_flop] -to [get_pins spare_10_flop/D]
+set_max_delay $spare_clk_period -ignore_clock_latency -from [get_cells spare_10_flop] -to [get_pins spare_11_flop/D]
 
 # No hold check, because the two clocks have no fixed phase
-set_false_path -hold -from [get_cells spare_23_flop] -to [get_pins spare_10_flop/D]
+set_false_path -hold -from [get_cells spare_10_flop] -to [get_pins spare_11_flop/D]

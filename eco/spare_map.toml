@@ -16,7 +16,7 @@ cut   = ["Via1", "Via2"]
 eco_active_clk = "CLOCK"
 
 # -----------------------------------------------------------------------------
-# Cluster 23: the level in the clk domain
+# Cluster 23: the level's input
 # -----------------------------------------------------------------------------
 
 # active <= start_seen | run
@@ -35,48 +35,37 @@ role  = "u_cfg_cdc.active input"
 A = "new eco_active_n"
 Y = "new eco_active_d"
 
+# -----------------------------------------------------------------------------
+# Cluster 10: the level's register, and the fabric's search level
+# -----------------------------------------------------------------------------
+
 # No clk leaf of fewer than eight flops lies within reach, so the cluster's
-# buffer takes the clock from the tree net that feeds two clock gates nearby.
+# buffer takes the clock from the net that drives the leaf buffers of
+# cfg_cdc's own registers, one buffer's delay ahead of their flops, so that
+# active is clocked within the spread of the clk registers.
 [[cell]]
-spare = "spare_23_buf"
+spare = "spare_10_buf"
 role  = "clock of u_cfg_cdc.active"
 [cell.pins]
-A = "u_peak_sorter.u_list_gate.u_icg/CLK"
+A = "clkbuf_leaf_28_clk/A"
 X = "new eco_active_clk"
 
-# No reset: the reset pin shares a nearby tie-high cell. Scan between two
-# peak-sorter flops.
+# No reset: the reset pin shares the tie-high cell of u_sync_run's first
+# stage. Scan between two sequencer flops of a clk chain.
 [[cell]]
-spare = "spare_23_flop"
+spare = "spare_10_flop"
 role  = "u_cfg_cdc.active"
 [cell.pins]
 D       = "new eco_active_d"
 CLK     = "new eco_active_clk"
-RESET_B = "u_peak_sorter.entry_lag[5][6]$_DFFE_PP_/RESET_B"
-SCE     = "u_peak_sorter.entry_lag[4][0]$_DFFE_PP_/SCE"
-SCD     = "u_peak_sorter.entry_energy[4][1]$_DFFE_PP_/Q"
+RESET_B = "u_cfg_cdc.u_sync_run.stage1$_DFF_P_/RESET_B"
+SCE     = "u_seg_sched.transform_timer[2]$_DFFE_PN0P_/SCE"
+SCD     = "u_seg_sched.transform_timer[6]$_DFFE_PN0P_/Q"
 Q       = "new eco_active"
 
 [[move]]
-pin = "u_peak_sorter.entry_lag[4][0]$_DFFE_PP_/SCD"
+pin = "u_seg_sched.transform_timer[4]$_DFFE_PN0P_/SCD"
 net = "new eco_active"
-
-# -----------------------------------------------------------------------------
-# Cluster 10: first synchronizer stage, and the fabric's search level
-# -----------------------------------------------------------------------------
-
-# The synchronizer has no reset: its reset pin shares the tie-high cell of
-# u_sync_run's first stage.
-[[cell]]
-spare = "spare_10_flop"
-role  = "u_cfg_cdc.u_sync_active.stage1"
-[cell.pins]
-D       = "new eco_active"
-CLK     = "u_cfg_cdc.u_sync_run.stage1$_DFF_P_/CLK"
-RESET_B = "u_cfg_cdc.u_sync_run.stage1$_DFF_P_/RESET_B"
-SCE     = "u_seg_sched.transform_timer[2]$_DFFE_PN0P_/SCE"
-SCD     = "u_ahb_regs.cfg_tag[4]$_DFFE_PN0P_/Q"
-Q       = "new eco_active_meta"
 
 # search_seen = run_fabric | active_fabric, into BUSY and DONE
 [[cell]]
@@ -123,23 +112,21 @@ pin = "_32296_/A"
 net = "new eco_search_seen"
 
 # -----------------------------------------------------------------------------
-# Cluster 11: second synchronizer stage, and the hold of run_state
+# Cluster 11: first synchronizer stage, and the hold of run_state
 # -----------------------------------------------------------------------------
 
+# The synchronizer has no reset: its reset pin shares a nearby tie-high cell.
+# The two stages follow each other in the hclk chain.
 [[cell]]
 spare = "spare_11_flop"
-role  = "u_cfg_cdc.u_sync_active.stage2"
+role  = "u_cfg_cdc.u_sync_active.stage1"
 [cell.pins]
-D       = "new eco_active_meta"
+D       = "new eco_active"
 CLK     = "u_ahb_regs.data_word[1]$_DFFE_PN0P_/CLK"
 RESET_B = "u_coh_accum.partial_word[39]$_DFF_P_/RESET_B"
 SCE     = "u_cfg_cdc.tag[0]$_DFF_PN0_/SCE"
-SCD     = "new eco_active_meta"
-Q       = "new eco_active_fabric"
-
-[[move]]
-pin = "u_ahb_regs.data_word[1]$_DFFE_PN0P_/SCD"
-net = "new eco_active_fabric"
+SCD     = "u_ahb_regs.cfg_tag[4]$_DFFE_PN0P_/Q"
+Q       = "new eco_active_meta"
 
 # run_state's next state gains run_state & active_fabric
 [[cell]]
@@ -161,3 +148,23 @@ Y = "new eco_run_state_d"
 [[move]]
 pin = "u_cfg_cdc.run_state$_DFFE_PN0P_/D"
 net = "new eco_run_state_d"
+
+# -----------------------------------------------------------------------------
+# Cluster 12: second synchronizer stage
+# -----------------------------------------------------------------------------
+
+# The leaf of the fabric reset's synchronizer, flops only
+[[cell]]
+spare = "spare_12_flop"
+role  = "u_cfg_cdc.u_sync_active.stage2"
+[cell.pins]
+D       = "new eco_active_meta"
+CLK     = "u_rst_sync_hclk.stage1$_DFF_PN0_/CLK"
+RESET_B = "u_coh_accum.old_sum[57]$_DFF_P_/RESET_B"
+SCE     = "u_coh_accum.old_sum[62]$_DFF_P_/SCE"
+SCD     = "new eco_active_meta"
+Q       = "new eco_active_fabric"
+
+[[move]]
+pin = "u_ahb_regs.data_word[1]$_DFFE_PN0P_/SCD"
+net = "new eco_active_fabric"

@@ -4,11 +4,13 @@
 # =============================================================================
 """Rewires spare cells of a routed DEF after a spare map, and splices routes.
 
-apply     the map's connections on the final DEF, the first scratch DEF for
-          the router (nets routed whole) and a route plan
-branches  the second scratch DEF (branches of nets that keep their wire)
-splice    the routes of both scratch sessions into the rewired DEF
-drc       markers of a scratch session's report on the nets that it drew
+apply     the map's connections on the final DEF, the scratch DEF for the
+          router (nets routed whole, and branches of nets that keep their
+          wire) and a route plan
+again     the scratch DEF of a later session: the nets routed whole again,
+          or one branch again, beside every route drawn so far
+splice    the routes of the scratch sessions into the rewired DEF
+drc       markers of the scratch session's report on the nets that it drew
 """
 
 import argparse
@@ -59,7 +61,7 @@ class Net:
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, nets_only=False):
         with open(path) as handle:
             text = handle.read()
         start = text.index("\nNETS ")
@@ -75,6 +77,9 @@ class Def:
                 continue
             self.add(self.parse_net(chunk))
         self.components = {}
+        self.pin_net = {}
+        if nets_only:
+            return
         section = self.section("COMPONENTS")
         for match in re.finditer(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", section):
             self.components[plain(match.group(1))] = (match.group(2), int(match.group(3)), int(match.group(4)),
@@ -277,6 +282,27 @@ def special_text(shapes):
 via_bottom = {}
 
 
+def clip(shape, box):
+    """A held shape less the room around a branch's pin: a via inside goes,
+    and a rectangle keeps its parts outside."""
+    if not box_near(shape, box):
+        return [shape]
+    if shape[0] == "via":
+        return []
+    _, layer, (x1, y1, x2, y2) = shape
+    bx1, by1, bx2, by2 = box
+    pieces = []
+    if x1 < bx1:
+        pieces.append((x1, y1, bx1, y2))
+    if x2 > bx2:
+        pieces.append((bx2, y1, x2, y2))
+    if y1 < by1:
+        pieces.append((max(x1, bx1), y1, min(x2, bx2), by1))
+    if y2 > by2:
+        pieces.append((max(x1, bx1), by2, min(x2, bx2), y2))
+    return [("box", layer, piece) for piece in pieces if piece[0] < piece[2] and piece[1] < piece[3]]
+
+
 def box_near(shape, box):
     if shape[0] == "via":
         x, y = shape[2], shape[3]
@@ -303,7 +329,9 @@ def write_scratch(design, path, held_routes, to_route, anchors):
             shapes.extend(route_shapes(route)[1])
         entries = anchors.get(name, [])
         boxes = [box for _, pin_boxes in entries for box in pin_boxes]
-        kept = [shape for shape in shapes if not any(box_near(shape, box) for box in boxes)]
+        kept = shapes
+        for box in boxes:
+            kept = [piece for shape in kept for piece in clip(shape, box)]
         pins = [entry for entry in net.pins if (plain(entry[0]), entry[1]) not in routing]
         use = re.search(r"\+ USE (\S+)", net.props)
         held.append((name, pins, use.group(1) if use else "SIGNAL", special_text(kept)))
@@ -353,26 +381,53 @@ def routed_nets(plan, routed, names, vias):
     return found
 
 
-def branches_scratch(args):
-    """Scratch DEF of the branches, beside every wire routed so far.
+def latest_routes(plan, paths, vias):
+    """Routes of each drawn net from the sessions so far, later ones first."""
+    found = {}
+    for path in paths:
+        routed = Def(path, nets_only=True)
+        for name in [plain(name) for name in plan["routed"]] + [branch["name"] for branch in plan["branches"]]:
+            match = next((key for key in routed.nets if plain(key) == name), None)
+            if match and routed.nets[match].routes:
+                found[name] = routed_nets(plan, routed, [match], vias)[match]
+    return found
 
-    A net's old wire is opened only where it lies on the pin that its branch
-    starts from, so that the branch can reach that pin and no other net can
-    use the room.
+
+def pass_scratch(args):
+    """Scratch DEF of a later session, beside every route drawn so far.
+
+    The nets routed whole go again with every old wire held whole, and then
+    each branch alone with only its own net opened on its pin, so that no
+    net keeps a route through room that another net's old wire needs.
     """
     with open(args.plan) as handle:
         plan = json.load(handle)
     design = Def(args.rewired)
     vias = load_vias(design, args.lef)
+    latest = latest_routes(plan, args.routed, vias)
     held_routes = {name: design.nets[name].routes for name in design.order}
-    held_routes.update(routed_nets(plan, Def(args.routed), plan["routed"], vias))
-    anchors = {}
-    for branch in plan["branches"]:
-        anchors.setdefault(branch["net"], []).append(
-            ((plain(branch["anchor"][0]), branch["anchor"][1]), [tuple(box) for box in branch["zone"]]))
-    to_route = [(branch["name"], [tuple(branch["pin"]), tuple(branch["anchor"])]) for branch in plan["branches"]]
+    full = {plain(name): name for name in plan["routed"]}
+    branches = plan["branches"]
+    if args.branch is None:
+        drawn = set(full)
+        to_route = [(full[name], design.nets[full[name]].pins) for name in full]
+        anchors = {}
+    else:
+        branch = branches[args.branch]
+        drawn = {branch["name"]}
+        to_route = [(branch["name"], [tuple(branch["pin"]), tuple(branch["anchor"])])]
+        anchors = {branch["net"]: [((plain(branch["anchor"][0]), branch["anchor"][1]),
+                                    [tuple(box) for box in branch["zone"]])]}
+    for name, routes in latest.items():
+        if name in drawn:
+            continue
+        if name in full:
+            held_routes[full[name]] = routes
+        else:
+            owner = next(branch["net"] for branch in branches if branch["name"] == name)
+            held_routes[owner] = held_routes[owner] + routes
     held = write_scratch(design, args.scratch, held_routes, to_route, anchors)
-    print(f"eco_spares: {len(to_route)} branches to route, {len(held)} nets held")
+    print(f"eco_spares: {len(to_route)} nets to route again, {len(held)} nets held")
 
 
 # -----------------------------------------------------------------------------
@@ -562,15 +617,20 @@ def apply(args):
     # Rewired DEF, without the wires of the nets routed whole
     design.write(args.rewired)
 
-    # The nets routed whole go first, beside every other wire. The branches
-    # follow in a second pass, beside those routes too, so that no new net
-    # takes the room of an old wire that the branch's pass leaves open.
+    # One scratch session routes the nets routed whole and the branches,
+    # beside every other wire. A branch's net is opened only on the pin that
+    # the branch starts from, so that no other net can take the room.
     routed = [name for name in full if name not in dropped]
-    held = write_scratch(design, args.scratch, {name: design.nets[name].routes for name in design.order
-                                                if name not in full},
-                         [(name, design.nets[name].pins) for name in routed], {})
     for branch in branches:
         branch["zone"] = pin_boxes(branch["anchor"][0], branch["anchor"][1], args.zone)
+    anchors = {}
+    for branch in branches:
+        anchors.setdefault(branch["net"], []).append(
+            ((plain(branch["anchor"][0]), branch["anchor"][1]), [tuple(box) for box in branch["zone"]]))
+    to_route = [(name, design.nets[name].pins) for name in routed]
+    to_route += [(branch["name"], [tuple(branch["pin"]), tuple(branch["anchor"])]) for branch in branches]
+    held = write_scratch(design, args.scratch, {name: design.nets[name].routes for name in design.order
+                                                if name not in full}, to_route, anchors)
 
     plan = {"routed": routed, "dropped": dropped, "branches": branches, "changes": log, "freed": freed,
             "spans": spans, "dead": dead,
@@ -659,8 +719,13 @@ def splice(args):
         plan = json.load(handle)
     design = Def(args.rewired)
     vias = load_vias(design, args.lef)
-    routes = routed_nets(plan, Def(args.routed), plan["routed"], vias)
-    branch_routes = routed_nets(plan, Def(args.branches), [branch["name"] for branch in plan["branches"]], vias)
+    latest = latest_routes(plan, args.routed, vias)
+    missing = [name for name in [plain(name) for name in plan["routed"]] + [b["name"] for b in plan["branches"]]
+               if name not in latest]
+    if missing:
+        fail(f"no session routed {', '.join(missing)}")
+    routes = {name: latest[plain(name)] for name in plan["routed"]}
+    branch_routes = {branch["name"]: latest[branch["name"]] for branch in plan["branches"]}
     for branch in plan["branches"]:
         name = branch["net"]
         routes[name] = merge_branch(routes.get(name, design.nets[name].routes), branch_routes[branch["name"]])
@@ -676,10 +741,7 @@ def splice(args):
 
 def drc(args):
     """Markers of the router's report that touch the nets it drew."""
-    with open(args.plan) as handle:
-        plan = json.load(handle)
-    names = {plain(name) for name in plan["routed"]} if args.stage == "nets" else \
-        {branch["name"] for branch in plan["branches"]}
+    names = {plain(name) for name in Def(args.scratch, nets_only=True).nets}
     markers = []
     with open(args.report) as handle:
         for line in handle:
@@ -711,29 +773,28 @@ def main():
     first.add_argument("--lef", action="append", default=[])
     first.add_argument("--cell-lef", action="append", default=[])
     first.add_argument("--margin", type=int, default=400)
-    first.add_argument("--zone", type=int, default=100)
+    first.add_argument("--zone", type=int, default=800)
     first.add_argument("--rewired", required=True)
     first.add_argument("--scratch", required=True)
     first.add_argument("--plan", required=True)
-    second = commands.add_parser("branches")
-    second.add_argument("--plan", required=True)
-    second.add_argument("--rewired", required=True)
-    second.add_argument("--routed", required=True)
-    second.add_argument("--lef", action="append", default=[])
-    second.add_argument("--scratch", required=True)
     third = commands.add_parser("splice")
     third.add_argument("--plan", required=True)
     third.add_argument("--rewired", required=True)
-    third.add_argument("--routed", required=True)
-    third.add_argument("--branches", required=True)
+    third.add_argument("--routed", nargs="+", required=True)
     third.add_argument("--lef", action="append", default=[])
     third.add_argument("--output", required=True)
+    fifth = commands.add_parser("again")
+    fifth.add_argument("--plan", required=True)
+    fifth.add_argument("--rewired", required=True)
+    fifth.add_argument("--routed", nargs="+", required=True)
+    fifth.add_argument("--lef", action="append", default=[])
+    fifth.add_argument("--scratch", required=True)
+    fifth.add_argument("--branch", type=int)
     fourth = commands.add_parser("drc")
-    fourth.add_argument("--plan", required=True)
     fourth.add_argument("--report", required=True)
-    fourth.add_argument("--stage", choices=["nets", "branches"], required=True)
+    fourth.add_argument("--scratch", required=True)
     args = parser.parse_args()
-    {"apply": apply, "branches": branches_scratch, "splice": splice, "drc": drc}[args.command](args)
+    {"apply": apply, "again": pass_scratch, "splice": splice, "drc": drc}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -65,11 +65,11 @@ from = ["u_cfg_cdc.start_req", "u_cfg_cdc.run", "u_cfg_cdc.result_ok", "u_cfg_cd
 reason = "levels that cross through the sync_2ff instances u_cfg_cdc.u_sync_*: the start request to clk, and run, result, overrun, compute reset and the refusal of a request after a compute reset back to hclk"
 
 # The layout holds u_cfg_cdc.active and its synchronizer u_sync_active in the
-# spares spare_23_flop, spare_10_flop and spare_11_flop.
+# spares spare_10_flop, spare_11_flop and spare_12_flop.
 [[crossing]]
 scheme = "synchroniser"
-from = ["spare_23_flop"]
-reason = "the level start_seen | run of the spare change, which crosses back to hclk through the spare flops spare_10_flop and spare_11_flop"
+from = ["spare_10_flop"]
+reason = "the level start_seen | run of the spare change, which crosses back to hclk through the spare flops spare_11_flop and spare_12_flop"
 
 [[crossing]]
 scheme = "qualified"
