@@ -81,7 +81,28 @@
      fork
        repeat (4) @(posedge hclk);
        if (!hclk_only)
-@@ -2227,6 +2236,187 @@
+@@ -2071,9 +2080,9 @@
+   // One low phase of hclk is stretched so that the address phase of the
+   // START, queued behind enough idle cycles for an early reset, ends the
+   // given phase after a clk edge. The reset is asserted the given offset
+-  // from that edge.
++  // from that edge. STATUS reads may follow the START back to back.
+   task automatic start_across_reset(int kind, realtime phase, realtime offset, bit hclk_only,
+-                                    output bit start_error, output bit start_lost);
++                                    output bit start_error, output bit start_lost, input int polls = 0);
+     realtime period;
+     realtime stretch;
+     realtime start_edge;
+@@ -2091,6 +2100,8 @@
+     repeat (lead)
+       bus_queue.push_back(idle_item());
+     bus_queue.push_back(write_item(START_ADDR, $urandom, RESP_FREE));
++    repeat (polls)
++      bus_queue.push_back(read_item(STATUS_ADDR));
+     fork
+       bus_run();
+       begin
+@@ -2227,6 +2238,284 @@
      end
    endtask
  
@@ -266,24 +287,124 @@
 +    end
 +  endtask
 +
++  // ==========================================================================
++  // Compute reset of four clk cycles alone, STATUS on every transfer
++  // ==========================================================================
++
++  int      watch_steps = 0;
++  int      watch_dones = 0;
++  int      watch_faults = 0;
++  bit      watch_done = 1'b0;
++  bit      watch_fault = 1'b0;
++  realtime watch_done_time = 0.0;
++
++  // BUSY holds from the START to the read on which DONE rises, with OK
++  // clear, and never returns while DONE is set.
++  function automatic void judge_polls(int first);
++    logic [31:0] status;
++    for (int i = first; i < bus_results.size(); i++) begin
++      status = bus_results[i].rdata;
++      check_status_word(status, bus_results[i].irq);
++      if ((status & DONE) && !watch_done) begin
++        watch_done = 1'b1;
++        watch_done_time = bus_results[i].address_end;
++      end
++      if (watch_done && (status & BUSY)) begin
++        if (!watch_fault)
++          fail($sformatf("%s: BUSY read %.2f ns after DONE was first read, with no START, STATUS %08h",
++                         step_text, bus_results[i].address_end - watch_done_time, status));
++        watch_fault = 1'b1;
++      end
++      else if (!watch_done && !(status & (BUSY | DONE))) begin
++        if (!watch_fault)
++          fail($sformatf("%s: BUSY fell without DONE, STATUS %08h", step_text, status));
++        watch_fault = 1'b1;
++      end
++      if ((status & (DONE | OK)) == (DONE | OK)) begin
++        if (!watch_fault)
++          fail($sformatf("%s: STATUS %08h after a compute reset, OK clear expected", step_text, status));
++        watch_fault = 1'b1;
++      end
++    end
++  endfunction
++
++  task automatic watch_step(realtime phase, realtime offset);
++    logic [31:0] status;
++    realtime     span;
++    bit          start_error;
++    bit          start_lost;
++    int          irq_before;
++    irq_before = irq_rises;
++    watch_done = 1'b0;
++    watch_fault = 1'b0;
++    span = offset + 5.0 * clk_period_ns + 3.0 * settle_time();
++    start_across_reset(RESET_COMPUTE, phase, offset, 1'b0, start_error, start_lost,
++                       int'($ceil(span / (2.0 * hclk_half_ns))) + 1);
++    watch_steps++;
++    if (start_error)
++      fail($sformatf("%s: START refused before the compute reset", step_text));
++    judge_polls(1);
++    status = bus_results[bus_results.size() - 1].rdata;
++    if (status & CRESET)
++      fail($sformatf("%s: no CRESET release, STATUS %08h", step_text, status));
++
++    // a capture or a search that the reset ended, or the request refused
++    if (watch_done)
++      watch_dones++;
++    else if (!watch_fault)
++      fail($sformatf("%s: no DONE within %.0f ns of the START, STATUS %08h", step_text, span,
++                     bus_results[bus_results.size() - 1].rdata));
++    if (irq_rises != irq_before + 1)
++      fail($sformatf("%s: %0d interrupts, 1 expected", step_text, irq_rises - irq_before));
++    if (watch_fault)
++      watch_faults++;
++
++    // nothing runs without a new START
++    bus_write(STATUS_ADDR, DONE);
++    read_status(status);
++    if (status & (BUSY | DONE | OK | CRESET)) begin
++      fail($sformatf("%s: STATUS %08h with no START pending", step_text, status));
++      recover_idle();
++    end
++  endtask
++
++  // The reset lands a third of a clk period later at each step, from the
++  // START to two clk cycles past the compute domain's view of the request
++  // falling after run has crossed.
++  task automatic watch_sweep(realtime phase);
++    realtime offset;
++    realtime last;
++    offset = 0.41;
++    last = 12.0 * clk_period_ns + 6.0 * hclk_half_ns;
++    while (offset < last) begin
++      step_text = $sformatf("hclk %.2f ns, compute reset of 4 clk cycles alone, START %.2f ns after clk, reset at %.2f ns",
++                            2.0 * hclk_half_ns, phase, offset);
++      watch_step(phase, offset);
++      offset += clk_period_ns / 3.0;
++    end
++  endtask
++
    function automatic int step_count(int kind);
      int count;
      count = 0;
-@@ -2237,16 +2427,42 @@
+@@ -2237,16 +2526,61 @@
  
    // Six hclk periods on both sides of four clk periods, three phases of
    // the START against clk, then one search checked against the model.
 +  // Before them, fabric resets of four hclk cycles alone from hclk five
-+  // times faster than clk to ten clk periods per hclk.
++  // times faster than clk to ten clk periods per hclk, and compute resets
++  // alone with STATUS read on every transfer.
    task automatic test_reset_after_accept();
      search_t     s;
      logic [31:0] status;
      realtime     ratios [6];
 +    realtime     short_ratios [8];
++    realtime     watch_ratios [6];
      realtime     phases [3];
      string       clock_text;
      ratios = '{0.7, 1.03, 2.35, 3.5, 4.5, 10.2};
 +    short_ratios = '{0.2, 0.26, 0.4, 0.7, 1.03, 2.35, 4.5, 10.2};
++    watch_ratios = '{0.26, 0.7, 1.03, 2.35, 4.5, 10.2};
      phases = '{0.13, 0.46, 0.79};
      load_case("short");
      s = searches[0];
@@ -308,6 +429,22 @@
 +               short_orphans, short_proved);
 +      if (short_taken == 0 || short_orphans == 0)
 +        fail($sformatf("%s: the fabric reset sweep did not reach both ends of the handshake", clock_text));
++    end
++
++    foreach (watch_ratios[r]) begin
++      hclk_half_ns = watch_ratios[r] * clk_period_ns / 2.0;
++      clock_text = $sformatf("hclk %.2f ns (%.2f clk)", 2.0 * hclk_half_ns, watch_ratios[r]);
++      power_up(10, 4);
++      ready_mode = READY_RANDOM;
++      feed_limit = 0;
++      expect_no_report();
++      watch_steps = 0;
++      watch_dones = 0;
++      watch_faults = 0;
++      foreach (phases[p])
++        watch_sweep(phases[p] * clk_period_ns);
++      $display("%s, compute reset of 4 clk cycles alone, STATUS on every transfer: %0d steps, %0d ended with DONE, %0d out of order",
++               clock_text, watch_steps, watch_dones, watch_faults);
 +    end
      foreach (ratios[r]) begin
        hclk_half_ns = ratios[r] * clk_period_ns / 2.0;
