@@ -1552,16 +1552,21 @@ The stage (make eco-metal, eco/metal.mk) runs on a saved copy of release
    new pin to the nearest of its old pins that can be reached.
 4. The router draws them in scratch sessions from the DEF, in which every
    other net's wire is held as special wiring, limited to Metal2 and Metal3
-   with Via1 and Via2. A branch's own net is opened within 0.8 um of the pin
-   that the branch starts from. The first session draws everything at once,
-   so that every pin finds access. The nets routed whole are then drawn
-   again with every old wire held whole, and each branch alone after them
-   with only its own net opened, so that no route keeps room that another
-   net's old wire needs.
-5. Any marker of the router on a net that its session draws stops the stage.
-   The last route of each net and branch is spliced into the DEF. An old
-   segment that a branch meets between its ends is split there, with its
-   shape unchanged, so that the extracted wire holds the junction.
+   with Via1 and Via2. The first session draws everything at once, with each
+   branch's own net opened within 0.8 um of the pin that the branch starts
+   from, so that every pin finds access. The nets routed whole are then
+   drawn again with every old wire held whole. Each branch follows alone: it
+   ends on the Metal2 pad of its net's old via on that pin, which the
+   session holds as a pin of the branch, and every other shape of the net
+   stays held. The branch therefore overlaps its own net or keeps the full
+   spacing from it, and no route keeps room that an old wire needs. Where
+   the router finds no access to the pad, the next nearest old pin is tried.
+5. Any marker of the router on a net that its session draws stops the stage,
+   except a short of a branch with its own net's held wire, which is one net
+   in the change's DEF. The last route of each net and branch is spliced
+   into the DEF. An old segment that a branch meets between its ends is
+   split there, with its shape unchanged, so that the extracted wire holds
+   the junction.
 6. The database is rebuilt from the DEF, extracted, and streamed to GDS.
 
 No repair runs, because none may add a cell. Setup and hold of the changed

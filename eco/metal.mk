@@ -36,14 +36,20 @@ METAL_TOOL = $(PYTHON) scripts/eco_spares.py
 # $(call metal_session,NAME): a scratch session of the router on NAME.def,
 # stopped by any marker on the nets that it draws. The first routes every
 # net and branch together, so that each finds its pins; the nets routed whole
-# then go again with every old wire held, and each branch alone after them
-# with only its own net opened on its pin.
+# then go again with every old wire held, and each branch alone after them,
+# from the nearest old pin of its net that the router can reach.
 metal_session = $(METAL_LEFS) ECO_SCRATCH=$(METAL_WORK)/$(1).def ECO_ROUTED=$(METAL_WORK)/$(1)_routed.def \
     ECO_GUIDE=$(METAL_WORK)/$(1).guide ECO_DRC=$(METAL_WORK)/$(1).drc \
     ECO_LAYER_LOW=$(METAL_LAYER_LOW) ECO_LAYER_HIGH=$(METAL_LAYER_HIGH) NUM_CORES=$(METAL_CORES) \
     $(OPENROAD_EXE) -no_splash -exit flow/eco_spare_route.tcl > $(METAL_WORK)/$(1).log 2>&1 \
     || { tail -20 $(METAL_WORK)/$(1).log; exit 1; }; \
     $(METAL_TOOL) drc --report $(METAL_WORK)/$(1).drc --scratch $(METAL_WORK)/$(1).def
+
+# $(call metal_try,NAME): the same session, whose failure the caller handles
+metal_try = $(METAL_LEFS) ECO_SCRATCH=$(METAL_WORK)/$(1).def ECO_ROUTED=$(METAL_WORK)/$(1)_routed.def \
+    ECO_GUIDE=$(METAL_WORK)/$(1).guide ECO_DRC=$(METAL_WORK)/$(1).drc \
+    ECO_LAYER_LOW=$(METAL_LAYER_LOW) ECO_LAYER_HIGH=$(METAL_LAYER_HIGH) NUM_CORES=$(METAL_CORES) \
+    $(OPENROAD_EXE) -no_splash -exit flow/eco_spare_route.tcl > $(METAL_WORK)/$(1).log 2>&1
 
 .PHONY: eco-metal eco-metal-gds
 
@@ -67,9 +73,15 @@ $(METAL_STAMP): $(FINAL_STAMP)
 	routed="$(METAL_WORK)/scratch_routed.def $(METAL_WORK)/nets_routed.def"; \
 	branches=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(METAL_WORK)/plan.json"))["branches"]))'); \
 	for branch in $$(seq 0 $$(( branches - 1 ))); do \
-	    $(METAL_TOOL) again --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def --routed $$routed \
-	        --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --scratch $(METAL_WORK)/branch_$${branch}.def --branch $$branch || exit 1; \
-	    $(call metal_session,branch_$${branch}) || exit 1; \
+	    for candidate in 0 1 2 3 4 5 6; do \
+	        $(METAL_TOOL) again --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def --routed $$routed \
+	            --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --scratch $(METAL_WORK)/branch_$${branch}.def \
+	            --branch $$branch --candidate $$candidate || exit 1; \
+	        $(call metal_try,branch_$${branch}) && break; \
+	        echo "branch $$branch: no access from candidate $$candidate, next"; \
+	    done; \
+	    $(METAL_TOOL) drc --report $(METAL_WORK)/branch_$${branch}.drc --scratch $(METAL_WORK)/branch_$${branch}.def \
+	        --plan $(METAL_WORK)/plan.json || exit 1; \
 	    routed="$$routed $(METAL_WORK)/branch_$${branch}_routed.def"; \
 	done; \
 	$(METAL_TOOL) splice --plan $(METAL_WORK)/plan.json --rewired $(METAL_WORK)/rewired.def \
@@ -128,13 +140,14 @@ eco-metal-own-checks:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# The hand-off views come from the change's database, timed with the patched
-# constraints and powered from the change's sign-off run.
+# The hand-off views come from the change's database, timed with release
+# 1.3's constraints, whose port budgets the change keeps, and powered from
+# the change's sign-off run. The crossing of the level lies inside the block.
 .PHONY: eco-metal-views
 
 eco-metal-views: $(METAL_GDS_STAMP)
 	$(MAKE) --no-print-directory views RESULTS=$(METAL_RESULTS) FINAL_STAMP=$(METAL_GDS_STAMP) \
-	    VIEWS_SIGNOFF=build/signoff-eco VIEWS_SDC_DIR=$(ECO_SDC_DIR)
+	    VIEWS_SIGNOFF=build/signoff-eco
 
 # -----------------------------------------------------------------------------
 # Decks on the change's GDS

@@ -215,6 +215,26 @@ def lef_via_layers(paths):
     return found
 
 
+def lef_via_rects(paths):
+    """Rectangles of each via on each of its layers, in DEF units."""
+    found = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^VIA\s+(\S+).*?^\s*END \1", text, re.S | re.M | re.I):
+            rects = {}
+            layer = None
+            for line in match.group(0).split("\n"):
+                found_layer = re.match(r"\s*LAYER\s+(\S+)", line)
+                if found_layer:
+                    layer = found_layer.group(1)
+                rect = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
+                if rect and layer:
+                    rects.setdefault(layer, []).append(tuple(round(float(v) * 1000) for v in rect.groups()))
+            found[match.group(1)] = rects
+    return found
+
+
 def lef_pins(paths):
     """Metal1 rectangles of every cell pin, and the cell sizes, in DEF units."""
     pins = {}
@@ -315,7 +335,7 @@ def box_near(shape, box):
 # Scratch DEF
 # -----------------------------------------------------------------------------
 
-def write_scratch(design, path, held_routes, to_route, anchors):
+def write_scratch(design, path, held_routes, to_route, anchors, extra_pins=()):
     """Held wires as special nets, and the nets to route without wires."""
     routing = {(plain(inst), pin) for _, pins in to_route for inst, pin in pins}
     held = []
@@ -335,8 +355,18 @@ def write_scratch(design, path, held_routes, to_route, anchors):
         pins = [entry for entry in net.pins if (plain(entry[0]), entry[1]) not in routing]
         use = re.search(r"\+ USE (\S+)", net.props)
         held.append((name, pins, use.group(1) if use else "SIGNAL", special_text(kept)))
+    before = design.before
+    if extra_pins:
+        match = re.search(r"\nPINS (\d+) ;", before)
+        if not match:
+            fail("the DEF has no PINS section")
+        end = before.index("\nEND PINS")
+        text = "".join(f"    - {name} + NET {name.replace('eco_anchor_', '')} + DIRECTION INPUT + USE SIGNAL\n"
+                       f"      + PORT\n        + LAYER Metal2 ( {x1} {y1} ) ( {x2} {y2} )\n"
+                       f"        + FIXED ( {x} {y} ) N ;\n" for name, x, y, (x1, y1, x2, y2) in extra_pins)
+        before = before[:match.start()] + f"\nPINS {int(match.group(1)) + len(extra_pins)} ;" \
+            + before[match.end():end + 1] + text + before[end + 1:]
     with open(path, "w") as handle:
-        before = design.before
         match = re.search(r"\nSPECIALNETS (\d+) ;", before)
         special_end = before.index("\nEND SPECIALNETS")
         handle.write(before[:match.start()])
@@ -397,8 +427,10 @@ def pass_scratch(args):
     """Scratch DEF of a later session, beside every route drawn so far.
 
     The nets routed whole go again with every old wire held whole, and then
-    each branch alone with only its own net opened on its pin, so that no
-    net keeps a route through room that another net's old wire needs.
+    each branch alone, with its own net held whole too, from the nearest of
+    its old pins that the router can reach beside the old wire's via. No
+    route then keeps room that an old wire needs, and each branch lands on
+    its pin at a via of its own, spaced from the old one.
     """
     with open(args.plan) as handle:
         plan = json.load(handle)
@@ -414,10 +446,30 @@ def pass_scratch(args):
         anchors = {}
     else:
         branch = branches[args.branch]
+        if args.candidate >= len(branch["candidates"]):
+            fail(f"branch {branch['name']} of {branch['net']} has no pin left to start from")
+        inst, pin, boxes = branch["candidates"][args.candidate]
+        owner = branch["net"]
+        via_rects = lef_via_rects(args.lef)
+        landing = None
+        for index, route in enumerate(held_routes[owner]):
+            via = re.fullmatch(r"Metal1 \( (-?\d+) (-?\d+) \) (\S+)", route.strip())
+            if via and via.group(3) in via_rects and any(
+                    box[0] <= int(via.group(1)) <= box[2] and box[1] <= int(via.group(2)) <= box[3] for box in boxes):
+                landing = (index, int(via.group(1)), int(via.group(2)), via.group(3))
+                break
+        if landing is None:
+            fail(f"no via of {owner} lands on {plain(inst)}/{pin}")
+        # The branch ends on the old via's Metal2 pad, held as a pin of its
+        # own, and the old via leaves the held wire of its net.
+        index, x, y, via = landing
+        held_routes[owner] = held_routes[owner][:index] + held_routes[owner][index + 1:]
+        pad = via_rects[via]["Metal2"][0]
+        anchor_pin = (f"eco_anchor_{branch['name']}", x, y, pad)
         drawn = {branch["name"]}
-        to_route = [(branch["name"], [tuple(branch["pin"]), tuple(branch["anchor"])])]
-        anchors = {branch["net"]: [((plain(branch["anchor"][0]), branch["anchor"][1]),
-                                    [tuple(box) for box in branch["zone"]])]}
+        to_route = [(branch["name"], [tuple(branch["pin"]), ("PIN", anchor_pin[0])])]
+        anchors = {}
+        print(f"eco_spares: branch {branch['name']} of {owner} onto the via of {plain(inst)}/{pin} at ({x}, {y})")
     for name, routes in latest.items():
         if name in drawn:
             continue
@@ -426,7 +478,8 @@ def pass_scratch(args):
         else:
             owner = next(branch["net"] for branch in branches if branch["name"] == name)
             held_routes[owner] = held_routes[owner] + routes
-    held = write_scratch(design, args.scratch, held_routes, to_route, anchors)
+    held = write_scratch(design, args.scratch, held_routes, to_route, anchors,
+                         [anchor_pin] if args.branch is not None else [])
     print(f"eco_spares: {len(to_route)} nets to route again, {len(held)} nets held")
 
 
@@ -606,7 +659,9 @@ def apply(args):
                     break
             if best is None:
                 fail(f"net {name} has no cell pin to branch from")
-            branches.append({"net": name, "pin": [inst, pin], "anchor": list(best[1]),
+            candidates = [list(other) + [pin_boxes(other[0], other[1], 0)]
+                          for _, other in sorted(options)[:args.candidates]]
+            branches.append({"net": name, "pin": [inst, pin], "anchor": list(best[1]), "candidates": candidates,
                              "name": f"eco_branch_{len(branches) + 1}", "distance_um": best[0] / 1000})
     branch_nets = {branch["net"] for branch in branches}
     freed = sorted(freed - branch_nets)
@@ -742,6 +797,12 @@ def splice(args):
 def drc(args):
     """Markers of the router's report that touch the nets it drew."""
     names = {plain(name) for name in Def(args.scratch, nets_only=True).nets}
+    # A branch that overlaps its own net's held wire is one net in the
+    # change's DEF, so a short between the two alone is no fault.
+    owners = {}
+    if args.plan:
+        with open(args.plan) as handle:
+            owners = {branch["name"]: plain(branch["net"]) for branch in json.load(handle)["branches"]}
     markers = []
     with open(args.report) as handle:
         for line in handle:
@@ -750,16 +811,22 @@ def drc(args):
             elif markers:
                 markers[-1].append(line.strip())
     found = []
+    same_net = 0
     for marker in markers:
         sources = next((line for line in marker if line.startswith("srcs:")), None)
         if sources is None:
             fail(f"a marker without sources: {marker}")
         nets = {plain(word[4:]) for word in sources.split()[1:] if word.startswith("net:")}
-        if nets & names:
+        kind = marker[0].split(":", 1)[1].strip()
+        own = kind == "Short" and len(nets) == 2 and any(owners.get(name) in nets for name in nets)
+        if own:
+            same_net += 1
+        elif nets & names:
             found.append(marker)
     for marker in found:
         print("eco_spares: " + " | ".join(marker))
-    print(f"eco_spares: {len(markers)} markers in {args.report}, {len(found)} on the {len(names)} nets drawn")
+    print(f"eco_spares: {len(markers)} markers in {args.report}, {len(found)} on the {len(names)} nets drawn, "
+          f"{same_net} shorts of a branch with its own net's wire")
     if found:
         sys.exit(1)
 
@@ -774,6 +841,7 @@ def main():
     first.add_argument("--cell-lef", action="append", default=[])
     first.add_argument("--margin", type=int, default=400)
     first.add_argument("--zone", type=int, default=800)
+    first.add_argument("--candidates", type=int, default=6)
     first.add_argument("--rewired", required=True)
     first.add_argument("--scratch", required=True)
     first.add_argument("--plan", required=True)
@@ -790,9 +858,11 @@ def main():
     fifth.add_argument("--lef", action="append", default=[])
     fifth.add_argument("--scratch", required=True)
     fifth.add_argument("--branch", type=int)
+    fifth.add_argument("--candidate", type=int, default=0)
     fourth = commands.add_parser("drc")
     fourth.add_argument("--report", required=True)
     fourth.add_argument("--scratch", required=True)
+    fourth.add_argument("--plan")
     args = parser.parse_args()
     {"apply": apply, "again": pass_scratch, "splice": splice, "drc": drc}[args.command](args)
 
