@@ -12,6 +12,17 @@ for each sector-carrier, in the strip between the antenna sample distributor
 hard macro of 3,273.81 x 1,091.27 um on IHP SG13G2, with its own clocks,
 resets, register port and scan chains.
 
+Release 1.4 is release 1.3 with one change made in metal alone: BUSY is
+held by a level from the compute domain, so that ``hresetn`` needs four
+``hclk`` cycles alone (section 5; specification, section 18). Spare cells
+of release 1.3 take the change, no cell was added, moved or resized, and
+every mask from Via3 up is that of release 1.3, so the outline, pins, power
+grid, abstract and timing views at the ports are those of release 1.3 and a
+top built for release 1.3 takes release 1.4 as it is. Figures of release
+1.4 come from run release-1.4; the others are release 1.3's and hold for
+release 1.4, whose layout differs only on Metal1 to Metal3 around clusters
+10, 11, 12 and 23.
+
 Release 1.3 has the function of release 1.2 at lower power (specification,
 section 17). It is a new implementation from RTL, with clock gates on
 registers that no gate covered, three isolated operands and a gated clock
@@ -404,20 +415,23 @@ serpentine through vertical strips 100 um wide, from west to east, and cut into
 chains of equal length, so that chain 0 covers the west end of the ``clk``
 flops and chain 6 their east end. No chain mixes clocks, so no lockup latches
 are needed, and no chain ends on a synchronizer stage. The chains are listed
-below with their lengths from the scan shift check of run release-1.3.
-The spare flops of section 7 are on no chain.
+below with their lengths from the scan shift check of run release-1.4.
+The spare flops of section 7 are on no chain, except the three that release
+1.4 brings into use: ``spare_10_flop`` (``active``) in chain 1, and
+``spare_11_flop`` and ``spare_12_flop`` (the synchronizer stages of
+``active``) one after the other in chain 7.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Input            Output
 ===== ======== ======= ================ =================
 0     ``clk``  629     ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  629     ``scan_in[1]``   ``scan_out[1]``
+1     ``clk``  630     ``scan_in[1]``   ``scan_out[1]``
 2     ``clk``  629     ``scan_in[2]``   ``scan_out[2]``
 3     ``clk``  630     ``scan_in[3]``   ``scan_out[3]``
 4     ``clk``  629     ``scan_in[4]``   ``scan_out[4]``
 5     ``clk``  629     ``scan_in[5]``   ``scan_out[5]``
 6     ``clk``  630     ``scan_in[6]``   ``scan_out[6]``
-7     ``hclk`` 98      ``scan_in[7]``   ``scan_out[7]``
+7     ``hclk`` 100     ``scan_in[7]``   ``scan_out[7]``
 ===== ======== ======= ================ =================
 
 The chains shift at 25 MHz (40 ns) on both clock pins. The scan ports have 8
@@ -464,8 +478,14 @@ all                                468    6,368.5
 The logic spares and their tie cells carry ``dont_touch``, so repair neither
 resizes nor removes them. The spare flop is a scan flop with reset, but its
 clock and reset are tied low, so it is on no scan chain and no clock tree.
-The chain lengths of section 6 and the scan shift check leave the spare
-flops out, and the check reports their count (39 in run release-1.3).
+The chain lengths of section 6 and the scan shift check leave the unused
+spare flops out, and the check reports their count (39 in run release-1.3,
+36 in run release-1.4).
+
+Release 1.4 uses eleven spares in clusters 10, 11, 12 and 23 (specification,
+section 18.2). The map of all clusters, with the spares in use marked, is in
+``doc/spares.rst`` (make eco-spare-table, from the final DEF of run
+release-1.4).
 
 The spare cells only leak, since every input is held and no output drives a
 load. The power check of run release-1.3 gives them 0.07 uW at the typical
