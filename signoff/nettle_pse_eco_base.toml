@@ -15,14 +15,16 @@ synth = "build/eco/flow/synth/nettle_pse.v"
 def   = "$flow/results/6_final.def"
 gds   = "$flow/results/6_final.gds"
 
-# Modes, with the crossing of the level on the spares that hold it
+# Modes: release 1.3's constraints, with the crossing of the level on the
+# spares that hold it. The patched constraints name the level by its RTL
+# register, which the layout does not have.
 [[mode]]
 name = "func"
-sdc = ["build/eco/src/constraints/func.sdc", "eco/spare_crossing.sdc"]
+sdc = ["constraints/func.sdc", "eco/spare_crossing.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/src/constraints/shift.sdc", "eco/spare_crossing.sdc"]
+sdc = ["constraints/shift.sdc", "eco/spare_crossing.sdc"]
 
 # Kit memories
 [[macro]]
