@@ -536,9 +536,10 @@ test that covers each.
        rule that only a diode, an added cell, would mend.
      - high
      - The stage keeps every wire of a net that only gains a pin and draws
-       a branch, routed in a scratch session that holds all other wiring as
-       special nets, on Metal2 and Metal3 only (specification, section
-       18.6). No branch broke an antenna rule, so no jumper was needed.
+       a branch, routed in scratch sessions that hold all other wiring as
+       special nets, on Metal2 and Metal3 only, ending on the Metal2 pad of
+       the net's old via (specification, section 18.6). No branch broke an
+       antenna rule, so no jumper was needed.
      - ECO sign-off: frozen (every mask from Via3 up and the base layers),
        antenna, drc and lvs; the stricter antenna deck on the change's GDS
        (run eco-5).
@@ -551,7 +552,7 @@ test that covers each.
        leaves hold two and six flops (0.044 and 0.041 ns); ``active`` takes
        its own cluster's buffer from the net of ``cfg_cdc``'s leaf buffers,
        95 um away. A trial branch of 183 um to that net read 0.180 ns.
-     - make eco-leaf-slew (0.047 to 0.132 ns); the own clock-slew and
+     - make eco-leaf-slew (0.047 to 0.128 ns); the own clock-slew and
        clock-tree checks and the ECO sign-off on the change's layout.
    * - DR-37
      - The constraints and the crossing list find the crossing by RTL names,

@@ -1504,9 +1504,9 @@ change, is listed below (make eco-leaf-slew).
 ======================= ============== ============== ==========
 Net                     Release 1.3    Release 1.4    Limit
 ======================= ============== ============== ==========
-``clknet_9_5__f_clk``   0.079 ns       0.132 ns       0.150 ns
+``clknet_9_5__f_clk``   0.079 ns       0.128 ns       0.150 ns
 ``clknet_leaf_2_hclk``  0.044 ns       0.047 ns       0.150 ns
-``clknet_leaf_4_hclk``  0.041 ns       0.060 ns       0.150 ns
+``clknet_leaf_4_hclk``  0.041 ns       0.061 ns       0.150 ns
 ``eco_active_clk``      (new)          0.052 ns       0.150 ns
 ======================= ============== ============== ==========
 

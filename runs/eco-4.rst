@@ -15,7 +15,7 @@ figures in ``build/flow``), as a metal-only change: no cell added, removed,
 resized or moved, and every mask from Via3 up unchanged. It ran ``make
 eco-metal`` and partial sign-off runs of ``signoff/nettle_pse_eco.toml``
 (``--only`` lists without the faults and the record) on each version, from
-commit 53b059c to eaa9079. The figures of section 4 are those of the last
+commit 53b059c to 883f16c. The figures of section 4 are those of the last
 version. Run eco-5 is the stage inside ``make signoff`` of the release.
 
 2 What failed and what was changed
@@ -35,6 +35,8 @@ Branches and rerouted nets across another     extraction, 3 to 6 nets touching a
 net's opened room                             net's metal (RCX-0572)                      nets whole, then each branch alone
 A branch meeting an old segment between its   sign-off parasitics, ``net10691`` partial   the splice splits such segments, shape
 ends                                                                                     unchanged
+A branch landing beside its net's old via     sign-off drc (M2.b, V1.a) and routing, at   the branch ends on the old via's Metal2
+on the same pin                               four pins                                   pad, held as its pin, net held whole
 The new crossing without a written reason     sign-off exceptions                         comments on both lines
 DONE and BUSY read together after a compute   free-ratio proof ``done_idle``; review      refusal taken only with ``active``;
 reset (DR-39, DR-40)                          sweep                                       ``active`` without reset
@@ -51,8 +53,10 @@ so the table lists every mask from Via3 up.
 ==================
 
 The stage's last version ran one session for all 39 nets and branches, one
-for the 26 nets routed whole and 13 for the branches, in 3 min 28 s on four
-threads. Each session's final check counts about 4,940 markers, none on a
+for the 26 nets routed whole and one for each of the 13 branches, in 4 min
+22 s on four threads with the database and GDS. One branch (of
+``_00005_``) found no access to the pad of its nearest pin and took the
+next. Two runs of the stage wrote the same DEF. Each session's final check counts about 4,940 markers, none on a
 net that the session drew (``scripts/eco_spares.py drc``); the rest lie on
 the held wires, which the scratch DEF writes as special rectangles. The drc
 step fails on a report with a marker on a drawn net (a planted short on
