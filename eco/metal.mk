@@ -140,14 +140,24 @@ eco-metal-own-checks:
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# The hand-off views come from the change's database, timed with release
-# 1.3's constraints, whose port budgets the change keeps, and powered from
-# the change's sign-off run. The crossing of the level lies inside the block.
+# The hand-off views come from the change's database, powered from the
+# change's sign-off run and timed with release 1.3's constraints, whose port
+# budgets the change keeps, and the crossing of the level on its spares, as
+# the change's sign-off reads them.
+METAL_VIEWS_SDC = $(METAL_DIR)/constraints
+
 .PHONY: eco-metal-views
 
 eco-metal-views: $(METAL_GDS_STAMP)
+	mkdir -p $(METAL_VIEWS_SDC)
+	cat constraints/common.sdc eco/spare_crossing.sdc > $(METAL_VIEWS_SDC)/common.sdc
+	for mode in func shift; do \
+	    sed 's|^source constraints/common.sdc$$|source $(METAL_VIEWS_SDC)/common.sdc|' constraints/$$mode.sdc \
+	        > $(METAL_VIEWS_SDC)/$$mode.sdc; \
+	    grep -q '^source $(METAL_VIEWS_SDC)/common.sdc$$' $(METAL_VIEWS_SDC)/$$mode.sdc || exit 1; \
+	done
 	$(MAKE) --no-print-directory views RESULTS=$(METAL_RESULTS) FINAL_STAMP=$(METAL_GDS_STAMP) \
-	    VIEWS_SIGNOFF=build/signoff-eco
+	    VIEWS_SIGNOFF=build/signoff-eco VIEWS_SDC_DIR=$(METAL_VIEWS_SDC)
 
 # -----------------------------------------------------------------------------
 # Decks on the change's GDS
@@ -168,3 +178,11 @@ eco-metal-density-report: $(METAL_GDS_STAMP)
 # The integration notes' spare map, with the spares in use marked
 eco-spare-table: $(METAL_GDS_STAMP)
 	$(PYTHON) scripts/spare_table.py $(METAL_RESULTS)/6_final.def --output doc/spares.rst
+
+# Picture of the wires that the change draws, with the cells that it touches
+.PHONY: eco-change-image
+
+eco-change-image: $(METAL_GDS_STAMP)
+	$(PYTHON_EXE) scripts/eco_change_image.py --plan $(METAL_WORK)/plan.json --start $(METAL_DIR)/start/6_final.def \
+	    --change $(METAL_WORK)/eco.def --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --output doc/layout_change.png
