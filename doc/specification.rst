@@ -1589,7 +1589,7 @@ Cells added                0
 Cells removed              0
 Cells resized              0
 Cells moved                0
-Nets rerouted              at most 49, the trial's 39 and ten more
+Nets rerouted              at most 49, the first trial's 39 and ten more
 Setup slack, slow          at least +0.900 ns, release 1.3's less 0.02 ns
 Hold slack, fast           at least +0.114 ns, release 1.3's less 0.02 ns
 ========================== ================================================
