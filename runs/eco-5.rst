@@ -79,8 +79,8 @@ Drop, strap feed                    0.145%       0.145%
 Drop, stripe-end feed               0.444%       0.444%
 Worst current density               30.03%       30.03%
 DRC markers, router violations      0, 0         0, 0
-Antenna, stricter deck              0, 0         0, ANT14
-Density rules failing (no fill)     11 (71)      DEN14
+Antenna, sign-off and stricter deck 0, 0         0, 0
+Density rules failing (no fill)     11 (71)      11 (71)
 ``clk`` register skew, slow         0.202 ns     0.202 ns
 Worst clock pin slew, slow          0.143 ns     0.143 ns
 =================================== ============ ============
@@ -90,6 +90,12 @@ before the clock at the slow corner and 1.1 ns after it at the fast one, and
 the synchronizer's second stage sees its data 18.5 ns before the next
 ``hclk`` edge. The branch to ``active``'s clock buffer lifts its tree net's
 slew from 0.079 to 0.128 ns.
+
+The stricter antenna deck (``make eco-metal-antenna-strict``) found no
+marker in its 31 rules on the change's GDS, and the density report (``make
+eco-metal-density-report``) lists the same 11 minimum rules with 71 markers
+as on release 1.3's, left to the top's fill. Both ran in the release's clone
+after the views.
 
 5 Not checked
 =============

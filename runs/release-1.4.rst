@@ -99,7 +99,9 @@ Mutants, all and control        93.3%, 90%     93.3%, 90%
 
 The shift mode loses 0.44 ns of its 40 ns period to the new scan hops,
 which run up to 280 um between clusters. The whole-run power was measured on
-release 1.3 only. DECKS
+release 1.3 only. After the views, the stricter antenna deck found no marker
+in its 31 rules on the change's GDS, and the density report lists the same 11
+minimum rules with 71 markers as on release 1.3's (run eco-5).
 
 4 Not checked
 =============

@@ -45,3 +45,5 @@ ir-3,2026-12-25,8f74629,worst current density traced (30.0% on a decap pin finge
 eco-4,2026-12-25,883f16c,trial of the metal-only change on 11 spares (frozen 16 of 16; 40 nets rerouted; skew and slew as release 1.3),0.920,0.000,0.134,0,0,1660037
 eco-5,2026-12-25,883f16c,metal-only change inside make signoff of release-1.4 (SIGNOFF PASS; 0 cells added or moved),0.920,0.000,0.134,0,0,1660037
 release-1.4,2026-12-25,883f16c,clean clone: make signoff (SIGNOFF PASS on release 1.3 and on the change); views and --release at aa33e06; 44.016 mW sustained; 1.883 idle,0.920,0.000,0.134,0,0,1660037
+antenna-5,2026-12-25,aa33e06,stricter antenna deck on the 1.4 layout (0 markers in 31 rules),n/a,n/a,n/a,0,0,n/a
+density-4,2026-12-25,aa33e06,kit density deck on the 1.4 layout (the same 11 minimum rules fail without fill),n/a,n/a,n/a,n/a,n/a,n/a
