@@ -577,8 +577,8 @@ test that covers each.
 6.2 Review and proofs of the change
 -----------------------------------
 
-The change was reviewed before it was drawn by a reviewer with no part in
-it, given the statement of work and the change alone. The review simulated
+The change was reviewed before it was drawn, independently of its design,
+from the statement of work and the change alone. The review simulated
 the patched crossing with the register file, both reset synchronizers and a
 search stub at eleven ratios from 0.1 to 10, eight phases each, with the
 first synchronizer stages resolving one edge late at random: 319,200 cases
@@ -618,7 +618,7 @@ below were all fixed before the change was drawn.
        again for one or two ``hclk`` cycles (573 of 36,660 cases).
      - medium
      - ``active`` has no reset, like the synchronizers, so a compute reset
-       cannot lower it while the request is still seen. The reviewer's
+       cannot lower it while the request is still seen. The review's
        alternative, ``(start_seen & ~in_reset) | run``, also passed their
        sweep and was not taken, because it needs another gate.
      - The compute-reset sweep of the patched ``test=reset_after_accept``,
