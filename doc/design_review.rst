@@ -619,7 +619,7 @@ below were all fixed before the change was drawn.
      - medium
      - ``active`` has no reset, like the synchronizers, so a compute reset
        cannot lower it while the request is still seen. The review's
-       alternative, ``(start_seen & ~in_reset) | run``, also passed their
+       alternative, ``(start_seen & ~in_reset) | run``, also passed its
        sweep and was not taken, because it needs another gate.
      - The compute-reset sweep of the patched ``test=reset_after_accept``,
        which fails on the version with the reset; proof ``done_idle``.
