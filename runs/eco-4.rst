@@ -88,8 +88,32 @@ reach of 440 um. The stage rewired 47 pins, made 11 nets, routed 26 nets
 whole (the new nets, those that lost a pin, six that covered a spare pin and
 the spares' tie nets), and drew 13 branches of 11 to 222 um.
 
-5 Not checked here
+5 Bench and proofs of the patch
+==============================
+
+``test=reset_after_accept`` of the patched bench was run once on release
+1.3's RTL (the unpatched ``rtl/`` with the patched bench). It failed at the
+ratio 0.20 (``hclk`` five times faster than ``clk``) in 15 of 147 steps and
+stopped at its limit of 20 errors during 0.26::
+
+    BENCH FAIL reset_after_accept: hclk 1.70 ns, fabric reset of 4 hclk cycles alone, START 1.11 ns after clk, reset at 42.92 ns, stream after 0 cycles: START taken 11.54 ns after hresetn fell while a search from before the reset runs, STATUS 00000001 at 1745.7 ns
+
+Its compute-reset sweep failed on the two earlier versions of the change
+(``active`` cleared by ``rst_n``, with and without the refusal's gate) in 85
+of 1,173 steps, all at ratios 2.35 to 10.2, with STATUS reading DONE and
+BUSY together::
+
+    BENCH FAIL reset_after_accept: hclk 20.00 ns, compute reset of 4 clk cycles alone, START 3.91 ns after clk, reset at 62.82 ns: BUSY read 20.00 ns after DONE was first read, with no START, STATUS 00000013 at 652165.4 ns
+
+On the final patch all 12 bench runs pass (17.7 s of simulation in all).
+``make proofs`` passes as a whole on the final patch: 26 tasks on the sources
+and 20 on the patched copy, with ``ratio_release`` failing on release 1.3's
+crossing as it must. The patched copy's ``ratio_reach`` needs 160 steps to
+reach a slow DONE after a compute reset, because DONE now waits for
+``active``.
+
+6 Not checked here
 ==================
 
-The bench, coverage, mutants and the sign-off checks of the last version
-were left to run eco-5 and the release run.
+The sign-off checks of the last version were left to run eco-5 and the
+release run.
