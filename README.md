@@ -140,7 +140,8 @@ Changed from release 1.3:
   the worst current density to 30.0% in release 1.3 was traced to a decap
   row's rail finger that carries its band's current (run ir-3).
 - CI also runs the patched copy's bench with coverage and mutants, beside
-  the rest.
+  the rest. `.ci/run` passed in 825 s on a clean clone of commit e5bc6ca
+  with an empty HOME.
 
 Open items and known weaknesses:
 
