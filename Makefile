@@ -8,7 +8,6 @@ include flow/flow.mk
 include model/model.mk
 include tb/bench.mk
 include eco/eco.mk
-include eco/metal.mk
 
 # The project's own checks beside the sign-off command.
 -include scripts/own_checks.mk
@@ -28,17 +27,12 @@ include eco/metal.mk
 # and a missing own-checks target fails the run. Each command's status waits
 # in a file, so that make -n never starts it. SIGNOFF_ARGS adds options, such
 # as --record after a change of the figures.
-#
-# Release 1.3 and its metal-only change (eco/metal.mk) are signed off side by
-# side, each with its own configuration, run folders and own checks.
 SIGNOFF_ARGS  ?=
-ECO_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_SIDES  = average idle
 SIDE_CORES     = 2
-SIGNOFF_CORES_EACH ?= 6
+SIGNOFF_CORES_EACH ?= 10
 
-SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES)) \
-               signoff-eco signoff-eco-end-feed signoff-eco-idle
+SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES))
 
 # $(call end_feed,CONFIG,RUN,CURRENTS): the end-feed drop and its currents.
 end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNOFF_CORES_EACH) \
@@ -56,22 +50,15 @@ keep_idle = rm -rf $(2) && mkdir -p $(2) && { cp build/$(1)/report.json $(2)/ \
     || echo "the run $(1) left no report, so its idle-power fault cannot run"; }
 
 .PHONY: signoff
-signoff: gds check-power-sources eco-metal-gds eco-synth
+signoff: gds check-power-sources
 	mkdir -p build
 	$(call side_power,nettle_pse_idle,signoff-idle) & \
-	$(call side_power,nettle_pse_eco_idle,signoff-eco-idle) & \
-	$(call end_feed,nettle_pse_eco_end_feed,signoff-eco-end-feed,build/own-eco/currents-end-feed) & \
 	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed); wait
 	$(call keep_idle,signoff-idle,build/own/idle)
-	$(call keep_idle,signoff-eco-idle,build/own-eco/idle)
 	$(call side_power,nettle_pse_average,signoff-average) & \
-	{ signoff run signoff/nettle_pse_eco.toml --out build/signoff-eco -j $(SIGNOFF_CORES_EACH) $(ECO_SIGNOFF_ARGS) \
-	      > build/signoff-eco.log 2>&1; echo $$? > build/signoff-eco.status; } & \
 	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
 	    echo $$? > build/signoff.status; wait
-	for side in $(SIGNOFF_SIDES) eco-idle; do tail -n 3 build/signoff-$$side.log; done
-	tail -n 40 build/signoff-eco.log
+	for side in $(SIGNOFF_SIDES); do tail -n 3 build/signoff-$$side.log; done
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eco-metal-own-checks
 	status=0; for run in $(SIGNOFF_RUNS); do \
 	    status=$$(( status | $$(cat build/$$run.status) )); done; exit $$status

@@ -84,11 +84,12 @@ set to_clk_ends [concat [synchronizer_inputs start] [get_pins {
 # From clk to hclk
 set to_hclk_sources [get_cells {
     u_cfg_cdc.run$* u_cfg_cdc.result_ok$* u_cfg_cdc.overrun_flag$* u_cfg_cdc.in_reset$*
-    u_cfg_cdc.refused$* u_seg_sched.perf_segment[*]* u_seg_sched.perf_transform[*]*
+    u_cfg_cdc.refused$* u_cfg_cdc.active$* u_seg_sched.perf_segment[*]* u_seg_sched.perf_transform[*]*
 }]
 set to_hclk_ends [concat \
     [synchronizer_inputs run] [synchronizer_inputs result_ok] \
     [synchronizer_inputs overrun] [synchronizer_inputs creset] [synchronizer_inputs refused] \
+    [synchronizer_inputs active] \
     [get_pins {u_cfg_cdc.held_segment[*]*/D u_cfg_cdc.held_transform[*]*/D}]]
 
 # The clocks are asynchronous. Each crossing runs from its source register to

@@ -5,10 +5,9 @@
 # The released sources stay as they are. The patches named by ECO_PATCHES are
 # applied to a copy in the build folder, the copy is synthesized with the
 # frozen settings, and its changed registers' cones are copied into a saved
-# copy of the final database (specification, section 16). The patches hold
-# BUSY from the compute domain's request and search levels, so that a fabric
-# reset of four hclk cycles suffices.
-ECO_PATCHES  ?= eco/rtl.patch eco/constraints.patch eco/bench.patch eco/proof.patch
+# copy of the final database (specification, section 16). No patch is
+# pending, so the targets stop until one is named.
+ECO_PATCHES  ?=
 ECO_DIR       = build/eco
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW      = $(abspath $(ECO_DIR)/flow)
@@ -135,32 +134,3 @@ ECO_OWN_ARGS = OWN_RESULTS=$(ECO_RESULTS) OWN_BUILD=build/own-eco PLACED_DEF=$(E
 
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks $(ECO_OWN_ARGS)
-
-# -----------------------------------------------------------------------------
-# Proofs of the patched copy
-# -----------------------------------------------------------------------------
-
-# The free-ratio and fixed-ratio tasks run on the patched copy, with hresetn
-# low for four hclk cycles alone, and ratio_release on the crossing of rtl/,
-# where a search accepted from a request that such a fabric reset withdrew
-# must be seen to answer a later START. Every task must end with status 0,
-# its expected result.
-ECO_PROOF_DIR = $(abspath $(ECO_DIR)/proofs)
-ECO_PROOF_SRC = $(abspath $(ECO_SRC))
-
-.PHONY: eco-proofs
-proofs: eco-proofs
-eco-proofs: $(ECO_SRC_STAMP)
-	rm -rf $(ECO_PROOF_DIR) && mkdir -p $(ECO_PROOF_DIR)
-	sed 's|^\.\./rtl/|$(ECO_PROOF_SRC)/rtl/|; s|^cfg_cdc_proof\.sv$$|$(ECO_PROOF_SRC)/tb/cfg_cdc_proof.sv|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(ECO_PROOF_SRC)/tb/sync_2ff_formal.sv|' \
-	    $(ECO_SRC)/tb/cfg_cdc_proof.sby > $(ECO_PROOF_DIR)/cfg_cdc_proof.sby
-	cp rtl/cfg_cdc.sv $(ECO_PROOF_DIR)/cfg_cdc_release.sv
-	cd $(ECO_PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby | grep -E '^(ratio|fixed)_')"; \
-	    sby -j $(PROOF_JOBS) -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
-	    for task in $$tasks; do \
-	        result=$$(grep -hs "DONE (" cfg_cdc_proof_$$task/logfile.txt | tail -n 1 | sed 's/.*DONE (\(.*\)).*/\1/'); \
-	        echo "$$task $${result:-MISSING}"; case "$$result" in *"rc=0"*) ;; *) status=1 ;; esac; \
-	    done; \
-	    grep -q "failed assertion proof_ratio.*_searched" cfg_cdc_proof_ratio_release/logfile.txt \
-	        || { echo "ratio_release did not fail on a search of another request"; status=1; }; \
-	    exit $$status

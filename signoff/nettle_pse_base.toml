@@ -61,8 +61,8 @@ reason = "no register of the map has a field above bit 28, so the read mux drive
 # Crossings between hclk and clk
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.start_req", "u_cfg_cdc.run", "u_cfg_cdc.result_ok", "u_cfg_cdc.overrun_flag", "u_cfg_cdc.in_reset", "u_cfg_cdc.refused"]
-reason = "levels that cross through the sync_2ff instances u_cfg_cdc.u_sync_*: the start request to clk, and run, result, overrun, compute reset and the refusal of a request after a compute reset back to hclk"
+from = ["u_cfg_cdc.start_req", "u_cfg_cdc.run", "u_cfg_cdc.result_ok", "u_cfg_cdc.overrun_flag", "u_cfg_cdc.in_reset", "u_cfg_cdc.refused", "u_cfg_cdc.active"]
+reason = "levels that cross through the sync_2ff instances u_cfg_cdc.u_sync_*: the start request to clk, and run, result, overrun, compute reset, the refusal of a request after a compute reset and the search level active back to hclk"
 
 [[crossing]]
 scheme = "qualified"

@@ -122,22 +122,13 @@ isolation-check:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# The patched copy of eco/ runs its bench, coverage and mutants beside the
-# rest, and its status is read at the end.
-CI_ECO_CORES ?= 6
-
-ci: cases-current eco-src
-	mkdir -p build
-	{ signoff run signoff/nettle_pse_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci-eco \
-	      -j $(CI_ECO_CORES) > build/signoff-ci-eco.log 2>&1; echo $$? > build/signoff-ci-eco.status; } & \
-	{ signoff run signoff/nettle_pse.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES) \
-	      && $(MAKE) --no-print-directory ci-flow \
-	      && $(MAKE) --no-print-directory equiv \
-	      && $(MAKE) --no-print-directory early \
-	      && $(MAKE) --no-print-directory check-floorplan \
-	      && $(MAKE) --no-print-directory port-check; echo $$? > build/ci-main.status; }; wait
-	tail -n 12 build/signoff-ci-eco.log
-	exit $$(( $$(cat build/ci-main.status) | $$(cat build/signoff-ci-eco.status) ))
+ci: cases-current
+	signoff run signoff/nettle_pse.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory port-check
 
 # -----------------------------------------------------------------------------
 # Proofs of the start crossing

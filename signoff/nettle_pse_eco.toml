@@ -1,113 +1,0 @@
-# ===========================================================================
-# nettle_pse_eco.toml : sign-off configuration of the spare change
-# ===========================================================================
-
-# Release 1.3's final database with the BUSY level drawn in spare cells. The
-# RTL, bench and netlist are those of the patched copy in build/eco, and the
-# frozen table keeps the rest of the layout as release 1.3 left it.
-include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_eco_base.toml", "signoff/power_straps.toml",
-           "signoff/nettle_pse_eco_frozen.toml"]
-name = "nettle_pse-eco"
-
-# Power, drop and the models' energy are taken at the sustained load, over
-# the window that the workload run prints.
-[power]
-from_ns = "sustained_from_ns"
-to_ns   = "sustained_to_ns"
-
-# Release 1.3 goals
-[[goal]]
-figure = "power_mw"
-max = 45.4
-
-# Targets of the spare change (specification, section 18.4)
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The trial's count of 39 and an allowance of ten
-[[goal]]
-figure = "nets_rerouted"
-max = 49
-
-# Release 1.3's slack less the margin of 0.02 ns
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.900
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.114
-
-# Own checks of the layout, each seen to fail on a planted fault
-
-# Scan shift: the first chained scan flop's enable tied low in the final netlist
-[[fault]]
-name = "scan_enable_cut"
-build = "make -f scripts/own_checks.mk own-fault-scan-enable-cut OWN_FAULT_COPY=1 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-command = "make -f scripts/own_checks.mk own-scan-shift OWN_THREADS=2 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-says = "FAIL scan_shift 1 chains wrong"
-needs = ["build/eco-metal/flow/results/6_final.v"]
-
-# Reset: the loads of rst_n and hresetn tied high in the final netlist, so no reset is ever asserted
-[[fault]]
-name = "resets_tied_off"
-build = "make -f scripts/own_checks.mk own-fault-resets-tied-off OWN_FAULT_COPY=1 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-command = "make -f scripts/own_checks.mk own-reset-x OWN_THREADS=2 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-says = "unknown samples, first:"
-needs = ["build/eco-metal/flow/results/6_final.v"]
-
-# Utilization: the die of the final DEF narrowed to 2.7 to 1
-[[fault]]
-name = "narrow_die"
-build = "make -f scripts/own_checks.mk own-fault-narrow-die OWN_FAULT_COPY=1 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-command = "make -f scripts/own_checks.mk own-utilization OWN_THREADS=2 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-says = "FAIL utilization die is"
-needs = ["build/eco-metal/flow/results/6_final.def"]
-
-# Clock tree: release 1.3's placed layout in place of the change's final one, without tree or extraction
-[[fault]]
-name = "no_clock_tree"
-build = "make -f scripts/own_checks.mk own-fault-no-clock-tree OWN_FAULT_COPY=1 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco PLACED_DEF=build/flow/results/3_place.def"
-command = "make -f scripts/own_checks.mk own-clock-tree OWN_THREADS=2 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco PLACED_DEF=build/flow/results/3_place.def"
-says = "FAIL clock_tree_slow SRAM clock advance"
-needs = ["build/flow/results/3_place.def", "build/eco-metal/flow/results/6_final.def", "build/eco-metal/flow/results/6_final.spef"]
-
-# Clock slew: a clock-path slew limit of 0.100 ns on clk in the functional constraints
-[[fault]]
-patch = "tests/faults/clock_slew_limit.patch"
-command = "make -f scripts/own_checks.mk own-clock-slew OWN_THREADS=2 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-says = "pin edges over the clock-path limit"
-needs = ["build/eco-metal/flow/results/6_final.def", "build/eco-metal/flow/results/6_final.spef"]
-
-# Current density: every TopMetal1 stripe drawn at a hundredth of its width
-# in the final DEF, judged with the currents of the end-feed run, which make
-# signoff runs first and copies out of its run folder
-[[fault]]
-name = "thin_stripes"
-build = "make -f scripts/own_checks.mk own-fault-current-density OWN_FAULT_COPY=1 OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco"
-command = "make -f scripts/own_checks.mk own-current-density OWN_RESULTS=build/eco-metal/flow/results OWN_BUILD=build/own-eco OWN_IR_DIRS=build/own-eco/currents-end-feed"
-says = "FAIL current_density over the limit on TopMetal1"
-needs = ["build/eco-metal/flow/results/6_final.def", "build/own-eco/currents-end-feed/VDD.current.csv",
-         "build/own-eco/currents-end-feed/VSS.current.csv"]
-
-# Idle power: the figure set to twice its limit in the idle run's report,
-# which make signoff copies out of that run's folder before the whole sign-off
-[[fault]]
-name = "idle_power_raised"
-build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1 IDLE_REPORT=build/own-eco/idle/report.json"
-command = "make -f scripts/own_checks.mk own-idle-power IDLE_REPORT=build/own-eco/idle/report.json"
-says = "FAIL idle_power power_mw 5.000 mW against at most 2.5 mW"
-needs = ["build/own-eco/idle/report.json"]
