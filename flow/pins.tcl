@@ -1,50 +1,45 @@
 # =============================================================================
-# pins.tcl : sample pins north, all other pins in the south-east channel
+# pins.tcl : signal pins at the positions that both grades share
 # =============================================================================
 
+# Sample pins lie north, in the channel between the sample buffer and the
+# first bank, next to the sample writer. All other pins lie south, east of
+# the last coherent memory, where the clocks enter. The positions are those
+# of release 1.4 (flow/pins.csv), so that the strip takes either grade
+# whatever its macros and cells do.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
 
-proc macro_box {wrapper} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock] && [regexp "^${wrapper}\[./\]" [$inst getName]]} {
-            return [$inst getBBox]
-        }
-    }
-    utl::error FLW 821 "No SRAM found under $wrapper."
+# -----------------------------------------------------------------------------
+# Position table
+# -----------------------------------------------------------------------------
+
+set table [open [file join [file dirname [info script]] pins.csv]]
+set positions [dict create]
+foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} continue
+    lassign [split $line ,] name side layer x y width height
+    dict set positions $name [list $side $layer $x $y $width $height]
 }
-
-# -----------------------------------------------------------------------------
-# Regions
-# -----------------------------------------------------------------------------
-
-# North: the channel between the sample buffer and the first bank, next to
-# the sample writer.
-set north_low  [expr {double([[macro_box u_smp_buf] xMax]) / $dbu + 5}]
-set north_high [expr {double([[macro_box u_bank0] xMin]) / $dbu - 5}]
-
-# South: east of the last coherent memory, where the clocks enter.
-set south_low  [expr {double([[macro_box u_coh_hi] xMax]) / $dbu + 10}]
-set south_high [expr {double([$core xMax]) / $dbu - 10}]
+close $table
 
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
 
-set north_pins {}
-set south_pins {}
+set placed {north 0 south 0}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
-    if {[string match smp_* [$bterm getName]]} {
-        lappend north_pins [$bterm getName]
-    } else {
-        lappend south_pins [$bterm getName]
+    set name [$bterm getName]
+    if {![dict exists $positions $name]} {
+        utl::error FLW 831 "Pin $name has no row in pins.csv."
     }
+    lassign [dict get $positions $name] side layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    dict incr placed $side
+    dict unset positions $name
+}
+if {[dict size $positions] > 0} {
+    utl::error FLW 832 "pins.csv names pins that the design lacks: [dict keys $positions]"
 }
 
-set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
-set_io_pin_constraint -pin_names $south_pins -region bottom:$south_low-$south_high
-
-puts [format "Pins: %d north (%.1f to %.1f um), %d south (%.1f to %.1f um)" \
-    [llength $north_pins] $north_low $north_high [llength $south_pins] $south_low $south_high]
+puts [format "Pins: %d north, %d south, from pins.csv" [dict get $placed north] [dict get $placed south]]
