@@ -8,7 +8,13 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # -----------------------------------------------------------------------------
 
-set clk_period  8.510
+# The 138.24 MHz grade's mode file sets grade_clk_period and sources this
+# one. A session reads one grade only, so the variable is never stale.
+if {[info exists grade_clk_period]} {
+    set clk_period $grade_clk_period
+} else {
+    set clk_period 8.510
+}
 set hclk_period 20.000
 
 create_clock -name clk  -period $clk_period  [get_ports clk]

@@ -9,7 +9,7 @@
 export PRE_CTS_TCL            = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/func.sdc
+export FUNC_SDC_FILE          = $(SDC_FILE)
 
 # The library's fanout limit of 8 binds the clock nets too.
 export CTS_CLUSTER_SIZE = 8

@@ -4,7 +4,13 @@
 
 FLOW_DIR     := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
-FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow
+
+# Speed grade: empty for 117.5 MHz, 138 for 138.24 MHz. Each grade has its
+# own functional constraints, build folder and settings file.
+export GRADE ?=
+GRADE_SUFFIX  = $(if $(GRADE),_$(GRADE))
+GRADE_FILE    = $(FLOW_DIR)/grade$(if $(GRADE),_$(GRADE),_117).mk
+FLOW_BUILD   ?= $(PROJECT_ROOT)/build/flow$(if $(GRADE),-$(GRADE))
 
 export DESIGN_NAME     = nettle_pse
 export DESIGN_NICKNAME = nettle_pse
@@ -16,7 +22,7 @@ export PLATFORM        = ihp-sg13g2
 
 export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/nettle_pse.v
 export SYNCHRONIZER_LIST   = $(FLOW_BUILD)/synth/synchronizers.txt
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/func.sdc
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/func$(GRADE_SUFFIX).sdc
 
 # -----------------------------------------------------------------------------
 # Libraries and corners
@@ -86,3 +92,6 @@ export GPL_TIMING_DRIVEN  = 1
 # These settings have a file of their own, so that a change to them restarts
 # the flow at the clock tree and not at the floorplan.
 include $(FLOW_DIR)/closure.mk
+
+# Settings of the grade, after the shared ones that they may replace
+include $(GRADE_FILE)

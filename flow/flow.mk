@@ -36,20 +36,22 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # named after a hash of both and of the stage before it.
 key = $(shell { echo $(1); cat $(2); } | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call key,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk \
-                   constraints/func.sdc constraints/common.sdc)
+GRADE_SDC     := $(sort constraints/func.sdc $(patsubst $(PROJECT_ROOT)/%,%,$(SDC_FILE)))
+
+SYNTH_KEY     := $(call key,synth $(GRADE),$(RTL_FILES) tools/synth.tcl tools/tools.mk \
+                   $(GRADE_SDC) constraints/common.sdc)
 FLOORPLAN_KEY := $(call key,$(SYNTH_KEY) $(CORE_UTILIZATION) $(DIE_ASPECT_RATIO) $(CORE_MARGIN) $(DIE_WIDTH) $(DIE_HEIGHT), \
                    flow/config.mk flow/floorplan.tcl flow/scan_cells.tcl flow/scan_replace.tcl \
-                   flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl)
+                   flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $(GRADE_FILE))
 GPLACE_KEY    := $(call key,$(FLOORPLAN_KEY) $(PLACE_DENSITY),flow/pins.tcl flow/scan_stitch.tcl)
 PLACE_KEY     := $(call key,$(GPLACE_KEY),flow/spares.tcl flow/write_def.tcl)
 CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARGIN) $(SETUP_SLACK_MARGIN) $(RECOVER_SETUP_MARGIN) \
-                   $(CTS_SLEW_AIM),flow/closure.mk flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
+                   $(CTS_SLEW_AIM),flow/closure.mk $(GRADE_FILE) flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
 GRT_KEY       := $(call key,$(CTS_KEY),flow/fastroute.tcl flow/input_diodes.tcl)
-ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk flow/decap.tcl)
+ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk $(GRADE_FILE) flow/decap.tcl)
 ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN), \
-                   flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc)
-FINAL_KEY     := $(call key,$(ECO_KEY),flow/closure.mk)
+                   flow/eco_timing.tcl $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc)
+FINAL_KEY     := $(call key,$(ECO_KEY),flow/closure.mk $(GRADE_FILE))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -132,7 +134,7 @@ $(ROUTE_STAMP): $(GRT_STAMP)
 # each mode, before the rows are filled.
 $(ECO_STAMP): $(ROUTE_STAMP)
 	rm -f $(call LATER_STAMPS,eco final)
-	cp constraints/func.sdc $(RESULTS)/5_2_eco_func.sdc
+	cp $(SDC_FILE) $(RESULTS)/5_2_eco_func.sdc
 	cp constraints/shift.sdc $(RESULTS)/5_2_eco_shift.sdc
 	$(call routed_repair,func,5_2_route_unrepaired.odb,5_2_eco_func.odb)
 	$(call routed_repair,shift,5_2_eco_func.odb,5_2_eco_shift.odb)

@@ -40,12 +40,16 @@ set groups [list \
     all        [list {}] \
     sram_read  [list [list -from $srams]] \
     sram_input [list [list -to $srams]] \
-    crossbars  [list [list -to [get_cells u_bank_xbar.*]]] \
+    xbar_read  [list [list -to [get_cells {u_bank_xbar.legs* u_bank_xbar.bank_rd_addr*}]]] \
+    xbar_write [list [list -to [get_cells u_bank_xbar.bank_wr_*]]] \
     butterfly  [list [list -to [get_cells u_fft_butterfly.*]]] \
     product    [list [list -to [get_cells u_spec_product.*]]] \
     accumulate [list [list -to [get_cells u_coh_accum.*]] [list -to [get_cells u_ncoh_accum.*]]] \
     sorter     [list [list -to [get_cells u_peak_sorter.*]]] \
-    ports      [list [list -from [all_inputs]] [list -to [all_outputs]]]]
+    ports      [list [list -from [all_inputs]] [list -to [all_outputs]]] \
+    crossings  [list [list -to [get_pins -hierarchical -filter "full_name =~ u_cfg_cdc.u_sync_*stage1*/D"]] \
+                     [list -to [get_cells {u_cfg_cdc.code_number* u_cfg_cdc.coh_len_m1* u_cfg_cdc.ncoh_len_m1*
+                                           u_cfg_cdc.pilot* u_cfg_cdc.tag* u_cfg_cdc.held_*}]]]]
 
 # Worst slack, total negative slack and failing endpoints of a selection.
 proc slack_of {delay corner selections} {
