@@ -20,7 +20,7 @@ SYNTH_THREADS ?= 8
 define synthesize
 	rm -rf $(1) && mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAMS="$(strip $(SRAMS))" \
-	    SDC_FILE=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	    SDC_FILE=$(SDC_FILE) SYNTH_THREADS=$(SYNTH_THREADS) \
 	    $(GATESYN) tools/synth.tcl $(1) $(2) > $(1)/synth.log 2>&1 \
 	    || { tail -30 $(1)/synth.log; exit 1; }
 	grep -E "FLOW-040|PROOF-001" $(1)/synth.log
