@@ -13,26 +13,36 @@ include eco/eco.mk
 -include scripts/own_checks.mk
 
 # -----------------------------------------------------------------------------
-# Sign-off
+# Sign-off of both grades
 # -----------------------------------------------------------------------------
 
-# The layout is rebuilt to GDS first, and the feed points must be its own.
+# Each grade is rebuilt to GDS first, and the feed points must be its own.
 # The drop with the stripes fed at their ends only runs before the whole
 # sign-off, because the fault of the own current-density check reads its
 # currents. Sign-off copies no run folder into a fault's project, so the
 # currents are copied out of it first. The idle power runs beside that drop,
 # and its report is copied out in the same way for the fault of the own
 # idle-power check. The power averaged over the whole workload runs beside the
-# whole sign-off. The own checks run even where the sign-off command fails,
-# and a missing own-checks target fails the run. Each command's status waits
-# in a file, so that make -n never starts it. SIGNOFF_ARGS adds options, such
-# as --record after a change of the figures.
-SIGNOFF_ARGS  ?=
-SIGNOFF_SIDES  = average idle
-SIDE_CORES     = 2
-SIGNOFF_CORES_EACH ?= 10
+# whole sign-off. The two grades run side by side, each with its own
+# configurations, run folders and own checks. The own checks run even where
+# the sign-off command fails, and a missing own-checks target fails the run.
+# Each command's status waits in a file, so that make -n never starts it.
+# SIGNOFF_ARGS adds options, such as --record after a change of the figures.
+SIGNOFF_ARGS       ?=
+SIGNOFF_GRADES      = 117 138
+SIGNOFF_SIDES       = average idle
+SIDE_CORES          = 2
+SIGNOFF_CORES_EACH ?= 6
 
-SIGNOFF_RUNS = signoff signoff-end-feed $(addprefix signoff-,$(SIGNOFF_SIDES))
+# $(call grade_var,GRADE): the flow's GRADE, empty for 117.5 MHz
+grade_var = $(filter-out 117,$(1))
+# $(call grade_config,GRADE) and $(call grade_run,GRADE): names of the
+# grade's configurations and run folders
+grade_config = nettle_pse$(if $(call grade_var,$(1)),_$(1))
+grade_run    = signoff$(if $(call grade_var,$(1)),-$(1))
+
+SIGNOFF_RUNS = $(foreach grade,$(SIGNOFF_GRADES),$(call grade_run,$(grade)) $(call grade_run,$(grade))-end-feed \
+                 $(addprefix $(call grade_run,$(grade))-,$(SIGNOFF_SIDES)))
 
 # $(call end_feed,CONFIG,RUN,CURRENTS): the end-feed drop and its currents.
 end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNOFF_CORES_EACH) \
@@ -49,16 +59,34 @@ side_power = { signoff run signoff/$(1).toml --only power --out build/$(2) -j $(
 keep_idle = rm -rf $(2) && mkdir -p $(2) && { cp build/$(1)/report.json $(2)/ \
     || echo "the run $(1) left no report, so its idle-power fault cannot run"; }
 
-.PHONY: signoff
-signoff: gds check-power-sources
+# $(call grade_first,GRADE): the end-feed drop and the idle power of a grade.
+grade_first = $(call side_power,$(call grade_config,$(1))_idle,$(call grade_run,$(1))-idle) & \
+    $(call end_feed,$(call grade_config,$(1))_end_feed,$(call grade_run,$(1))-end-feed,$(OWN_BUILD_$(1))/currents-end-feed)
+
+# $(call grade_whole,GRADE): the whole sign-off of a grade and its average power.
+grade_whole = $(call side_power,$(call grade_config,$(1))_average,$(call grade_run,$(1))-average) & \
+    { signoff run signoff/$(call grade_config,$(1)).toml --out build/$(call grade_run,$(1)) -j $(SIGNOFF_CORES_EACH) \
+          $(SIGNOFF_ARGS) > build/$(call grade_run,$(1)).log 2>&1; echo $$? > build/$(call grade_run,$(1)).status; }
+
+OWN_BUILD_117 = build/own
+OWN_BUILD_138 = build/own-138
+
+# Both grades' layouts, side by side
+.PHONY: grades-gds signoff
+grades-gds:
+	$(MAKE) --no-print-directory gds GRADE= & first=$$!; \
+	    $(MAKE) --no-print-directory gds GRADE=138; status=$$?; wait $$first && exit $$status
+
+signoff: grades-gds
+	$(MAKE) --no-print-directory check-power-sources GRADE=
+	$(MAKE) --no-print-directory check-power-sources GRADE=138
 	mkdir -p build
-	$(call side_power,nettle_pse_idle,signoff-idle) & \
-	$(call end_feed,nettle_pse_end_feed,signoff-end-feed,build/own/currents-end-feed); wait
-	$(call keep_idle,signoff-idle,build/own/idle)
-	$(call side_power,nettle_pse_average,signoff-average) & \
-	signoff run signoff/nettle_pse.toml --out build/signoff -j $(SIGNOFF_CORES_EACH) $(SIGNOFF_ARGS); \
-	    echo $$? > build/signoff.status; wait
-	for side in $(SIGNOFF_SIDES); do tail -n 3 build/signoff-$$side.log; done
-	$(MAKE) --no-print-directory own-checks
+	$(call grade_first,117) & $(call grade_first,138) & wait
+	$(foreach grade,$(SIGNOFF_GRADES),$(call keep_idle,$(call grade_run,$(grade))-idle,$(OWN_BUILD_$(grade))/idle);)
+	$(call grade_whole,117) & $(call grade_whole,138) & wait
+	for run in $(foreach grade,$(SIGNOFF_GRADES),$(call grade_run,$(grade))); do \
+	    for side in $(SIGNOFF_SIDES); do tail -n 3 build/$$run-$$side.log; done; tail -n 40 build/$$run.log; done
+	$(MAKE) --no-print-directory own-checks GRADE=
+	$(MAKE) --no-print-directory own-checks GRADE=138
 	status=0; for run in $(SIGNOFF_RUNS); do \
 	    status=$$(( status | $$(cat build/$$run.status) )); done; exit $$status

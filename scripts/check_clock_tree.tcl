@@ -5,10 +5,16 @@
 source [file join [file dirname [info script]] clock_network.tcl]
 
 # The SRAM clock pins hang on an early branch. Its advance on the mean of the
-# register tree is held to the specification's range at the slow corner.
-set advance_least 0.3
-set advance_most  0.8
-set advance_corner slow
+# register tree is held to the grade's range at each corner that the window
+# names (LAYOUT_ADVANCE_WINDOW: corner, least and most in ns, repeated).
+set advance_window [dict create]
+foreach {window_corner window_least window_most} $::env(LAYOUT_ADVANCE_WINDOW) {
+    dict set advance_window $window_corner [list $window_least $window_most]
+}
+if {![dict exists $advance_window slow]} {
+    puts "FAIL clock_tree_$corner the SRAM advance window names no slow corner: $::env(LAYOUT_ADVANCE_WINDOW)"
+    exit 1
+}
 
 # Insertion delays are read without the on-chip variation derates, so that
 # skew is the spread of nominal arrivals at this corner.
@@ -69,9 +75,12 @@ if {[llength [dict get $clk registers]] > 0 && [llength [dict get $clk srams]] >
     set most  [tcl::mathfunc::max {*}$advances]
     puts [format "Clock SRAM advance on the register mean: %.3f to %.3f ns" $least $most]
     lappend figures [format "SRAM advance %.3f to %.3f" $least $most]
-    if {$corner eq $advance_corner && ($least < $advance_least || $most > $advance_most)} {
-        lappend faults [format "SRAM clock advance is %.3f to %.3f ns, outside %.1f to %.1f ns" \
-            $least $most $advance_least $advance_most]
+    if {[dict exists $advance_window $corner]} {
+        lassign [dict get $advance_window $corner] advance_least advance_most
+        if {$least < $advance_least || $most > $advance_most} {
+            lappend faults [format "SRAM clock advance is %.3f to %.3f ns, outside %.2f to %.2f ns" \
+                $least $most $advance_least $advance_most]
+        }
     }
 }
 

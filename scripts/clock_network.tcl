@@ -24,7 +24,12 @@ read_def $::env(LAYOUT_DEF)
 # -----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+# The functional mode is the grade's (SDC_FILE from the flow's settings).
+if {$mode eq "func" && [info exists ::env(SDC_FILE)]} {
+    read_sdc $::env(SDC_FILE)
+} else {
+    read_sdc constraints/$mode.sdc
+}
 if {[info exists ::env(LAYOUT_EXTRA_SDC)]} {
     foreach sdc $::env(LAYOUT_EXTRA_SDC) {
         read_sdc $sdc

@@ -18,7 +18,7 @@ PYTHON       ?= python3
 
 # OWN_STAGE names the flow's results to check. A stage without a netlist of
 # its own gets one written from its DEF.
-OWN_BUILD   ?= build/own
+OWN_BUILD   ?= build/own$(if $(GRADE),-$(GRADE))
 OWN_RESULTS ?= $(FLOW_BUILD)/results
 OWN_STAGE   ?= 6_final
 OWN_DEF     ?= $(OWN_RESULTS)/$(OWN_STAGE).def
@@ -41,9 +41,19 @@ OWN_BAD_DIR = $(OWN_BUILD)/bad
 PLACED_DEF  = $(OWN_RESULTS)/3_place.def
 
 # The idle run measures power only, so sign-off judges no goal there.
-IDLE_REPORT   ?= build/signoff-idle/report.json
+SIGNOFF_RUN    = build/signoff$(if $(GRADE),-$(GRADE))
+IDLE_REPORT   ?= $(SIGNOFF_RUN)-idle/report.json
 IDLE_FIGURE    = power_mw
-IDLE_LIMIT_MW ?= 2.5
+
+# Limits of the grade: idle power in mW, and the SRAM clock advance on the
+# register mean as corner, least and most in ns
+ifeq ($(GRADE),138)
+IDLE_LIMIT_MW       = 2.84
+SRAM_ADVANCE_WINDOW = slow 0.6 1.1 fast 0.25 0.6
+else
+IDLE_LIMIT_MW       = 2.5
+SRAM_ADVANCE_WINDOW = slow 0.3 0.8 fast 0.1 0.5
+endif
 
 ifeq ($(OWN_BAD),1)
 SCAN_NETLIST = $(OWN_BAD_DIR)/scan_enable_cut.v
@@ -199,7 +209,7 @@ own-clock-tree:
 	@failed=0; for corner in slow fast; do \
 	    log=$(OWN_BUILD)/clock/tree_$$corner.log; \
 	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(TREE_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=func \
-	        $(call layout_check,scripts/check_clock_tree.tcl,$$log); \
+	        LAYOUT_ADVANCE_WINDOW="$(SRAM_ADVANCE_WINDOW)" $(call layout_check,scripts/check_clock_tree.tcl,$$log); \
 	    status=$$?; ( $(call own_verdict,clock_tree_$$corner,$$log,$$status) ) || failed=1; \
 	done; exit $$failed
 
@@ -238,7 +248,7 @@ own-clock-slew:
 
 # Each folder holds the current files of one sign-off run of the static IR
 # analysis, and every one of them is judged against the final DEF.
-OWN_IR_DIRS ?= build/signoff/ir build/signoff-end-feed/ir
+OWN_IR_DIRS ?= $(SIGNOFF_RUN)/ir $(SIGNOFF_RUN)-end-feed/ir
 
 own-current-density:
 	@mkdir -p $(OWN_BUILD)/power $(OWN_BAD_DIR)

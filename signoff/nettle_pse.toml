@@ -4,7 +4,7 @@
 
 # The supply is fed where the top's TopMetal2 straps cross the block's
 # TopMetal1 stripes.
-include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_base.toml", "signoff/power_straps.toml"]
+include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_common.toml", "signoff/nettle_pse_base.toml", "signoff/power_straps.toml"]
 
 # Power, drop and the models' energy are taken at the sustained load, over
 # the window that the workload run prints.

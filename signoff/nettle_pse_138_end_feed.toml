@@ -1,0 +1,14 @@
+# ===========================================================================
+# nettle_pse_138_end_feed.toml : drop with the stripes fed at their ends only
+# ===========================================================================
+
+# The worst feed that an integrator could build: each TopMetal1 stripe joined
+# to the top only at its two ends. Run with --only ir.
+include = ["signoff/nettle_pse_138.limits.toml", "signoff/nettle_pse_common.toml",
+           "signoff/nettle_pse_138_base.toml", "signoff/power_ends.toml"]
+name = "nettle_pse_138-end_feed"
+
+# At the sustained load, as the main configuration
+[power]
+from_ns = "sustained_from_ns"
+to_ns   = "sustained_to_ns"
