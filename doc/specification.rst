@@ -1599,3 +1599,125 @@ names, which the mapped spares do not have, so the change's configuration
 adds its own lines for ``spare_10_flop`` into ``spare_11_flop``
 (``eco/spare_crossing.sdc``) and its own crossing entry. The patched copy
 that continuous integration synthesizes keeps the RTL names.
+
+19 Speed grade of 138.24 MHz
+============================
+
+19.1 Grades
+-----------
+
+The block is built in two speed grades from the same RTL. The 117.5 MHz
+grade (``nettle_pse``) meets the mission's targets. The 138.24 MHz grade
+(``nettle_pse_138``) serves a derivative of the chip that clocks the compute
+domain from its system clock, 36 times the chip rate of 3.84 MHz. Both grades
+have the same ports, outline, pin positions and TopMetal1 stripes, so that
+the strip and its straps take either grade. The fabric clock, the scan shift
+mode and every port budget are the same in both grades. The figures that
+differ are listed below.
+
+=============================== ==================== ====================
+Figure                          117.5 MHz grade      138.24 MHz grade
+=============================== ==================== ====================
+``clk`` period                  8.510 ns             7.234 ns
+``clk`` uncertainty             0.26 / 0.05 ns       0.26 / 0.05 ns
+Segment period                  7,833 cycles         9,216 cycles
+Segment work bound              7,800 cycles         7,800 cycles
+Transform bound                 1,350 cycles         1,350 cycles
+Segment work, workload run      7,436 cycles         7,436 cycles
+Headroom against the segment    5.1%                 19.3%
+SRAM advance window, slow       0.3 to 0.8 ns        0.6 to 1.1 ns
+SRAM advance window, fast       0.1 to 0.5 ns        0.25 to 0.6 ns
+Sustained power target          45.4 mW              48.0 mW
+Idle power target               2.5 mW               2.84 mW
+Setup slack target, slow        +0.8 ns              met (0 ns)
+Hold slack target, fast         +0.1 ns              +0.1 ns
+=============================== ==================== ====================
+
+The work of a segment is counted in cycles and does not change with the
+clock. The sample stream is fixed in time, so a segment of 512 beats lasts
+9,216 cycles at 138.24 MHz, and the engine waits for the next segment for the
+rest. The throughput limits in cycles are those of section 15.3 for both
+grades.
+
+19.2 Margins at 7.234 ns
+------------------------
+
+A path of ``clk`` has 7.234 - 0.26 = 6.974 ns at the slow corner, from which
+the late derate of 5% takes its share of cell and wire delay.
+
+The SRAM reads bind. The clock-to-output is 5.3 ns for the 256-word macros
+and 6.4 to 6.7 ns for the 512-word macros at the slow corner, or 5.57 ns and
+6.72 to 7.04 ns with the derate. The 512-word reads into their capture
+registers therefore need the SRAM branch to run ahead of the register tree
+by about 0.4 ns at the slow corner, where the 117.5 MHz grade's 1.28 ns of
+longer period leaves them about 0.8 ns without any advance. On the grade's
+routed layout the reads of ``u_coh_lo`` and ``u_coh_hi`` bound the advance
+from below at 0.43 and 0.41 ns, and the SRAM inputs' setup bounds it from
+above at 3.47 ns. At the fast corner the inputs' hold after repair bounds it
+at 0.19 ns from below and the reads' hold at 1.76 ns from above. The tree
+aims the branch at 0.80 ns at the slow corner, which puts the routed advance
+at 0.89 to 0.93 ns at the slow corner and 0.33 to 0.36 ns at the fast one.
+The own clock-tree check holds it to 0.6 to 1.1 ns at the slow corner, 0.17
+ns over the reads' bound, and to 0.25 to 0.6 ns at the fast corner.
+
+Each side of the permutation network stays exactly one cycle with no timing
+exception (section 7.1). At 7.234 ns the read crossbar keeps 2.1 ns and the
+write crossbar 1.6 ns on the grade's routed layout, so neither needs a
+change.
+
+The butterfly pipeline of section 7.1 is unchanged. Its latency from bank
+read to write-back stays at 11 cycles against the architecture's bound of 12,
+and a transform stays at 5 x (256 + 11) = 1,335 cycles against 1,350. The
+butterfly's paths are the grade's worst register paths and keep 0.44 ns on
+its routed layout.
+
+The port budgets of section 15.1 are held in time. At 7.234 ns the sample
+inputs leave 7.234 - 0.26 - 3.4 = 3.57 ns inside the block, and the peak
+report's outputs and ``pk_tready`` leave 3.17 ns, against 4.85 and 4.45 ns
+at 117.5 MHz. The registers at those pins take their data with no logic
+between, except ``pk_tready``'s load enable. The AHB-Lite budgets belong to
+``hclk`` and do not change.
+
+A synchronizer into ``clk`` leaves its first stage one period less the second
+stage's setup and the first stage's clock-to-output to resolve, about 6.7 ns
+against about 8.0 ns at 117.5 MHz. The synchronizers into ``hclk`` keep their
+18.6 ns. The kit gives no resolution time constant, so the failure rate is
+not computed. The longer cycle count that the shorter period gives per
+transfer does not change any handshake of section 10, because each waits for
+levels.
+
+The half period of 3.617 ns clears the minimum pulse widths, 0.83 ns for the
+scan flops and 0.4 ns for the SRAM clocks. The clock-path slew limit of
+0.150 ns is set by the kit's characterization (section 13), so it holds in
+both grades, and the tree is built to it at the slow corner.
+
+19.3 Trial
+----------
+
+Before any change, the design was synthesized and placed with the 117.5 MHz
+grade's flow at 7.234 ns (record grade-1). Setup failed at placement only on
+the SRAM reads into the accumulators, by 0.38 ns with ideal clocks. After the
+tree, with the SRAM branch at its 0.50 ns aim, the same reads missed by
+0.003 ns on 14 endpoints, and every other group had at least 0.11 ns. The
+trial therefore called for no change to the RTL. The grade closes by its
+own settings of the flow (``flow/grade_138.mk``):
+
+- The SRAM branch is aimed at 0.80 ns in place of 0.50 ns.
+- Repair after the tree aims at 0.10 ns of setup, and power recovery stops
+  at 0.20 ns in place of 0.80 ns. The routed repair keeps 0.05 ns and its
+  recovery stops at 0.20 ns.
+
+19.4 Power targets
+------------------
+
+The sustained target of 48.0 mW is the 117.5 MHz target of 45.4 mW with
+three allowances. The clock trees and the registers without a clock gate
+switch on every cycle, and the grade runs 17.6% more cycles in the same
+time, which adds about 0.26 mW. Sizing for the shorter period adds about 5%
+to the 25.9 mW of logic, about 1.3 mW, while the 19.5 mW of SRAM access does
+not change. One gated 144-bit pipeline stage, about 1.05 mW at 7.3 uW per
+gated register, is allowed for a repipelined butterfly, which the trial
+showed is not needed. The idle target of 2.84 mW scales only the 77% of the
+117.5 MHz grade's 2.5 mW that ``clk`` drives, by 138.24 / 117.5. Leakage, the
+``hclk`` domain and the sample writer, whose beats are fixed in time, stay as
+they are.

@@ -188,7 +188,8 @@ equiv: $(GPLACE_STAMP)
 	$(call equivalence,$(FLOW_OUT)/equiv,$(abspath $(RTL_FILES)),$(RESULTS)/3_3_equiv.v,$(FLOW_OUT)/synth/stages)
 
 early: $(PLACE_STAMP)
-	signoff run signoff/nettle_pse.toml --early $(RESULTS)/3_place.def --out build/signoff-early -j $(FLOW_CORES)
+	signoff run signoff/nettle_pse$(GRADE_SUFFIX).toml --early $(RESULTS)/3_place.def \
+	    --out build/signoff-early$(if $(GRADE),-$(GRADE)) -j $(FLOW_CORES)
 
 # The placed design against the floorplan and scan targets. FLOORPLAN_TARGETS
 # replaces targets by name and value, for trials with other settings.

@@ -122,13 +122,26 @@ isolation-check:
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# The 138.24 MHz grade's flow runs as far as the 117.5 MHz grade's, beside
+# it, with its early sign-off and floorplan check, and its status is read at
+# the end.
+.PHONY: ci-grade
 ci: cases-current
-	signoff run signoff/nettle_pse.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES)
+	mkdir -p build
+	{ $(MAKE) --no-print-directory ci-grade GRADE=138 > build/ci-138.log 2>&1; echo $$? > build/ci-138.status; } & \
+	{ signoff run signoff/nettle_pse.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(SIGNOFF_CORES) \
+	      && $(MAKE) --no-print-directory ci-flow \
+	      && $(MAKE) --no-print-directory equiv \
+	      && $(MAKE) --no-print-directory early \
+	      && $(MAKE) --no-print-directory check-floorplan \
+	      && $(MAKE) --no-print-directory port-check; echo $$? > build/ci-main.status; }; wait
+	grep -E "^(Check|FAIL|PASS|SIGNOFF)" build/ci-138.log
+	exit $$(( $$(cat build/ci-main.status) | $$(cat build/ci-138.status) ))
+
+ci-grade:
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory port-check
 
 # -----------------------------------------------------------------------------
 # Proofs of the start crossing
