@@ -6,8 +6,10 @@ VIEWS_THREADS ?= 4
 
 include tools/views_tools.mk
 
-VIEWS_DIR     ?= build/views
-VIEWS_SIGNOFF ?= build/signoff
+# Each grade's views lie in a folder of their own and take their power from
+# that grade's sign-off run.
+VIEWS_DIR     ?= build/views$(if $(GRADE),-$(GRADE))
+VIEWS_SIGNOFF ?= build/signoff$(if $(GRADE),-$(GRADE))
 VIEWS_SDC_DIR ?= constraints
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_DB       = $(RESULTS)/6_final.odb
@@ -49,22 +51,28 @@ VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF), \
                  flow/views.mk flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl \
                  flow/check_abstract.tcl flow/check_view_timing.tcl flow/check_view_netlist.tcl tools/views_tools.mk \
                  scripts/lef_antenna.py scripts/views_power.py scripts/liberty_power.py scripts/views_check_signoff.py \
-                 $(VIEWS_SDC_DIR)/func.sdc $(VIEWS_SDC_DIR)/shift.sdc $(VIEWS_SDC_DIR)/common.sdc)
+                 $(VIEWS_SDC_DIR)/func.sdc $(VIEWS_SDC_DIR)/shift.sdc $(VIEWS_SDC_DIR)/common.sdc $(SDC_FILE))
 VIEWS_STAMP := $(VIEWS_DIR)/stamp.$(VIEWS_KEY)
 
 # -----------------------------------------------------------------------------
 # Sessions
 # -----------------------------------------------------------------------------
 
+# The functional mode of the 138.24 MHz grade sets its period and sources
+# func.sdc. Its head, the lines before that source, goes ahead of func.sdc.
+VIEW_GRADE_SDC  = $(if $(GRADE),$(SDC_FILE))
+view_mode_sdc   = $(if $(and $(filter func,$(1)),$(VIEW_GRADE_SDC)),$(VIEW_GRADE_SDC),$(VIEWS_SDC_DIR)/$(1).sdc)
+view_grade_head = $(if $(and $(filter func,$(1)),$(VIEW_GRADE_SDC)),grep -v '^source constraints/func.sdc' $(VIEW_GRADE_SDC);,)
+
 # $(call view_sdc,MODE): constraints of one mode with the tree built.
-view_sdc = VIEW_MODE_SDC=$(VIEWS_SDC_DIR)/$(1).sdc VIEW_SDC=$(VIEWS_DIR)/nettle_pse_$(1).sdc VIEW_DB=$(VIEWS_DB) \
+view_sdc = VIEW_MODE_SDC=$(call view_mode_sdc,$(1)) VIEW_SDC=$(VIEWS_DIR)/nettle_pse_$(1).sdc VIEW_DB=$(VIEWS_DB) \
     $(call views_session,flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_$(1).log)
 
 # $(call model_sdc,MODE): the mode's constraints without driving cells, because
 # a model would count the clock port's driver into every arc.
 define model_sdc
-	sed 's|^source $(VIEWS_SDC_DIR)/common.sdc|source $(VIEWS_LOGS)/common_model.sdc|' $(VIEWS_SDC_DIR)/$(1).sdc \
-	    > $(VIEWS_LOGS)/$(1)_model.sdc
+	{ $(call view_grade_head,$(1)) sed 's|^source $(VIEWS_SDC_DIR)/common.sdc|source $(VIEWS_LOGS)/common_model.sdc|' \
+	    $(VIEWS_SDC_DIR)/$(1).sdc; } > $(VIEWS_LOGS)/$(1)_model.sdc
 	grep -q '^source $(VIEWS_LOGS)/common_model.sdc' $(VIEWS_LOGS)/$(1)_model.sdc
 	! grep -n set_driving_cell $(VIEWS_LOGS)/$(1)_model.sdc $(VIEWS_LOGS)/common_model.sdc
 endef
@@ -195,3 +203,14 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
 	    | tee $(VIEWS_LOGS)/checks.txt
 	test "$$(cat $(VIEWS_LOGS)/check_signoff.status)" = 0 || { cat $(VIEWS_LOGS)/check_signoff.log; exit 1; }
 	touch $@
+
+# -----------------------------------------------------------------------------
+# Pin blocks of both grades
+# -----------------------------------------------------------------------------
+
+# The strip takes either grade only if both LEFs have the same pins, each with
+# the same direction, layers and shapes. Antenna figures follow each grade's
+# wiring and are not compared.
+.PHONY: views-pins
+views-pins:
+	$(PYTHON) scripts/compare_lef_pins.py build/views/nettle_pse.lef build/views-138/nettle_pse.lef
