@@ -632,3 +632,76 @@ below were all fixed before the change was drawn.
      - Interface sections 4.2, 5 and 6 and integration section 5 state the
        window and the new minimum.
      - Documents of release 1.4.
+
+7 Findings on the speed grade of release 1.5
+============================================
+
+7.1 Work order
+--------------
+
+The order for a 138.24 MHz grade built from the same sources as the
+117.5 MHz grade (specification, section 19) was reviewed against the
+statement of work, release 1.4's specification, records, pin and macro
+scripts, sign-off configurations, testbench and the kit's SRAM Liberty
+before it was issued. Its four findings are listed below with the run or
+test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-42
+     - The testbench that the sign-off compares was still release 1.3's, so
+       folding release 1.4's patched bench into ``tb/`` fails the lock check,
+       and keeping the old bench drops the sweep that caught two faulty
+       versions of the 1.4 change. Applying release 1.4's constraint patch
+       as it was makes the modes source the patched copy's ``common.sdc``,
+       which the fold no longer builds.
+     - high
+     - The compared bench is release 1.4's patched bench. The ``active``
+       crossing's lines are folded into ``constraints/common.sdc`` under
+       RTL names, with its crossing entry, and the fold landed on its own.
+     - CI on a clean checkout of the fold (commit 0780f73, 823 s); the lock
+       check; the early sign-off; synthesis reports no missed
+       synchronous path.
+   * - DR-43
+     - One RTL serves both grades, and the 117.5 MHz grade has 1.38 mW of
+       sustained headroom. A gated 144-bit butterfly stage costs about
+       1.05 mW and a 188-bit stage inside the multipliers about 1.37 mW at
+       7.3 uW per gated register, so two stages would put that grade at
+       46.1 to 46.7 mW, over its 45.4 mW target.
+     - high
+     - Each RTL change states its registers and mW at 117.5 MHz before it
+       is made, and the grade's own synthesis, sizing and placement come
+       first. The trial called for no RTL change (specification, section
+       19.3), so no register is added.
+     - Both grades' sign-off power goals (release 1.5).
+   * - DR-44
+     - ``flow/pins.tcl`` took the pin regions from macro edges, so a macro
+       move in one grade moves every south pin and the strip takes one
+       grade only. The placer also reordered the sample pins on a rebuild
+       of the same macros. The pin table held one grade's timing.
+     - medium
+     - Every signal pin is placed at its centre from ``flow/pins.csv``,
+       written from release 1.4's final layout, in both grades. The pin
+       table gives each grade's timing.
+     - CI's floorplan check on both grades; ``make views-pins`` compares
+       the two grades' LEF pin blocks.
+   * - DR-45
+     - The sizing allowance was taken on all 45.4 mW, though 19.5 mW is SRAM
+       access that sizing does not touch, and the idle target scaled
+       leakage, the ``hclk`` domain and the beat-timed sample writer with the
+       clock. A power goal of the idle figure in the grade's main
+       configuration would be judged against its sustained power, and the
+       own idle check fixed 2.5 mW and its fault text.
+     - medium
+     - The sustained target is 48.0 mW and the idle target 2.84 mW, derived
+       in section 19.4. The grade's own idle configuration measures idle
+       power, and the own idle check takes the grade's limit and fault text.
+     - The grade's sign-off goals; the own idle-power check and its fault
+       on the grade's layout.

@@ -18,7 +18,8 @@ transforms, so one segment of 1,024 samples yields 512 valid lags.
 
 The block is one flat hard macro, ``nettle_pse``, on IHP SG13G2. The compute
 clock ``clk`` runs at 117.5 MHz and carries the whole datapath, the sample
-input and the peak report. The fabric clock ``hclk`` runs at 50 MHz and
+input and the peak report. A second speed grade of the same RTL runs ``clk``
+at 138.24 MHz (section 19), with the same outline and pins. The fabric clock ``hclk`` runs at 50 MHz and
 carries the AHB-Lite register file and the done interrupt. The chip places
 four copies of the macro, one for each sector-carrier, in a strip between the
 antenna sample distributor (north) and the rake finger allocator (south).
@@ -105,7 +106,8 @@ Clock     Period    Uncertainty  Source           Loads
 ``hclk``  20 ns     0.60 / 0.05  south-east pin   register file, ``irq_done``
 ========= ========= ============ ================ ============================
 
-The uncertainties are setup and hold. The clocks are asynchronous. Every path
+The ``clk`` period is 7.234 ns in the 138.24 MHz grade (section 19). The
+uncertainties are setup and hold. The clocks are asynchronous. Every path
 between them goes through a crossing of section 10 and is bounded by a
 maximum delay of one ``clk`` period.
 
@@ -821,7 +823,11 @@ query and compute these positions from the core size.
 
 The sample port is on the north edge, over the channel west of ``u_bank0``.
 The peak report, the AHB-Lite port, the interrupt, the clocks, the resets and
-the test ports are on the south edge, in the east channel.
+the test ports are on the south edge, in the east channel. Every signal pin
+is a Metal2 shape of 0.20 x 0.72 um at the die edge, placed at its centre
+from ``flow/pins.csv``. The table was written from release 1.4's final layout
+(``scripts/pin_positions.py``), so both grades and every rebuild have the
+same pins whatever the placement does. The integration notes list the pins.
 
 11.5 Spare cells
 ----------------
@@ -1015,7 +1021,9 @@ setup-critical (clock-to-Q of 5.3 ns for the 256-word macros and 6.4 to
 6.7 ns for the 512-word macros at the slow corner) and their inputs need 0.94
 ns of hold on the address and 1.07 ns on data and bit mask at the slow corner
 (0.41 ns at the fast corner). The planned advance is 0.3 to 0.8 ns at the slow
-corner, set from the placed timing. Capture registers of SRAM outputs sit at
+corner, set from the placed timing, and 0.1 to 0.5 ns at the fast corner,
+where the same branch gives about 0.2 ns. Section 19.2 gives the windows of
+the 138.24 MHz grade. Capture registers of SRAM outputs sit at
 the macro pins with no logic in between.
 
 The advance is measured on the mean register arrival without derates. The
@@ -1057,8 +1065,7 @@ Every flop is a scan flop. There are eight chains: chains 0 to 6 on ``clk``
 of about 720 flops each, and chain 7 on ``hclk``. No chain mixes clocks, so no
 lockup latches are needed, and no chain ends on a synchronizer's first stage.
 Flops are swapped after the floorplan and stitched by location after global
-placement. The spare flops of section 11.5 come later and are in no chain,
-except the three that the change of section 18 brings into use.
+placement. The spare flops of section 11.5 come later and are in no chain.
 ``scan_en`` gets a buffer tree. The scan ports stand in the RTL,
 with ``scan_out`` tied low until stitching.
 
@@ -1414,26 +1421,26 @@ of about 1.5 mW, because the repair buffers on the isolated nets stopped
 switching as well. Power recovery recovered nothing, and the leaf floor was
 not reached (section 17.7).
 
-18 Metal-only change of release 1.4
-===================================
+18 Search level of release 1.4
+==============================
 
 18.1 Scope
 ----------
 
-Release 1.4 is release 1.3 (commit 8f74629) with the BUSY level of section
-10.2 added, made as a metal-only change on the spare cells of section 11.5.
-Release 1.3's RTL, constraints and flow stay as they are, so that the same
-checkout rebuilds its database. The change is held in patches in ``eco/``
-that the build applies to a copy, and a scripted stage rewires spare cells
-on a saved copy of release 1.3's final database. No cell is added, removed,
-resized or moved, and the base layers keep every shape. No port, register
-field or reset value changes.
+Release 1.4 added the BUSY level ``active`` of section 10.2 to release 1.3
+(commit 8f74629) as a metal-only change on the spare cells of section 11.5.
+It is commit 883f16c, with its views from commit aa33e06. That checkout holds
+the patches, the spare map and the scripted stage that rewires the spares on
+a saved copy of release 1.3's final database, and ``make signoff`` there
+rebuilds both layouts. Record release-1.4 gives its figures. From release 1.5
+the same logic is part of the RTL, and the flow places and routes it as the
+rest, so no spare is in use. No port, register field or reset value changed.
 
-The patched netlist adds three registers and changes the next-state
-functions of ``start_req`` and ``run_state``. In gates:
+The change added three registers and changed the next-state functions of
+``start_req`` and ``run_state``. In gates:
 
 ======================== ======================================================
-Patched logic            Gates
+Logic                    Gates
 ======================== ======================================================
 ``active``               ``start_seen | run``, one flop
 ``u_sync_active``        two flops, no reset
@@ -1441,164 +1448,6 @@ Patched logic            Gates
 ``run_state`` next state release 1.3's next state ``| run_state & active_fabric``
 refusal taken            ``refused_fabric & active_fabric`` in place of ``refused_fabric``
 ======================== ======================================================
-
-The OR of BUSY and the AND-NOT of DONE already exist as gates whose
-``run_fabric`` input moves to ``search_seen``. The new next state of
-``run_state`` keeps release 1.3's gates and adds the new term after them.
-The refusal is taken only with ``active_fabric`` (section 10.4), so the gate
-``_63383_``, the NOR of ``run_fabric`` and ``refused_fabric`` that feeds
-``start_req`` and ``run_state``, is replaced by a spare AOI gate of
-``run_fabric`` and ``refused_fabric & active_fabric``. ``_63383_`` is left
-without a load, its wire is removed, and it stays in place with its inputs
-on their nets, so that none floats.
-
-18.2 Spare map
---------------
-
-Each new gate and flop takes a spare of the clusters around ``cfg_cdc``
-(clusters 10, 11, 12 and 23). The map is kept in ``eco/spare_map.toml`` and
-is the stage's input.
-
-=================== =============================== ======================================================
-Spare               Becomes                         Connections
-=================== =============================== ======================================================
-``spare_23_nor2``   ``~(start_seen | run)``         ``u_sync_start`` stage 2 and ``run``
-``spare_23_inv``    ``active``'s D                  ``spare_23_nor2``
-``spare_10_buf``    clock of ``active``             from the ``clk`` net of ``cfg_cdc``'s leaf buffers
-``spare_10_flop``   ``active``                      reset pin on a tie-high cell
-``spare_11_flop``   ``u_sync_active`` stage 1       ``hclk`` leaf 2, reset pin on a tie-high cell
-``spare_12_flop``   ``u_sync_active`` stage 2       ``hclk`` leaf 4, reset pin on a tie-high cell
-``spare_10_nor2``   ``~search_seen``                ``run_fabric`` and ``active_fabric``
-``spare_10_inv``    ``search_seen``                 into the BUSY and DONE gates
-``spare_10_a21oi``  neither run nor a refusal       ``refused_fabric``, ``active_fabric``, ``run_fabric``
-``spare_11_a21oi``  ``~run_state`` next state       ``run_state``, ``active_fabric``, old next state
-``spare_11_inv``    ``run_state`` next state        into ``run_state``'s D
-=================== =============================== ======================================================
-
-Every spare pin lies within the reach of 440 um of another pin of its net
-(section 11.5), 282 um at most, which the stage checks. ``active`` and the
-synchronizer flops have no reset, so their reset pins join the nets of
-existing ``sg13g2_tiehi`` cells nearby, because the clusters hold tie-low
-cells only.
-
-18.3 Clock connections
-----------------------
-
-A new flop joins a clock leaf of fewer than eight sinks that drives flops
-only, and the leaf's slew with the new branch and pin must stay under the
-0.150 ns limit at the slow corner. The synchronizer stages join the ``hclk``
-leaves ``clknet_leaf_2_hclk`` (two flops, branch of 11 um) and
-``clknet_leaf_4_hclk`` (six flops, among them the fabric reset's
-synchronizer, 131 um). No ``clk`` leaf of fewer than eight flops lies within
-reach of ``cfg_cdc``, so ``active`` is clocked through the ``sg13g2_buf_1``
-of its own cluster. The buffer takes the clock from ``clknet_9_5__f_clk``,
-which drives the leaf buffers of ``cfg_cdc``'s own registers, 95 um away, so
-that ``active`` is clocked one buffer after that net, like its neighbours. A
-first trial took the clock from the net of two clock gates instead. That
-clocked ``active`` 0.58 ns ahead of the other registers and raised the
-``clk`` register skew from 0.202 to 0.668 ns, and a branch of 183 um to the
-leaf-buffer net from cluster 23 broke the slew limit (0.180 ns). The slew of
-each net, recomputed on the extracted layouts of release 1.3 and of the
-change, is listed below (make eco-leaf-slew).
-
-======================= ============== ============== ==========
-Net                     Release 1.3    Release 1.4    Limit
-======================= ============== ============== ==========
-``clknet_9_5__f_clk``   0.079 ns       0.128 ns       0.150 ns
-``clknet_leaf_2_hclk``  0.044 ns       0.047 ns       0.150 ns
-``clknet_leaf_4_hclk``  0.041 ns       0.061 ns       0.150 ns
-``eco_active_clk``      (new)          0.052 ns       0.150 ns
-======================= ============== ============== ==========
-
-``active``'s clock arrives at 2.106 ns at the slow corner, within the spread
-of the ``clk`` registers (skew 0.202 ns, as in release 1.3).
-
-18.4 Scan
----------
-
-Each new flop enters a chain of its own clock. ``active`` sits in chain 1
-between two sequencer flops (``u_seg_sched.transform_timer[6]`` and
-``[4]``). The synchronizer stages sit in chain 7, the ``hclk`` chain, one
-after the other between ``u_ahb_regs.cfg_tag[4]`` and
-``u_ahb_regs.data_word[1]``, so that stage 1 feeds only stage 2 and no chain
-ends on it. Chain 1 grows to 630 flops and chain 7 to 100. The other 36
-spare flops stay out of the chains.
-
-18.5 Synchronizer spacing
--------------------------
-
-Spare flops stand one per cluster, so the two stages of ``u_sync_active``
-are 235 um apart. The wire adds 3 ps of RC delay and its capacitance adds
-about 0.1 ns to stage 1's clock-to-output at the slow corner. Stage 2 sees
-the data 0.511 ns after stage 1's clock edge, against 0.407 ns for the
-adjacent stages of ``u_sync_run``, which leaves 18.49 ns of the 20 ns period
-for stage 1 to resolve, against 18.61 ns. The wire takes about 0.6% of the
-resolution time.
-
-18.6 Stage
-----------
-
-The stage (make eco-metal, eco/metal.mk) runs on a saved copy of release
-1.3's final database:
-
-1. The map's connections are applied to the final DEF. Every spare pin
-   leaves its tie net, and the moved pins leave their nets.
-2. Nets that are new or lose a pin are routed whole. Their old wire must lie
-   on Metal1 to Metal3, which the stage checks. Nets whose wires cover a
-   spare pin that must be reached are routed whole too, on the same
-   condition.
-3. Nets that only gain a pin keep their wire, including the clock nets and
-   the nets on which a new gate takes its inputs. Each gets a branch from the
-   new pin to the nearest of its old pins that can be reached.
-4. The router draws them in scratch sessions from the DEF, in which every
-   other net's wire is held as special wiring, limited to Metal2 and Metal3
-   with Via1 and Via2. The first session draws everything at once, with each
-   branch's own net opened within 0.8 um of the pin that the branch starts
-   from, so that every pin finds access. The nets routed whole are then
-   drawn again with every old wire held whole. Each branch follows alone: it
-   ends on the Metal2 pad of its net's old via on that pin, which the
-   session holds as a pin of the branch, and every other shape of the net
-   stays held. The branch therefore overlaps its own net or keeps the full
-   spacing from it, and no route keeps room that an old wire needs. Where
-   the router finds no access to the pad, the next nearest old pin is tried.
-5. Any marker of the router on a net that its session draws stops the stage,
-   except a short of a branch with its own net's held wire, which is one net
-   in the change's DEF. The last route of each net and branch is spliced
-   into the DEF. An old segment that a branch meets between its ends is
-   split there, with its shape unchanged, so that the extracted wire holds
-   the junction.
-6. The database is rebuilt from the DEF, extracted, and streamed to GDS.
-
-No repair runs, because none may add a cell. Setup and hold of the changed
-paths are closed by the choice of spares and leaves. The one dead gate,
-``_63383_``, keeps its inputs on their nets.
-
-18.7 Masks and targets
-----------------------
-
-The change draws Metal1 (the landing of Via1), Via1, Metal2, Via2 and
-Metal3. Every mask from Via3 up, including Metal4, Metal5, the power grid and
-TopMetal1, and every base layer keep their shapes. The sign-off
-configuration of the change holds these as a frozen table against release
-1.3's final DEF. Its targets are listed below.
-
-========================== ================================================
-Figure                     Target
-========================== ================================================
-Cells added                0
-Cells removed              0
-Cells resized              0
-Cells moved                0
-Nets rerouted              at most 49, the first trial's 39 and ten more
-Setup slack, slow          at least +0.900 ns, release 1.3's less 0.02 ns
-Hold slack, fast           at least +0.114 ns, release 1.3's less 0.02 ns
-========================== ================================================
-
-The constraints and the crossing list find the crossing's ends by their RTL
-names, which the mapped spares do not have, so the change's configuration
-adds its own lines for ``spare_10_flop`` into ``spare_11_flop``
-(``eco/spare_crossing.sdc``) and its own crossing entry. The patched copy
-that continuous integration synthesizes keeps the RTL names.
 
 19 Speed grade of 138.24 MHz
 ============================
