@@ -705,3 +705,152 @@ test that covers each.
        power, and the own idle check takes the grade's limit and fault text.
      - The grade's sign-off goals; the own idle-power check and its fault
        on the grade's layout.
+
+7.2 Review of the plan
+----------------------
+
+The plan of the grade (specification, section 19, with the flow settings
+and constraints it names and the trial of record grade-1) was reviewed by a
+reviewer with no part in it, given the statement of work and the plan only.
+The reviewer timed the trial's routed database in OpenSTA at both corners
+and worked the cases below from it and from the group reports. Its thirteen
+findings are listed with the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-46
+     - The grade's setup target of 0 ns keeps none of the margin that the
+       117.5 MHz grade holds for the top's metal fill and for the top's
+       clock insertion at the ports (specification, section 17.2). The
+       trial ended at +0.075 ns.
+     - high
+     - The grade's configuration holds a closure goal of +0.2 ns at the
+       slow corner beside the order's target. Wire capacitance raised by
+       10% everywhere takes 0.115 ns from the grade's worst path
+       (``make fill-report``). The integration notes give each grade's
+       port slack, which bounds the top's clock offset at the ports.
+     - Goal ``setup_slack_ns`` of the grade's sign-off; ``make
+       fill-report`` and ``make port-report`` on both grades.
+   * - DR-47
+     - The fast advance is 0.35 to 0.40 of the slow one, so a slow advance
+       at the window's floor of 0.6 ns gives 0.19 to 0.24 ns at the fast
+       corner, under its floor of 0.25 ns, and the fast ceiling of 0.6 ns
+       never binds. With the SRAM input hold of 0.165 ns at a fast advance
+       of 0.33 to 0.36 ns, the +0.1 ns hold target needs about 0.28 ns.
+     - medium
+     - The windows are 0.7 to 1.1 ns at the slow corner and 0.28 to 0.5 ns
+       at the fast corner, each derived from the other by that ratio, with
+       the fast floor from the hold target.
+     - Own clock-tree check at both corners on the grade's layout.
+   * - DR-48
+     - The repair margins (0.10 ns after the tree, 0.05 ns on the routed
+       database) were smaller than the drops recorded beside them (up to
+       0.12 and 0.10 ns at sign-off). From the tree to the route the trial
+       lost 0.145 ns on the read crossbar and 0.104 ns on the product.
+     - medium
+     - Repair after the tree aims at 0.15 ns and the routed database gets a
+       setup repair to 0.12 ns, which the routed stage did not run before.
+     - Tree, routed and sign-off slack of each group in the release record.
+   * - DR-49
+     - The share of the port budgets inside the block (3.57 and 3.17 ns)
+       was not counted at the real capture pins, and "no logic between" was
+       wrong for two controls: ``smp_tvalid`` runs through nine gates into
+       the sample writer's slot flop, and ``pk_tready`` ends on the report
+       list's clock gate, whose clock arrives 0.77 ns before the register
+       mean. The trial left 3.01 and 2.07 ns of room on them.
+     - medium
+     - Specification sections 15.1 and 19.2 give the share and the worst
+       path of each port group with its end (``make port-report``), and the
+       integration notes give it for each grade.
+     - ``make port-report`` on both grades' final layouts.
+   * - DR-50
+     - In the trial's routed database one clock pin reads 0.1556 ns at the
+       slow corner, over the 0.150 ns limit, on a branch of the butterfly's
+       output gate, and the timer's slew report did not list it.
+     - medium
+     - The own clock-slew check reads every pin of both trees at each corner
+       and mode and fails ``make signoff`` where one is over. It runs on
+       both grades' layouts. The trial was not a sign-off layout.
+     - Own clock-slew check with its planted fault, on both grades.
+   * - DR-51
+     - Both grades hand off under one cell name and one set of file names,
+       so a library holding both cannot tell them apart, and the top gets no
+       figures of its own for each grade.
+     - medium
+     - Both grades stay the cell ``nettle_pse``, so that the top's netlist
+       and floorplan take either. Each grade's views lie in a folder of their
+       own with a file naming the grade, its period and its commit, and the
+       integration notes give each grade's figures.
+     - The views of both grades; ``make views-pins``.
+   * - DR-52
+     - The grade's throughput and power figures were copied from the
+       117.5 MHz grade rather than from a run at 7.234 ns.
+     - medium
+     - The grade's design file runs the bench at 7.234 ns, so its workload,
+       power windows and activity are the grade's own, and the figures
+       quoted for it come from its sign-off.
+     - The grade's sign-off bench, power and ir checks.
+   * - DR-53
+     - The power targets are not derived on one basis: the clock share of
+       0.26 mW scales the measured idle power, the idle target scales the
+       target, and 1.05 mW is kept for a stage that is not needed. On one
+       basis the target would be about 47.0 mW.
+     - low
+     - The target of 48.0 mW is the work order's and is kept. The measured
+       figure is compared with the stricter 47.0 mW as well.
+     - The grade's sign-off power goal.
+   * - DR-54
+     - Decoupling and grid were sized for 8.51 ns cycles with the passes
+       filling 81.7% of them. At 138.24 MHz they fill 6,400 of 9,216 cycles
+       (69.4%), so a cycle of a pass draws about 68 mW at the target, 410 pC,
+       and the droop on 3,500 pF rises from 111 to 117 mV against 120 mV.
+     - low
+     - Section 19.5 sizes the decoupling from the grade's measured power,
+       and the integration notes give the in-pass current of each grade.
+     - The grade's sign-off power, idle and drop figures.
+   * - DR-55
+     - The synchronizer resolution time was overstated: counted with the
+       uncertainty, the stage's clock-to-output and setup, as section 10
+       counts it, it is about 6.2 ns at 7.234 ns, not 6.7 ns.
+     - low
+     - Section 19.2 gives both grades' figures by one method, from the
+       timer's stage-to-stage paths.
+     - Timing of the ``u_sync_*`` stage paths on both layouts.
+   * - DR-56
+     - The butterfly's latency was counted as 11 cycles in one place and
+       as edges 0 to 10 in another.
+     - low
+     - Section 19.2 follows section 7.1: read at edge 0, write at edge 10,
+       a pass ending 11 cycles after its last read issue.
+     - Document.
+   * - DR-57
+     - With ideal clocks at placement the SRAM reads fail by a fixed
+       0.38 ns that only the tree's branch can give, and placement repair
+       works on them.
+     - low
+     - None. The reads close after the tree in both grades, and the placed
+       group report is read with that in mind.
+     - Group reports of record grade-1.
+   * - DR-58
+     - ``func.sdc`` reads ``grade_clk_period`` and never unsets it, so a
+       session that read ``func_138.sdc`` and then ``func.sdc`` would time
+       the 117.5 MHz grade at 7.234 ns.
+     - low
+     - ``func.sdc`` unsets the variable once it has taken the period.
+     - Both files read in one timer session give 7.234 ns and then 8.510 ns.
+
+Checked and found sound in the same review: the segment of 9,216 cycles and
+the schedule's 7,518 cycles at most; the SRAM Liberty figures of section 19.2;
+the advance's bounds from the SRAM paths (0.44 to 0.49 ns needed for the
+coherent memories, 3.27 to 3.47 ns allowed at the slow corner, 1.75 ns at the
+fast corner); no exception on the crossbars, the butterfly or the banks;
+pulse widths against the 3.617 ns half period; the crossings' bound and the
+reset window at a clock ratio of 2.76; the fast hold of 0.160 ns on the
+trial; and the arithmetic of both power targets.

@@ -1091,10 +1091,12 @@ Ports         Clock      Input delay   Output delay Load        Driver
 
 Outputs come from flops, except ``hrdata``, ``hreadyout`` and ``hresp``, which
 come from the registered address phase through the read mux and keep 9.4 ns of
-the 20 ns period. Data inputs go straight into flops. ``pk_tready`` drives the
-load enable of the report register and keeps 4.45 ns, and the AHB controls
-(``hsel``, ``htrans``, ``hready``) drive the address-phase registers' enables
-and keep 9.4 ns.
+the 20 ns period. Data inputs go straight into flops. ``smp_tvalid`` enables
+the sample writer's clock gate and counts its beats. ``pk_tready`` drives the
+load enable of the report register and the report list's clock gate, and
+keeps 4.45 ns less that gate's early clock, and the AHB controls (``hsel``,
+``htrans``, ``hready``) drive the address-phase registers' enables and keep
+9.4 ns. Section 19.2 lists the worst path of each group.
 
 15.2 Timing exceptions
 ----------------------
@@ -1514,18 +1516,34 @@ exception (section 7.1). At 7.234 ns the read crossbar keeps 2.1 ns and the
 write crossbar 1.6 ns on the grade's routed layout, so neither needs a
 change.
 
-The butterfly pipeline of section 7.1 is unchanged. Its latency from bank
-read to write-back stays at 11 cycles against the architecture's bound of 12,
-and a transform stays at 5 x (256 + 11) = 1,335 cycles against 1,350. The
-butterfly's paths are the grade's worst register paths and keep 0.44 ns on
-its routed layout.
+The butterfly pipeline of section 7.1 is unchanged: a read issued at edge 0
+is written back at edge 10, inside the architecture's bound of 12, and a
+pass ends 11 cycles after its last read issue, so a transform stays at
+5 x (256 + 11) = 1,335 cycles against 1,350. The butterfly's paths are the
+grade's worst register paths and keep 0.44 ns on its routed layout.
 
 The port budgets of section 15.1 are held in time. At 7.234 ns the sample
-inputs leave 7.234 - 0.26 - 3.4 = 3.57 ns inside the block, and the peak
-report's outputs and ``pk_tready`` leave 3.17 ns, against 4.85 and 4.45 ns
-at 117.5 MHz. The registers at those pins take their data with no logic
-between, except ``pk_tready``'s load enable. The AHB-Lite budgets belong to
-``hclk`` and do not change.
+inputs leave a share of 7.234 - 0.26 - 3.4 = 3.57 ns inside the block, and
+the peak report's outputs and ``pk_tready`` leave 3.17 ns, against 4.85 and
+4.45 ns at 117.5 MHz. The share is counted from the mean register arrival
+and holds the capture clock's offset from that mean and the capturing cell's
+setup. The sample data and the report's outputs have no logic between pin and
+flop. ``smp_tvalid`` and ``pk_tready`` are controls: ``smp_tvalid`` enables
+the sample writer's clock gate and counts its beats, and ``pk_tready`` enables
+the report list's clock gate, whose clock arrives about 0.8 ns before the
+register mean. They bind. The worst path of each group on the grade's
+routed layout is listed below (``make port-report``).
+
+============== ======= ======= ======= ==================================
+Ports          Share   Used    Slack   Worst end
+============== ======= ======= ======= ==================================
+``smp_tdata``  3.574   1.569   2.005   sample stage flop
+``smp_tvalid`` 3.574   3.101   0.473   sample writer's slot flop
+``pk_tready``  3.174   2.247   0.927   report list's clock gate enable
+``pk_*`` out   3.174   2.362   0.812   ``pk_tdata[10]``
+============== ======= ======= ======= ==================================
+
+The AHB-Lite budgets belong to ``hclk`` and do not change.
 
 A synchronizer into ``clk`` leaves its first stage one period less the second
 stage's setup and the first stage's clock-to-output to resolve, about 6.7 ns

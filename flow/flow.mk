@@ -76,7 +76,7 @@ routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NA
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco gds place-report cts-report final-report ci-flow equiv early check-floorplan
+.PHONY: synth floorplan place cts grt route eco gds place-report cts-report final-report port-report fill-report ci-flow equiv early check-floorplan
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -169,6 +169,24 @@ final-report: $(FINAL_STAMP)
 	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_groups.log)
 	cat $(FLOW_OUT)/reports/6_final_groups.rpt
+
+# Slack by group with every wire capacitance raised by FILL_FACTOR, as an
+# estimate of what the top's metal fill takes from the block
+FILL_FACTOR ?= 1.10
+
+fill-report: $(FINAL_STAMP)
+	$(PYTHON) scripts/scale_spef.py $(RESULTS)/6_final.spef --factor $(FILL_FACTOR) --output $(FLOW_OUT)/reports/6_final_fill.spef
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_TREE=1 REPORT_SPEF=$(FLOW_OUT)/reports/6_final_fill.spef \
+	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_fill_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_fill_groups.log)
+	cat $(FLOW_OUT)/reports/6_final_fill_groups.rpt
+
+# Worst path of each port group on the final layout, against its budget
+port-report: $(FINAL_STAMP)
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_ports.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/report_ports.tcl,$(FLOW_OUT)/logs/6_final_ports.log)
+	cat $(FLOW_OUT)/reports/6_final_ports.rpt
 
 # -----------------------------------------------------------------------------
 # Checks
