@@ -64,11 +64,13 @@ export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_f
 # -----------------------------------------------------------------------------
 
 # Hold is repaired on extracted parasitics with a margin over the 0.1 ns that
-# sign-off must read at the fast corner, and setup keeps what routing left.
-# Sign-off read 0.03 ns less than the repair on the scan paths out of the
-# engine's clock, which arrives two gates late.
+# sign-off must read at the fast corner. Sign-off read 0.03 ns less than the
+# repair on the scan paths out of the engine's clock, which arrives two gates
+# late. Setup is repaired to 0.92 ns, because the rebuild of release 1.5 left
+# 0.864 ns after routing, which sign-off read as 0.773 ns against its goal of
+# 0.8 ns, on multiplier paths behind a chain of small buffers.
 ECO_HOLD_MARGIN  ?= 0.16
-ECO_SETUP_MARGIN ?= 0.00
+ECO_SETUP_MARGIN ?= 0.92
 
 # Recovery on the extracted database keeps this setup slack in the functional
 # mode. Sign-off read up to 0.10 ns less than the flow after such a recovery,

@@ -40,12 +40,13 @@ report_eco_slack before
 # Repair and legalization
 # -----------------------------------------------------------------------------
 
-# Power is recovered in the functional mode alone, because the shift mode's
-# slack would let it slow the functional paths. Hold repair then keeps the
-# recovery's margin.
+# Setup is repaired to its margin and power is recovered in the functional
+# mode alone, because the shift mode's slack would let recovery slow the
+# functional paths. Hold repair then keeps the larger of the two margins.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 global_route -start_incremental
 if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
     set setup_margin [expr {max($setup_margin, $::env(ECO_RECOVER_MARGIN))}]
 }

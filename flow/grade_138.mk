@@ -18,17 +18,20 @@ export SRAM_CLOCK_ADVANCE = 0.80
 # Timing repair after the tree and at global route
 # -----------------------------------------------------------------------------
 
-# Setup must be met, with no slack goal beyond it. Repair after the tree aims
-# 0.10 ns over it, and power recovery stops at 0.20 ns, since sign-off read up
-# to 0.12 ns less than the tree's estimate on the routed layout.
+# The grade closes to +0.2 ns at sign-off, the margin for the top's fill.
+# Repair after the tree aims at 0.15 ns over zero and power recovery stops at
+# 0.20 ns, since sign-off read up to 0.12 ns less than the tree's estimate.
 export RECOVER_SETUP_MARGIN = 0.20
-export SETUP_SLACK_MARGIN   = 0.10
+export SETUP_SLACK_MARGIN   = 0.15
 
 # -----------------------------------------------------------------------------
 # Routed-database repair
 # -----------------------------------------------------------------------------
 
 # Sign-off read up to 0.10 ns less than the flow after a recovery on the
-# extracted database.
-ECO_SETUP_MARGIN   = 0.05
-ECO_RECOVER_MARGIN = 0.20
+# extracted database, and 0.063 ns less hold at the SRAM data inputs at the
+# fast corner (0.097 ns against the flow's 0.160 ns in the first build), so
+# hold is repaired to 0.22 ns.
+ECO_SETUP_MARGIN   = 0.30
+ECO_RECOVER_MARGIN = 0.35
+ECO_HOLD_MARGIN    = 0.22

@@ -153,6 +153,12 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
 	$(call view_sdc,shift)
 	sed -i '/^set_driving_cell/s/ -library [^ ]*//' $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/nettle_pse_$(mode).sdc)
 
+# Both grades are the cell nettle_pse, so a file names the grade of the set.
+	{ echo "grade nettle_pse$(GRADE_SUFFIX)"; \
+	  grep -m1 'create_clock -name clk ' $(VIEWS_DIR)/nettle_pse_func.sdc | grep -o -- '-period [0-9.]*'; \
+	  echo "commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)"; } > $(VIEWS_DIR)/nettle_pse.grade
+	grep -q -- '-period' $(VIEWS_DIR)/nettle_pse.grade
+
 # Timing models, one session a mode and corner. With several corners in one
 # session the fast model can take the slow corner's clock-to-output, which
 # hides hold misses at the top.

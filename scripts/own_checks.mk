@@ -49,7 +49,7 @@ IDLE_FIGURE    = power_mw
 # register mean as corner, least and most in ns
 ifeq ($(GRADE),138)
 IDLE_LIMIT_MW       = 2.84
-SRAM_ADVANCE_WINDOW = slow 0.6 1.1 fast 0.25 0.6
+SRAM_ADVANCE_WINDOW = slow 0.7 1.1 fast 0.28 0.5
 else
 IDLE_LIMIT_MW       = 2.5
 SRAM_ADVANCE_WINDOW = slow 0.3 0.8 fast 0.1 0.5

@@ -21,10 +21,11 @@ to_ns   = "sustained_to_ns"
 figure = "power_mw"
 max = 48.0
 
-# Setup met in every mode
+# Setup met in every mode, with 0.2 ns kept for the top's metal fill, which
+# at 10% more wire capacitance takes about 0.12 ns from the worst path
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.0
+min = 0.2
 
 # Hold 0.1 ns over the 0.05 ns hold uncertainty
 [[goal]]
