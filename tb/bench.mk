@@ -144,7 +144,7 @@ PROOF_JOBS = 4
 .PHONY: proofs
 proofs:
 	rm -rf $(PROOF_DIR) && mkdir -p $(PROOF_DIR)
-	sed 's|^\.\./rtl/|$(abspath rtl)/|; s|^cfg_cdc_proof\.sv$$|$(abspath tb/cfg_cdc_proof.sv)|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(abspath tb/sync_2ff_formal.sv)|' \
+	sed 's|^\.\./rtl/|$(abspath rtl)/|; s|^cfg_cdc_proof\.sv$$|$(abspath tb/cfg_cdc_proof.sv)|; s|^butterfly_proof\.sv$$|$(abspath tb/butterfly_proof.sv)|; s|^ratio: sync_2ff_formal\.sv$$|ratio: $(abspath tb/sync_2ff_formal.sv)|' \
 	    tb/cfg_cdc_proof.sby > $(PROOF_DIR)/cfg_cdc_proof.sby
 	cd $(PROOF_DIR) && tasks="$$(sby --dumptasks cfg_cdc_proof.sby)"; \
 	    sby -j $(PROOF_JOBS) -f cfg_cdc_proof.sby $$tasks > sby.log 2>&1; status=0; \
