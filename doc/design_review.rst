@@ -756,7 +756,7 @@ findings are listed with the fix that followed.
        lost 0.145 ns on the read crossbar and 0.104 ns on the product.
      - medium
      - Repair after the tree aims at 0.15 ns and the routed database gets a
-       setup repair to 0.30 ns, which the routed stage did not run before.
+       setup repair to 0.36 ns, which the routed stage did not run before.
      - Tree, routed and sign-off slack of each group in the release record.
    * - DR-49
      - The share of the port budgets inside the block (3.57 and 3.17 ns)

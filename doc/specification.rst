@@ -1029,7 +1029,11 @@ the macro pins with no logic in between.
 The advance is measured on the mean register arrival without derates. The
 tree aims the branch at 0.50 ns, and routing adds up to 0.09 ns, so the
 routed advance lies near the middle of the window with about 0.2 ns to
-either end. A rebuild has moved it by up to 0.07 ns. The SRAM paths
+either end. The branch's own tree is shorter than the register tree, and
+where the branch comes too early, buffers ahead of its root take up the
+excess, about 0.1 ns each. Where it comes too late, because the register
+tree came out shallow, buffers ahead of the register tree's root make up the
+shortfall in the same steps. A rebuild has moved it by up to 0.07 ns. The SRAM paths
 themselves allow far more. Every setup and hold slack at an SRAM pin moves
 one for one with the advance, and on the routed layout they bound it at
 about 0 ns (the input hold, after repair) and about 4.9 ns (the output hold)
@@ -1506,10 +1510,13 @@ routed layout the reads of ``u_coh_lo`` and ``u_coh_hi`` bound the advance
 from below at 0.43 and 0.41 ns, and the SRAM inputs' setup bounds it from
 above at 3.47 ns. At the fast corner the inputs' hold after repair bounds it
 at 0.19 ns from below and the reads' hold at 1.76 ns from above. The tree
-aims the branch at 0.80 ns at the slow corner, which puts the routed advance
-at 0.89 to 0.93 ns at the slow corner and 0.33 to 0.36 ns at the fast one.
-The own clock-tree check holds it to 0.6 to 1.1 ns at the slow corner, 0.17
-ns over the reads' bound, and to 0.25 to 0.6 ns at the fast corner.
+aims the branch at 0.80 ns at the slow corner and lands within 0.10 ns of
+that aim, with buffers ahead of the branch or of the register tree's root
+(section 13). The fast advance is 0.35 to 0.40 of the slow one. The own
+clock-tree check holds it to 0.7 to 1.1 ns at the slow corner, 0.27 ns over
+the reads' bound, and to 0.28 to 0.5 ns at the fast corner, the same window
+by that ratio. The fast floor is also where the SRAM inputs keep the +0.1 ns
+hold target with the hold repair of the first layout.
 
 Each side of the permutation network stays exactly one cycle with no timing
 exception (section 7.1). At 7.234 ns the read crossbar keeps 2.1 ns and the
@@ -1570,9 +1577,20 @@ trial therefore called for no change to the RTL. The grade closes by its
 own settings of the flow (``flow/grade_138.mk``):
 
 - The SRAM branch is aimed at 0.80 ns in place of 0.50 ns.
-- Repair after the tree aims at 0.10 ns of setup, and power recovery stops
-  at 0.20 ns in place of 0.80 ns. The routed repair keeps 0.05 ns and its
-  recovery stops at 0.20 ns.
+- Repair after the tree aims at 0.15 ns of setup, and power recovery stops
+  at 0.20 ns in place of 0.80 ns.
+- The routed database is repaired to 0.36 ns of setup, the closure goal of
+  +0.2 ns at sign-off with the 0.10 ns that sign-off read below the flow and
+  0.06 ns for a rebuild, and its recovery stops at 0.40 ns. Its hold is
+  repaired to 0.22 ns, because sign-off's fast extraction read 0.063 ns less
+  than the flow at an SRAM data input.
+
+The first layout with the grade's settings showed that the register tree's
+depth decides how much advance the branch can reach: one build gave 0.90 ns
+from the tree alone and the next, after a change of the repair margin that
+placement also reads, 0.43 ns. The branch could only be delayed, so the
+second build ended with 0.45 ns and 0.12 ns of setup. Buffers ahead of the
+register tree's root now make up such a shortfall (section 13).
 
 19.4 Power targets
 ------------------

@@ -86,6 +86,21 @@ set step   0.10
 lassign [$root getLocation] root_x root_y
 set root_location [list [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu}]]
 
+# The register tree's root is the one other load of the clk port's net.
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+    if {[[$iterm getInst] getName] ne "sram_clock_root"} {
+        lappend register_roots $iterm
+    }
+}
+if {[llength $register_roots] != 1} {
+    utl::error FLW 864 "The clk port drives [llength $register_roots] pins besides the SRAM branch, not one tree root."
+}
+set register_root [lindex $register_roots 0]
+set register_root_pin [get_pins [[$register_root getInst] getName]/[[$register_root getMTerm] getName]]
+lassign [[$register_root getInst] getLocation] register_x register_y
+set register_location [list [expr {double($register_x) / $dbu}] [expr {double($register_y) / $dbu}]]
+
 lassign [sram_clock_advance] slow_advance fast_advance
 puts [format "Clock: SRAM advance %.3f ns slow, %.3f ns fast, from the tree alone" $slow_advance $fast_advance]
 set added 0
@@ -96,11 +111,23 @@ while {$slow_advance > $target + $step && $added < 12} {
     lassign [sram_clock_advance] slow_advance fast_advance
     incr added
 }
+
+# Where the branch comes too late, which the register tree's depth decides,
+# buffers ahead of the register tree's root make up the shortfall. Only the
+# register tree is delayed, so the advance grows by each buffer's delay.
+set delayed 0
+while {$slow_advance < $target - $step && $delayed < 12} {
+    insert_buffer -load_pins $register_root_pin -buffer_cell sg13g2_buf_8 \
+        -buffer_name register_clock_delay -location $register_location
+    estimate_parasitics -placement
+    lassign [sram_clock_advance] slow_advance fast_advance
+    incr delayed
+}
 if {$slow_advance < $target - $step} {
     utl::warn FLW 863 [format "The SRAM clock advance is %.3f ns, short of %.2f ns." $slow_advance $target]
 }
-puts [format "Clock: SRAM advance %.3f ns slow, %.3f ns fast, target %.2f ns, %d delay buffers" \
-    $slow_advance $fast_advance $target $added]
+puts [format "Clock: SRAM advance %.3f ns slow, %.3f ns fast, target %.2f ns, %d branch and %d register delay buffers" \
+    $slow_advance $fast_advance $target $added $delayed]
 
 # -----------------------------------------------------------------------------
 # Repair

@@ -28,10 +28,11 @@ export SETUP_SLACK_MARGIN   = 0.15
 # Routed-database repair
 # -----------------------------------------------------------------------------
 
-# Sign-off read up to 0.10 ns less than the flow after a recovery on the
-# extracted database, and 0.063 ns less hold at the SRAM data inputs at the
-# fast corner (0.097 ns against the flow's 0.160 ns in the first build), so
-# hold is repaired to 0.22 ns.
-ECO_SETUP_MARGIN   = 0.30
-ECO_RECOVER_MARGIN = 0.35
+# Setup is repaired to the goal's 0.2 ns, the 0.10 ns that sign-off read less
+# than the flow after a recovery on the extracted database, and 0.06 ns for a
+# rebuild, and recovery stops above it. Sign-off also read 0.063 ns less hold
+# at the SRAM data inputs at the fast corner (0.097 ns against the flow's
+# 0.160 ns in the first build), so hold is repaired to 0.22 ns.
+ECO_SETUP_MARGIN   = 0.36
+ECO_RECOVER_MARGIN = 0.40
 ECO_HOLD_MARGIN    = 0.22
