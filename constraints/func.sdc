@@ -11,11 +11,10 @@ source /opt/signoff/sdc.tcl
 # The 138.24 MHz grade's mode file sets grade_clk_period and sources this
 # one. The variable is unset once read, so that a later read of this file
 # alone in the same session gets 8.510 ns.
+set clk_period 8.510
 if {[info exists grade_clk_period]} {
     set clk_period $grade_clk_period
     unset grade_clk_period
-} else {
-    set clk_period 8.510
 }
 set hclk_period 20.000
 

@@ -15,6 +15,26 @@ source $::env(FASTROUTE_TCL)
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 set mode  $::env(ECO_MODE)
 
+# The platform's RC script sets every cut to a tenth of the resistance that
+# the technology LEF gives, with which sign-off extracts. On a net of many
+# vias that hid 0.14 ns of setup, so the LEF's values are put back before
+# any extraction here.
+set tech_lef [open $::env(TECH_LEF)]
+set cut_layer ""
+foreach line [split [read $tech_lef] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+        set layer_name $name
+        set cut_layer ""
+    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
+        set cut_layer $layer_name
+    } elseif {$cut_layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+        [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
+        puts "ECO: cut $cut_layer at $ohms ohm"
+        set cut_layer ""
+    }
+}
+close $tech_lef
+
 # -----------------------------------------------------------------------------
 # Slack on extracted parasitics
 # -----------------------------------------------------------------------------

@@ -170,12 +170,16 @@ final-report: $(FINAL_STAMP)
 	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_groups.log)
 	cat $(FLOW_OUT)/reports/6_final_groups.rpt
 
+# The port and fill reports read the parasitics of the grade's sign-off run,
+# whose cut resistances are the technology LEF's.
+SIGNOFF_SPEF ?= build/signoff$(if $(GRADE),-$(GRADE))/parasitics/slow_1p08V_125C.spef
+
 # Slack by group with every wire capacitance raised by FILL_FACTOR, as an
 # estimate of what the top's metal fill takes from the block
 FILL_FACTOR ?= 1.10
 
 fill-report: $(FINAL_STAMP)
-	$(PYTHON) scripts/scale_spef.py $(RESULTS)/6_final.spef --factor $(FILL_FACTOR) --output $(FLOW_OUT)/reports/6_final_fill.spef
+	$(PYTHON) scripts/scale_spef.py $(SIGNOFF_SPEF) --factor $(FILL_FACTOR) --output $(FLOW_OUT)/reports/6_final_fill.spef
 	REPORT_DB=$(RESULTS)/6_final.odb REPORT_TREE=1 REPORT_SPEF=$(FLOW_OUT)/reports/6_final_fill.spef \
 	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_fill_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_fill_groups.log)
@@ -183,7 +187,7 @@ fill-report: $(FINAL_STAMP)
 
 # Worst path of each port group on the final layout, against its budget
 port-report: $(FINAL_STAMP)
-	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final.spef \
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(SIGNOFF_SPEF) \
 	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_ports.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/report_ports.tcl,$(FLOW_OUT)/logs/6_final_ports.log)
 	cat $(FLOW_OUT)/reports/6_final_ports.rpt

@@ -220,3 +220,9 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
 .PHONY: views-pins
 views-pins:
 	$(PYTHON) scripts/compare_lef_pins.py build/views/nettle_pse.lef build/views-138/nettle_pse.lef
+
+# Pin table of the integration notes, from the 117.5 MHz grade's abstract,
+# with the functional budgets of both grades and the shift budgets
+.PHONY: pin-table
+pin-table:
+	$(PYTHON) scripts/pin_table.py

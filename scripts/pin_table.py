@@ -405,8 +405,21 @@ class Mode:
         elif command == "if":
             if len(words) != 2:
                 fail(where, "only a plain if with one body is understood")
+            # A condition on a variable of the constraints, such as the
+            # grade's period, is decided here; any other keeps its body to
+            # commands that change no budget.
+            known = re.fullmatch(r"\[info exists (\w+)\]", words[0][1].strip())
+            if known and not in_condition:
+                if known.group(1) in self.variables:
+                    for offset, body in join_text(words[1][1]):
+                        self.run(path, line + offset, body)
+                return
             for offset, body in join_text(words[1][1]):
                 self.run(path, line + offset, body, in_condition=True)
+        elif command == "unset":
+            if len(words) != 1:
+                fail(where, "unset takes one name")
+            self.variables.pop(words[0][1].lstrip(":"), None)
         elif command in ("set_propagated_clock", "set_timing_derate"):
             pass
         elif command == "create_clock":
@@ -691,7 +704,8 @@ def main():
     parser.add_argument("--lef", default=os.path.join(ROOT, "build/views/nettle_pse.lef"))
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl/nettle_pse.sv"))
     parser.add_argument("--sdc", nargs="+",
-                        default=[os.path.join(ROOT, "constraints/func.sdc"), os.path.join(ROOT, "constraints/shift.sdc")])
+                        default=[os.path.join(ROOT, "constraints/func.sdc"), os.path.join(ROOT, "constraints/func_138.sdc"),
+                                 os.path.join(ROOT, "constraints/shift.sdc")])
     parser.add_argument("--root", default=ROOT, help="folder that relative source paths count from")
     parser.add_argument("--out", default=os.path.join(ROOT, "doc/pins.rst"))
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
