@@ -229,8 +229,10 @@ check-floorplan: $(PLACE_STAMP)
 IMAGE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 .PHONY: layout-image
+IMAGE_FILE ?= doc/layout$(GRADE_SUFFIX).png
+
 layout-image: $(FINAL_STAMP)
-	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
+	IMAGE_LEFS="$(IMAGE_LEFS)" IMAGE_DEF=$(RESULTS)/6_final.def IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=1200 \
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	    > $(FLOW_OUT)/logs/6_layout_image.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/6_layout_image.log; exit 1; }
 
