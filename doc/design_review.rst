@@ -733,8 +733,8 @@ findings are listed with the fix that followed.
      - high
      - The grade's configuration holds a closure goal of +0.2 ns at the
        slow corner beside the order's target. Wire capacitance raised by
-       10% everywhere takes 0.115 ns from the grade's worst path
-       (``make fill-report``). The integration notes give each grade's
+       10% everywhere takes 0.134 ns from the grade's worst path and leaves
+       +0.087 ns (``make fill-report``, run release-1.5). The integration notes give each grade's
        port slack, which bounds the top's clock offset at the ports.
      - Goal ``setup_slack_ns`` of the grade's sign-off; ``make
        fill-report`` and ``make port-report`` on both grades.

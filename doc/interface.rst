@@ -15,7 +15,7 @@ the rising edge of the clock given.
 =============== ===== ====== ========= =============================================
 Port            Dir   Width  Clock     Function
 =============== ===== ====== ========= =============================================
-``clk``         in    1                compute clock, 117.5 MHz
+``clk``         in    1                compute clock, 117.5 MHz (138.24 MHz grade)
 ``rst_n``       in    1      async     compute reset, active low
 ``hclk``        in    1                fabric clock, 50 MHz
 ``hresetn``     in    1      async     fabric reset, active low

@@ -38,12 +38,14 @@ The main figures of the block are listed below.
 Figure                          Value
 =============================== ==========================================
 Compute clock                   117.5 MHz (8.510 ns) at slow, 1.08 V, 125 C
+Compute clock, second grade     138.24 MHz (7.234 ns), section 19
 Fabric clock                    50 MHz (20 ns), asynchronous to ``clk``
 Scan shift clock                25 MHz (40 ns) on both clock pins
 Sample rate                     7.68 MHz, one beat per half chip
 Search window                   512 lags at half-chip spacing
 Segment                         1,024 samples, advancing by 512
-Segment period                  7,833 ``clk`` cycles (512 beats)
+Segment period                  7,833 ``clk`` cycles (512 beats), 9,216 at
+                                138.24 MHz
 Segment work bound              7,800 ``clk`` cycles
 Transform bound                 1,350 ``clk`` cycles per 1,024 points
 Coherent length                 1 to 8 segments
@@ -1538,25 +1540,29 @@ setup. The sample data and the report's outputs have no logic between pin and
 flop. ``smp_tvalid`` and ``pk_tready`` are controls: ``smp_tvalid`` enables
 the sample writer's clock gate and counts its beats, and ``pk_tready`` enables
 the report list's clock gate, whose clock arrives about 0.8 ns before the
-register mean. They bind. The worst path of each group on the grade's
-routed layout is listed below (``make port-report``).
+register mean. They bind. The worst path of each group on the routed layouts of run
+release-1.5 is listed below in ns (``make port-report``, slow corner,
+sign-off's parasitics).
 
-============== ======= ======= ======= ==================================
-Ports          Share   Used    Slack   Worst end
-============== ======= ======= ======= ==================================
-``smp_tdata``  3.574   1.569   2.005   sample stage flop
-``smp_tvalid`` 3.574   3.101   0.473   sample writer's slot flop
-``pk_tready``  3.174   2.247   0.927   report list's clock gate enable
-``pk_*`` out   3.174   2.362   0.812   ``pk_tdata[10]``
-============== ======= ======= ======= ==================================
+============== ======= ======= ======= ======= ======= ======= ================================
+Ports          Share   Used    Slack   Share   Used    Slack   Worst end
+               117.5   117.5   117.5   138.24  138.24  138.24
+============== ======= ======= ======= ======= ======= ======= ================================
+``smp_tdata``  4.850   1.885   2.965   3.574   1.755   1.819   sample stage flop
+``smp_tvalid`` 4.850   3.046   1.804   3.574   2.979   0.595   sample writer's slot flop
+``pk_tready``  4.450   2.464   1.986   3.174   2.231   0.943   report list's clock gate enable
+``pk_*`` out   4.450   1.069   3.381   3.174   1.406   1.768   a ``pk_tdata`` pin
+============== ======= ======= ======= ======= ======= ======= ================================
 
 The AHB-Lite budgets belong to ``hclk`` and do not change.
 
-A synchronizer into ``clk`` leaves its first stage one period less the second
-stage's setup and the first stage's clock-to-output to resolve, about 6.7 ns
-against about 8.0 ns at 117.5 MHz. The synchronizers into ``hclk`` keep their
-18.6 ns. The kit gives no resolution time constant, so the failure rate is
-not computed. The longer cycle count that the shorter period gives per
+A synchronizer's first stage has the setup slack of its path into the second
+stage to resolve: the period less the uncertainty, the first stage's
+clock-to-output, the wire and the second stage's setup. On the routed layouts
+the synchronizer of the start request (``clk``) has 6.04 ns at 7.234 ns
+against 7.53 ns at 117.5 MHz, and that of ``run`` (``hclk``) 18.42 and
+18.71 ns (slow corner, sign-off's parasitics). The kit gives no resolution
+time constant, so the failure rate is not computed. The longer cycle count that the shorter period gives per
 transfer does not change any handshake of section 10, because each waits for
 levels.
 
@@ -1606,3 +1612,56 @@ showed is not needed. The idle target of 2.84 mW scales only the 77% of the
 117.5 MHz grade's 2.5 mW that ``clk`` drives, by 138.24 / 117.5. Leakage, the
 ``hclk`` domain and the sample writer, whose beats are fixed in time, stay as
 they are.
+
+19.5 Supply at the grade's load
+-------------------------------
+
+The decoupling of section 12.6 holds the droop from one busy cycle under
+120 mV. At 138.24 MHz the passes fill 6,400 of the 9,216 cycles of a segment
+(69.4%), against 81.7% at 117.5 MHz, so a cycle of a pass draws more than the
+average. With the grade's sustained 42.42 mW and idle 2.47 mW (run
+release-1.5), a cycle of a pass draws (42.42 - 0.306 x 2.47) / 0.694 =
+60.0 mW, 50.0 mA at 1.2 V, or 362 pC in 7.234 ns, and the 3,500 pF of the
+block droop by 103 mV. The 117.5 MHz grade's 44.62 and 1.97 mW give 54.2 mW
+in a pass, 384 pC in 8.51 ns and 110 mV. At the grade's target of 48.0 mW a
+pass would draw 67.9 mW, 409 pC and 117 mV, still under the limit, so both
+grades keep the same decap. The grid was sized for 121 mA on each net
+(section 12.2), and the grade's in-pass current of 50.0 mA at the typical
+corner is 1.44 times its average of 35.4 mA. The static drop at the grade's
+sustained load is 0.221% fed at the straps and 0.505% fed at the stripe ends,
+and the worst segment or via carries 32.4% of its current limit (run
+release-1.5).
+
+19.6 Results
+------------
+
+Both grades were built and signed off from the same commit in run
+release-1.5. Their figures are listed below.
+
+============================= ================== ==================
+Figure                        117.5 MHz grade    138.24 MHz grade
+============================= ================== ==================
+Sustained power               44.62 mW           42.42 mW
+Whole-run power               23.32 mW           23.25 mW
+Idle power                    1.97 mW            2.47 mW
+Setup slack, slow, ``func``   +0.877 ns          +0.221 ns
+Setup slack, slow, ``shift``  +27.16 ns          +27.07 ns
+Hold slack, fast              +0.133 ns          +0.210 ns
+SRAM advance, slow            0.507 to 0.540 ns  0.748 to 0.780 ns
+SRAM advance, fast            0.183 to 0.201 ns  0.292 to 0.329 ns
+``clk`` skew, slow (own)      0.206 ns           0.167 ns
+Clock-path slew, worst        0.138 ns           0.141 ns
+Static drop, straps / ends    0.164% / 0.428%    0.221% / 0.505%
+Current density, worst        25.4%              32.4%
+Synthesized cells             36,040             36,431
+Placed cells                  45,680             47,470
+Standard-cell area            671,000 um2        689,700 um2
+Utilization                   49.0%              49.5%
+============================= ================== ==================
+
+The SRAMs draw 16.71 mW in the 138.24 MHz grade's sustained window against
+19.52 mW at 117.5 MHz, 14% less for the same accesses, close to the inverse
+of the clock ratio. The cause in the power check's model was not traced, so
+the grade's sustained figure may be low by up to that 2.8 mW, which would
+still leave it under its target. The logic outside the clock trees draws 20.7
+against 20.3 mW, and the clock trees 5.00 against 4.83 mW.

@@ -27,20 +27,20 @@ repair; the final one is extracted.
 
 The worst setup slack in ns of each group at each stage is listed below.
 
-============= ========== ========== ============ ====================
-Group         Placed     Tree       Final        117.5 MHz final (1)
-============= ========== ========== ============ ====================
-SRAM read     -0.380     -0.003     +0.106       +0.916
-SRAM inputs   +2.625     +1.516     +2.688       +3.383
-Read crossbar +2.690     +2.581     +2.436       +3.467
-Write crossbar +1.148    +1.684     +1.620       +1.985
-Butterfly     +0.178     +0.112     +0.075       +0.864
-Product       +0.034     +0.435     +0.331       +0.964
-Accumulators  -0.380     -0.003     +0.106       +0.916
-Sorter        +0.348     +0.412     +0.907       +1.513
-Ports         +0.223     +0.412     +0.936       +1.858
-Crossings     +3.491     +1.827     +3.555       +5.157
-============= ========== ========== ============ ====================
+============== ========== ========== ============ ====================
+Group          Placed     Tree       Final        117.5 MHz final (1)
+============== ========== ========== ============ ====================
+SRAM read      -0.380     -0.003     +0.106       +0.916
+SRAM inputs    +2.625     +1.516     +2.688       +3.383
+Read crossbar  +2.690     +2.581     +2.436       +3.467
+Write crossbar +1.148     +1.684     +1.620       +1.985
+Butterfly      +0.178     +0.112     +0.075       +0.864
+Product        +0.034     +0.435     +0.331       +0.964
+Accumulators   -0.380     -0.003     +0.106       +0.916
+Sorter         +0.348     +0.412     +0.907       +1.513
+Ports          +0.223     +0.412     +0.936       +1.858
+Crossings      +3.491     +1.827     +3.555       +5.157
+============== ========== ========== ============ ====================
 
 (1) The 117.5 MHz grade rebuilt from the same sources with the pin table
 (build/flow, commit 0a75341), for comparison.

@@ -47,3 +47,6 @@ eco-5,2026-12-25,883f16c,metal-only change inside make signoff of release-1.4 (S
 release-1.4,2026-12-25,883f16c,clean clone: make signoff (SIGNOFF PASS on release 1.3 and on the change); views and --release at aa33e06; 44.016 mW sustained; 1.883 idle,0.920,0.000,0.134,0,0,1660037
 antenna-5,2026-12-25,aa33e06,stricter antenna deck on the 1.4 layout (0 markers in 31 rules),n/a,n/a,n/a,0,0,n/a
 density-4,2026-12-25,aa33e06,kit density deck on the 1.4 layout (the same 11 minimum rules fail without fill),n/a,n/a,n/a,n/a,n/a,n/a
+grade-1,2026-12-25,0780f73,trial at 7.234 ns with the unchanged flow (placed -0.380; tree -0.003 on the SRAM reads; final +0.075 flow's report),0.075,0.000,0.160,0,0,n/a
+grade-2,2026-12-25,0a75341,first sign-off of both grades (FAIL goals: 117.5 MHz setup +0.773; 138.24 MHz hold +0.097),0.383,0.000,0.097,0,0,666171
+grade-2b,2026-12-25,8ea9781,both grades after the routed setup repair with the LEF's cut resistances (sign-off slack check: +0.877 and +0.221 ns),0.221,0.000,0.133,0,0,n/a
