@@ -552,7 +552,7 @@ test that covers each.
        leaves hold two and six flops (0.044 and 0.041 ns); ``active`` takes
        its own cluster's buffer from the net of ``cfg_cdc``'s leaf buffers,
        95 um away. A trial branch of 183 um to that net read 0.180 ns.
-     - make eco-leaf-slew (0.047 to 0.128 ns); the own clock-slew and
+     - make eco-leaf-slew of release 1.4 (0.047 to 0.128 ns); the own clock-slew and
        clock-tree checks and the ECO sign-off on the change's layout.
    * - DR-37
      - The constraints and the crossing list find the crossing by RTL names,

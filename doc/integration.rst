@@ -12,26 +12,26 @@ for each sector-carrier, in the strip between the antenna sample distributor
 hard macro of 3,273.81 x 1,091.27 um on IHP SG13G2, with its own clocks,
 resets, register port and scan chains.
 
-Release 1.4 is release 1.3 with one change made in metal alone: BUSY is
-held by a level from the compute domain, so that ``hresetn`` needs four
-``hclk`` cycles alone (section 5; specification, section 18). Spare cells
-of release 1.3 take the change, no cell was added, moved or resized, and
-every mask from Via3 up is that of release 1.3, so the outline, pins, power
-grid, abstract and timing views at the ports are those of release 1.3 and a
-top built for release 1.3 takes release 1.4 as it is. Figures of release
-1.4 come from run release-1.4; the others are release 1.3's and hold for
-release 1.4, whose layout differs only on Metal1 to Metal3 around clusters
-10, 11, 12 and 23.
+Release 1.5 builds one RTL in two speed grades, 117.5 MHz and 138.24 MHz
+(specification, section 19). Both grades are the cell ``nettle_pse``, with
+the same outline, pins, TopMetal1 stripes and abstract pin blocks, so the top
+places either of them on the same site. The BUSY level that release 1.4 added
+as a metal-only change on spare cells is part of the RTL (specification,
+section 18), and no spare cell is in use. Each grade is a new layout built
+from RTL. A top built for release 1.4 takes either grade without a change of
+floorplan, wiring or power straps, but must balance its clocks again to the
+new insertion delays (sections 4.2 and 10).
 
-Release 1.3 has the function of release 1.2 at lower power (specification,
-section 17). It is a new implementation from RTL, with clock gates on
-registers that no gate covered, three isolated operands and a gated clock
-trunk for the transform engine. The outline, pins, power grid, resets and
-scan ports are those of release 1.2, so a top built for release 1.2 takes
-release 1.3 without a change of floorplan, wiring or power straps. The
-layout was built again and now holds spare cells (section 7). The figures
-below come from run release-1.3, the sign-off of a clean clone of commit
-8f74629 (``make signoff``), and a figure from any other run names that run.
+The grade to place is the one whose compute clock the chip runs. The mission
+chip runs ``clk`` at 117.5 MHz and places the 117.5 MHz grade. A derivative
+that clocks the compute domain from its system clock, 36 times the chip rate
+of 3.84 MHz, places the 138.24 MHz grade. Neither grade is run with a ``clk``
+period shorter than its own.
+
+The figures below come from run release-1.5, the sign-off of both grades on a
+clean clone of commit b655b01 (``make signoff``), and belong to the 117.5 MHz
+grade unless the 138.24 MHz grade is named. Section 10 gives the figures of
+both grades side by side. A figure from any other run names that run.
 
 1 Placement
 ===========
@@ -40,11 +40,11 @@ below come from run release-1.3, the sign-off of a clean clone of commit
 --------------------
 
 The outline is the die of the specification, section 11.2. The core lies
-inside it with the margins listed below, and every cell and SRAM of the
-block lies in the core.
+inside it with the margins listed below, which are the same in both grades,
+and every cell and SRAM of the block lies in the core.
 
 ========== ========== ======================================================
-Edge       Margin     Contents of the margin (final layout, run release-1.3)
+Edge       Margin     Contents of the margin (final layout, run release-1.5)
 ========== ========== ======================================================
 north      21.53 um   pins, their wires into the core, the stripe ends
 south      22.68 um   pins, their wires into the core, the stripe ends
@@ -56,7 +56,9 @@ The 165 signal pins are Metal2 rectangles of 0.20 x 0.72 um on the die edge,
 their centres on a 0.48 um grid from the block's origin and at least 0.96 um
 apart. The sample port stands on the north edge, 809.76 to 825.12 um from the
 west edge, and every other pin on the south edge, 3,046.56 to 3,243.36 um from
-the west edge (final layout of run release-1.3). The supply pins are the
+the west edge (final layouts of both grades, run release-1.5). The positions
+are fixed by a table written from release 1.4's layout (specification,
+section 11.4), so every build has the same pins. The supply pins are the
 vertical TopMetal1 stripes of section 3. The abstract blocks Metal1 to
 TopMetal1 over the whole die and leaves TopMetal2 free.
 
@@ -135,18 +137,22 @@ groups.
 2 Pins
 ======
 
-The table below lists every signal pin, generated from the abstract of run
-release-1.3, the RTL top level and the constraints of both modes. No row
-differs from the table of release 1.2, and the abstract differs only in its
-antenna areas (section 9). Positions are pin centres in um from the west
-edge in R0. The mode columns give the
+The table below lists every signal pin, generated from the 117.5 MHz grade's
+abstract of run release-1.5, the RTL top level and the constraints of the
+three modes. No row differs from the table of release 1.4 in position, side,
+layer, direction or clock. The pin blocks of the two grades' abstracts are
+equal, 167 pins and 218 rectangles (``make views-pins``, run release-1.5), and
+the abstracts differ only in their antenna areas (section 9). Positions are
+pin centres in um from the west edge in R0. The mode columns give the
 external delay, maximum / minimum in ns, that the block was closed with,
 counted from the mean clock arrival at the block's port registers
-(specification, section 15.1). A clock pin shows its period instead, a reset
-or a scan port outside shift shows the bound on its path inside the block
-(taken without clock latency), and a static test input shows the value it is
-held at. The last column gives the load on each output and the cell assumed to
-drive each input.
+(specification, section 15.1). The column ``func`` belongs to the 117.5 MHz
+grade and ``func_138`` to the 138.24 MHz grade, and ``shift`` is the same in
+both. A clock pin shows its period instead, a reset or a scan port outside
+shift shows the bound on its path inside the block (taken without clock
+latency), and a static test input shows the value it is held at. The last
+column gives the load on each output and the cell assumed to drive each
+input.
 
 .. include:: pins.rst
 
@@ -154,7 +160,7 @@ Along the edge the bits of a bus follow in the text order of their names (0,
 10 to 19, 1, 20 and so on), so a row gives the range and the abstract gives
 each bit. The inputs ``haddr[1:0]``, ``hsize``, ``htrans[0]`` and
 ``hwdata[31:24]`` are not read, and ``hrdata[31:29]`` are driven low (run
-release-1.3). They can be connected to the bus like the other bits.
+release-1.5). They can be connected to the bus like the other bits.
 
 3 Power
 =======
@@ -164,8 +170,9 @@ periphery supplies are joined to ``VDD`` inside it. Its supply pins are
 vertical TopMetal1 stripes over the whole core, 2.20 um wide at a pitch of
 151.2 um for each net, with ``VSS`` half a pitch from ``VDD``. Their width
 and pitch are derived in the specification, section 12.4. The stripes of
-the final layout of run release-1.3, at the positions of release 1.2, are
-listed below, with x measured from the west edge in R0.
+the final layouts of run release-1.5 lie where they did in releases 1.2 to
+1.4 and are the same in both grades. They are listed below, with x measured
+from the west edge in R0.
 
 ===== ============ ========================= ===========================
 Net   Full-height  Centres, x (um)           Extent, y (um)
@@ -185,8 +192,8 @@ TopMetal2 belongs to the top. The top must run horizontal ``VDD`` and ``VSS``
 straps on TopMetal2 across the full width of every instance, so that each
 strap crosses every stripe of its net, and join each crossing through five
 TopVia2 cuts along the strap's width. The straps are listed below, with y
-measured from the die's lower edge (specification, section 12.3). The block
-has no other supply connection.
+measured from the die's lower edge (specification, section 12.3). Both
+grades take the same straps, and the block has no other supply connection.
 
 ===== ======= ===========================================
 Net   Width   Centres, y (um)
@@ -198,53 +205,56 @@ VSS   10 um   150, 330, 510, 690, 870, 1,050
 The static drop limit is 3% of the supply on each rail, for the block's grid
 and the top's together. The block's grid is designed for 2% from the strap
 crossings to the cells, which leaves 1% to the top's straps and bumps
-(specification, section 12.2). Run release-1.3 measured the drop at the
+(specification, section 12.2). Run release-1.5 measured the drop at the
 sustained load with two feeds, listed below. The first has ideal supplies at
 the 268 crossings of these straps with the stripes (133 on ``VDD``, 135 on
 ``VSS``), as the sign-off's drop check feeds the block. The second has them
 only at both ends of every stripe and piece (106 points), the worst feed
-that an integrator could build. The last column gives the share of the 3%
-limit that is left to the top.
+that an integrator could build. Both grades have the same feed points. The
+last column gives the share of the 3% limit that is left to the top.
 
 ================= ========= ========= ======= =====================
 Feed              ``VDD``   ``VSS``   Worst   Left to the top
 ================= ========= ========= ======= =====================
-strap crossings   1.745 mV  1.668 mV  0.145%  2.855% (34.3 mV)
-stripe ends       5.332 mV  4.926 mV  0.444%  2.556% (30.7 mV)
+strap crossings   1.973 mV  1.518 mV  0.164%  2.836% (34.0 mV)
+stripe ends       5.135 mV  4.594 mV  0.428%  2.572% (30.9 mV)
 ================= ========= ========= ======= =====================
 
 Both drops are static, at the typical corner and the sustained load. With
 the straps in place the block uses less than a tenth of its 2%, so the top
 keeps more than its own 1%. The top's straps and bumps were not modelled.
-Every segment and via of both rails carries at most 30.0% of the kit's DC
+Every segment and via of both rails carries at most 25.4% of the kit's DC
 current limit with either feed, the worst being a short Metal1 segment of
-``VDD`` with the stripe-end feed (current-density check of run release-1.3).
+``VSS`` with the stripe-end feed (current-density check of run release-1.5).
 
 The power of each instance is listed below for the three load states of the
 specification, section 6.6, at the typical corner, with ``clk`` at 117.5 MHz
-and ``hclk`` at 50 MHz, and without glitch power (run release-1.3). The
-current is that of each supply net at 1.2 V.
+and ``hclk`` at 50 MHz, and without glitch power (run release-1.5). The
+SRAM column gives the share of the eight SRAMs in mW. The current is that of
+each supply net at 1.2 V.
 
 ============ ======================================== ======== ====== ========
 State        Window of the workload run               Power    SRAMs  Current
 ============ ======================================== ======== ====== ========
-sustained    second coherent period, 133.3 us         44.00 mW 19.51  36.7 mA
-average      whole run, one search of six segments,   22.90 mW 7.22   19.1 mA
+sustained    second coherent period, 133.3 us         44.62 mW 19.52  37.2 mA
+average      whole run, one search of six segments,   23.32 mW 7.22   19.4 mA
              668.3 us
-idle         one quarter after the search, 66.5 us    1.87 mW  0.02   1.6 mA
+idle         one quarter after the search, 66.5 us    1.97 mW  0.02   1.6 mA
 ============ ======================================== ======== ====== ========
 
 The top budgets each copy's supply for the sustained load, which a copy
 holds for as long as its searches follow each other, so four copies draw
-176 mW. The average depends on the length of the searches and of the gaps
+178 mW. The average depends on the length of the searches and of the gaps
 between them, and is given for comparison. In the idle state only the
 sample writes, the free-running clock trunks, the registers without a clock
 gate and leakage draw power. Release 1.2 drew 48.35 mW at the sustained
 load and 3.74 mW idle (specification, section 17.2), so the supply budget of
-release 1.2 covers release 1.3. The transform passes fill 81.7% of the
-sustained window, which is the specification's 6,400 of 7,833 cycles of a
-segment period. The block holds 3,500 pF of decap cells, sized for the
-charge of one cycle of a transform pass (specification, section 12.6).
+release 1.2 covers both grades of release 1.5. The transform passes fill
+81.7% of the sustained window, which is the specification's 6,400 of 7,833
+cycles of a segment period, and a cycle of a pass draws about 54.2 mW
+(45.2 mA) at the typical corner (specification, section 19.5). The block
+holds 3,500 pF of decap cells, sized for the charge of one cycle of a
+transform pass (specification, section 12.6).
 
 4 Clocks
 ========
@@ -256,65 +266,63 @@ The two clocks are asynchronous to each other. The conditions that the block
 was closed with are listed below. The pin transition is the rising edge of
 the driving cell into the pin, and the pin capacitance is the rise
 capacitance of the timing models, for the slow, typical and fast corners in
-turn. The transitions come from the timing reports of run release-1.3 and
+turn. The transitions come from the timing reports of run release-1.5 and
 the capacitances from its views, and both modes give the same figures.
 
 ======== ========== =========== ============= ============== ======================= ======================
 Clock    Period     Period      Uncertainty,  Driving cell   Pin transition (ns)     Pin capacitance (fF)
          ``func``   ``shift``   setup / hold
 ======== ========== =========== ============= ============== ======================= ======================
-``clk``  8.510 ns   40.000 ns   0.26 / 0.05   sg13g2_buf_8   0.081 / 0.048 / 0.028   74.6 / 74.9 / 75.3
-``hclk`` 20.000 ns  40.000 ns   0.60 / 0.05   sg13g2_buf_8   0.099 / 0.057 / 0.031   94.0 / 94.5 / 95.1
+``clk``  8.510 ns   40.000 ns   0.26 / 0.05   sg13g2_buf_8   0.089 / 0.053 / 0.031   82.9 / 83.6 / 84.4
+``hclk`` 20.000 ns  40.000 ns   0.60 / 0.05   sg13g2_buf_8   0.100 / 0.057 / 0.032   93.7 / 93.8 / 94.0
 ======== ========== =========== ============= ============== ======================= ======================
 
 The uncertainties are the same in both modes. Every cell and net delay was
 derated by 5% early and late. Inside the block every pin of both clock trees
 is held to a transition of 0.150 ns in both modes (specification, section
-13). The clock-slew check of run release-1.3 reads a worst of 0.143 ns
-at the slow corner, at the input of the first buffer behind
-``u_fft_butterfly.u_multiply_gate``, and 0.069 ns at the fast corner. The
-block's internal paths are not in the timing models and were verified only
-at the pin transitions above, so the top should deliver transitions no
-slower than these at the clock pins.
+13). The clock-slew check of run release-1.5 reads a worst of 0.138 ns at
+the slow corner, at the input of a leaf buffer behind
+``u_seg_sched.u_code_gate``, and 0.064 ns at the fast corner. The block's
+internal paths are not in the timing models and were verified only at the
+pin transitions above, so the top should deliver transitions no slower than
+these at the clock pins.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay of each clock is listed below in ns. The early and late
-figures are the clock-tree arcs of the timing models of run release-1.3, read
+figures are the clock-tree arcs of the timing models of run release-1.5, read
 at the pin transitions of section 4.1. The functional and shift models give
 the same figures to the picosecond. The mean arrival is the sign-off's mean
-clock arrival at the port registers (run release-1.3), which counts from the
-input of the driving cell and so holds its delay of 0.06 ns (``clk``) and
-0.07 to 0.08 ns (``hclk``) at the slow corner.
+clock arrival at the port registers (run release-1.5), which counts from the
+input of the driving cell and so holds its delay of 0.06 to 0.07 ns
+(``clk``) and 0.07 to 0.08 ns (``hclk``) at the slow corner.
 
 =================== ========= ========= ========= ========= ============ ============
 Corner              ``clk``   ``clk``   ``hclk``  ``hclk``  ``clk``      ``hclk``
                     early     late      early     late      mean arrival mean arrival
 =================== ========= ========= ========= ========= ============ ============
-slow, 1.08 V, 125 C 1.486     2.094     0.630     0.658     2.164        0.714
-typ, 1.20 V, 25 C   0.965     1.341     0.403     0.423     1.360        0.451
-fast, 1.32 V, -40 C 0.667     0.897     0.272     0.286     0.901        0.301
+slow, 1.08 V, 125 C 1.390     2.020     0.756     0.763     2.097        0.831
+typ, 1.20 V, 25 C   0.899     1.291     0.486     0.491     1.315        0.524
+fast, 1.32 V, -40 C 0.629     0.861     0.321     0.328     0.868        0.343
 =================== ========= ========= ========= ========= ============ ============
 
 The shift mode has the same mean arrivals, because its clock paths are those
 of the functional mode. Around the mean, the port registers spread by at most
-0.122 ns at the slow corner, in both modes (the sign-off's port skew).
+0.073 ns at the slow corner, in both modes (the sign-off's port skew).
 
-The clock gates of release 1.3 change nothing at the ports. The gated trunk
-of the transform engine and the new register gates (specification, sections
-17.4 and 17.6) lie inside the trees, and of the figures given here they
-change only the insertion delays. With the rebuilt layout, the mean arrival
-at the slow corner is 0.463 ns later for ``clk`` and 0.631 ns earlier for
-``hclk`` than in release 1.2, so a top that balanced its clocks for release
-1.2 must balance them again with the figures above.
+With the new layout, the mean arrival at the slow corner is 0.067 ns earlier
+for ``clk`` and 0.117 ns later for ``hclk`` than in releases 1.3 and 1.4
+(2.164 and 0.714 ns, run release-1.3). A top that balanced its clocks for
+release 1.4 must therefore balance them again with the figures above, and
+with those of section 10 for the 138.24 MHz grade.
 
 The early figure of ``clk`` belongs to the SRAM branch. The 14 SRAM clock
 pins hang on a branch of their own that runs ahead of the register tree, so
 that the SRAM read paths gain the advance (run cts-1), and the tree aims that
 branch at 0.50 ns ahead of the registers (run cts-3). The clock-tree check of
-run release-1.3 reads an advance of 0.495 to 0.520 ns at the slow corner and
-0.182 to 0.198 ns at the fast corner, near the middle of the planned 0.3 to
+run release-1.5 reads an advance of 0.507 to 0.540 ns at the slow corner and
+0.183 to 0.201 ns at the fast corner, near the middle of the planned 0.3 to
 0.8 ns (specification, section 13). No port register sits on that branch, so
 the top balances its clock against the late figure.
 
@@ -322,23 +330,23 @@ the top balances its clock against the late figure.
 -------------------
 
 The delays from the clock pin to the outputs, as timed from the functional
-models by the check of the views of run release-1.3, are listed below in ns,
-earliest to latest. The shift models give the same ranges.
+models by the check of the views of run release-1.5, are listed below in ns,
+earliest to latest. The shift models give the same ranges within 0.001 ns.
 
 ====================================================== ======== ============== ============== ==============
 Outputs                                                Clock    Slow           Typical        Fast
 ====================================================== ======== ============== ============== ==============
-``pk_tvalid``, ``pk_tlast``, ``pk_tdata``              ``clk``  2.707 to 2.977 1.736 to 1.926 1.176 to 1.318
-``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``     ``hclk`` 1.267 to 3.140 0.808 to 1.985 0.548 to 1.308
-``scan_out[6:0]``                                      ``clk``  2.733 to 3.150 1.765 to 2.009 1.188 to 1.346
-``scan_out[7]``                                        ``hclk`` 1.256 to 1.275 0.805 to 0.820 0.548 to 0.558
+``pk_tvalid``, ``pk_tlast``, ``pk_tdata``              ``clk``  2.538 to 2.732 1.632 to 1.747 1.107 to 1.178
+``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``     ``hclk`` 1.367 to 2.796 0.881 to 1.778 0.592 to 1.176
+``scan_out[6:0]``                                      ``clk``  2.533 to 2.761 1.634 to 1.790 1.112 to 1.226
+``scan_out[7]``                                        ``hclk`` 1.440 to 1.469 0.928 to 0.949 0.630 to 0.642
 ====================================================== ======== ============== ============== ==============
 
 The rows leave out ``hrdata[31:29]``, which are driven low and have no arc.
-The ranges differ from release 1.2's with the layout and the insertion
-delays of section 4.2. The registers of the register file lie 0.31 to 0.78
-mm west of the south-east pins, and most of an AHB output's delay is wire,
-driven by one ``sg13g2_buf_8`` beside the output's last gate. The rest is
+The ranges differ from release 1.4's with the layout and the insertion
+delays of section 4.2. The registers of the register file lie 0.41 to 0.84
+mm west of the south pins, and most of an AHB output's delay is wire,
+driven by one ``sg13g2_buf_8`` near the output's last gate. The rest is
 the ``hclk`` insertion and the read mux. In release 1.0 small buffers left
 midway along these runs gave the AHB outputs up to 4.426 ns at the slow
 corner. That was a defect of the flow, and the runs now have the strong
@@ -384,27 +392,24 @@ instance reports are therefore counted from that beat. The chip must either
 release the compute reset so that this beat falls on a frame boundary of the
 sector-carrier, or correct the reported lags by the offset.
 
-Since release 1.2 no bound is placed on the ratio of the two clock periods. A
-compute reset of at least its minimum length may end at any time after a
-START: the START then gives either one search or DONE with OK clear, never a
-second search (specification, section 10.4; design review, DR-17 to DR-24).
-Release 1.1 required an ``hclk`` period under four ``clk`` periods.
+No bound is placed on the ratio of the two clock periods. A compute reset of
+at least its minimum length may end at any time after a START, which then
+gives either one search or DONE with OK clear, never a second search
+(specification, section 10.4; design review, DR-17 to DR-24).
 
 The reset controller must hold ``hresetn`` low for at least four ``hclk``
 cycles and ``rst_n`` for at least four ``clk`` cycles, each counted at its
-pin, with no term in the other clock. Releases 1.2 and 1.3 also required four
-``clk`` cycles of ``hresetn`` (design review, DR-19), and release 1.4 removes
-that term. A controller built for those releases meets the new minimum
-unchanged.
+pin, with no term in the other clock. A controller built for releases 1.2 to
+1.4 meets these minimums unchanged.
 
 A fabric reset that withdraws a request just captured by the compute domain
 can leave BUSY at 1 with no search running for at most four ``clk`` plus
 three ``hclk`` cycles after ``hresetn`` falls. A START or a configuration
 write in that window gets ERROR, and BUSY then falls without DONE. At the
-nominal clocks the window ends before the fabric domain leaves a reset of
-minimum length.
-Software that waits for BUSY to read 0 after a fabric reset before it writes
-START never meets it (interface specification, section 5).
+nominal clocks of both grades the window ends before the fabric domain leaves
+a reset of minimum length. Software that waits for BUSY to read 0 after a
+fabric reset before it writes START never meets it (interface specification,
+section 5).
 
 6 Scan
 ======
@@ -415,20 +420,17 @@ serpentine through vertical strips 100 um wide, from west to east, and cut into
 chains of equal length, so that chain 0 covers the west end of the ``clk``
 flops and chain 6 their east end. No chain mixes clocks, so no lockup latches
 are needed, and no chain ends on a synchronizer stage. The chains are listed
-below with their lengths from the scan shift check of run release-1.4.
-The spare flops of section 7 are on no chain, except the three that release
-1.4 brings into use: ``spare_10_flop`` (``active``) in chain 1, and
-``spare_11_flop`` and ``spare_12_flop`` (the synchronizer stages of
-``active``) one after the other in chain 7.
+below with their lengths from the scan shift check of run release-1.5, which
+are the same in both grades. No spare flop of section 7 is on a chain.
 
 ===== ======== ======= ================ =================
 Chain Clock    Flops   Input            Output
 ===== ======== ======= ================ =================
 0     ``clk``  629     ``scan_in[0]``   ``scan_out[0]``
-1     ``clk``  630     ``scan_in[1]``   ``scan_out[1]``
-2     ``clk``  629     ``scan_in[2]``   ``scan_out[2]``
-3     ``clk``  630     ``scan_in[3]``   ``scan_out[3]``
-4     ``clk``  629     ``scan_in[4]``   ``scan_out[4]``
+1     ``clk``  629     ``scan_in[1]``   ``scan_out[1]``
+2     ``clk``  630     ``scan_in[2]``   ``scan_out[2]``
+3     ``clk``  629     ``scan_in[3]``   ``scan_out[3]``
+4     ``clk``  630     ``scan_in[4]``   ``scan_out[4]``
 5     ``clk``  629     ``scan_in[5]``   ``scan_out[5]``
 6     ``clk``  630     ``scan_in[6]``   ``scan_out[6]``
 7     ``hclk`` 100     ``scan_in[7]``   ``scan_out[7]``
@@ -436,10 +438,11 @@ Chain Clock    Flops   Input            Output
 
 The chains shift at 25 MHz (40 ns) on both clock pins. The scan ports have 8
 ns of external delay each way in the shift mode (section 2), and the shift
-mode closes with 26.641 ns of setup slack at the slow corner and 0.134 ns of
-hold slack at the fast corner (run release-1.3). In the same run, a
-simulation of the routed netlist shifted 1,292 cycles through all eight
-chains with both clocks in phase and found every bit at its output.
+mode closes with 27.161 ns of setup slack at the slow corner and 0.133 ns of
+hold slack at the fast corner (run release-1.5). In the same run, a
+simulation of the netlist written from the final layout shifted 1,292 cycles
+through all eight chains with both clocks in phase and found every bit at
+its output, in both grades.
 
 Shift needs ``test_mode`` and ``scan_en`` at 1 and both reset pins high.
 ``test_mode`` bypasses the reset synchronizers, so a low reset pin clears the
@@ -457,7 +460,8 @@ the 39 clusters holds one cell of every function listed below. Three
 ``sg13g2_tielo`` cells in each cluster hold every spare input low, and every
 spare output is open. The instances are named ``spare_NN_FUNCTION`` after
 their cluster, for example ``spare_07_nand2`` and ``spare_07_flop``. The
-cells of the final layout of run release-1.3 are listed below.
+cells of the final layouts of run release-1.5 are listed below, and both
+grades hold the same set. No spare is in use.
 
 ========== ======================= ====== ==========
 Function   Cell                    Cells  Area (um2)
@@ -478,26 +482,19 @@ all                                468    6,368.5
 The logic spares and their tie cells carry ``dont_touch``, so repair neither
 resizes nor removes them. The spare flop is a scan flop with reset, but its
 clock and reset are tied low, so it is on no scan chain and no clock tree.
-The chain lengths of section 6 and the scan shift check leave the unused
-spare flops out, and the check reports their count (39 in run release-1.3,
-36 in run release-1.4).
-
-Release 1.4 uses eleven spares in clusters 10, 11, 12 and 23 (specification,
-section 18.2). The map of all clusters, with the spares in use marked, is in
-``doc/spares.rst`` (make eco-spare-table, from the final DEF of run
-release-1.4).
+The chain lengths of section 6 and the scan shift check leave the spare
+flops out, and the check reports their count (39 in run release-1.5).
 
 The spare cells only leak, since every input is held and no output drives a
-load. The power check of run release-1.3 gives them 0.07 uW at the typical
-corner in each load state of section 3, which the row of spare cells in
-record power-4 shows as 0.000 mW.
+load. The power check of run release-1.5 gives them 0.07 uW at the typical
+corner in each load state of section 3.
 
 A change reaches a spare over an unbuffered Metal3 wire of up to 440 um
 (specification, section 11.5). The clusters stand on a grid of 13 columns
 and 3 rows over the band between the SRAM rows, and every row site of the
 band lies within about 260 um of a cluster. The map below gives each
-cluster's position in the final layout of run release-1.3, in um from the
-lower-left corner of the die in R0.
+cluster's position, in um from the lower-left corner of the die in R0. It is
+written from the final DEF of the 117.5 MHz grade (``make spare-table``).
 
 .. include:: spares.rst
 
@@ -505,56 +502,65 @@ lower-left corner of the die in R0.
 ==================
 
 Every standard-cell row of the block is filled with cells. In the layout of
-run release-1.3 the rows hold 92,309 decap cells (87,178 ``sg13g2_decap_8``
-and 5,131 ``sg13g2_decap_4``), which give the 3,500 pF derived in the
+run release-1.5 the rows hold 92,440 decap cells (87,047 ``sg13g2_decap_8``
+and 5,393 ``sg13g2_decap_4``), which give the 3,500 pF derived in the
 specification, section 12.6, and are placed before detailed routing. After
-routing, 51,096 plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
+routing, 50,039 plain filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``)
 close the rows. The block holds no metal fill and no Activ or GatPoly fill
 beyond what these cells draw, and its margins hold only the shapes of section
 1.1. The chip's fill step must therefore fill the block's area on every layer,
 around the block's own shapes, as it fills the top's area.
 
-The sign-off DRC of run release-1.3 did not check density, and it checked
+The sign-off DRC of run release-1.5 did not check density, and it checked
 the SRAMs as black boxes. The kit's density deck holds the Activ rules
 AFil.g to AFil.g3, the GatPoly rule GFil.g, the global rules Mn.j and Mn.k
 and the windowed rules MnFil.h and MnFil.k for Metal1 to Metal5, the rules
 TM1.c, TM1.d, TM2.c and TM2.d for the two top metals, and the rules LBE.i
-and Slt.i. Run density-2 ran that deck on the GDS of run signoff-5, the
-layout of release 1.1, and the deck was not run again on the layout of
-release 1.3. Eleven rules, all of them minimum densities, failed on the
-block without fill, and the others had no marker. The eleven are listed
-below with the block's own density over the whole die, or the number of
-800 x 800 um windows that miss for the windowed rules, in the layout of
-release 1.1. Every rule of the deck must pass on the filled chip.
+and Slt.i. The deck was run on the layouts of release 1.1 (run density-2),
+release 1.3 (run density-3) and release 1.4 (run density-4). Each time the
+same eleven rules, all of them minimum densities, failed on the block without
+fill, and the others had no marker. The eleven are listed below with the
+block's own density in the layout of release 1.3, over the whole die or, for
+the windowed rules, in the lowest of the 16 windows of 800 x 800 um, all of
+which miss. No density result of the release 1.5 layouts is given here.
+Every rule of the deck must pass on the filled chip.
 
-============== ==================================== ========= ===========
-Rule           Measure                              Minimum   Block
-============== ==================================== ========= ===========
-M1.j           Metal1, whole die                    35%       34.3%
-M2.j           Metal2, whole die                    35%       14.0%
-M3.j           Metal3, whole die                    35%       16.5%
-M4.j           Metal4, whole die                    35%       16.0%
-M5.j           Metal5, whole die                    35%       9.6%
-M2Fil.h        Metal2 and fill, each window         25%       16 windows
-M3Fil.h        Metal3 and fill, each window         25%       16 windows
-M4Fil.h        Metal4 and fill, each window         25%       16 windows
-M5Fil.h        Metal5 and fill, each window         25%       16 windows
-TM1.c          TopMetal1, whole die                 25%       2.9%
-TM2.c          TopMetal2, whole die                 25%       0.0%
-============== ==================================== ========= ===========
+============== ==================================== ========= =====================
+Rule           Measure                              Minimum   Block, release 1.3
+============== ==================================== ========= =====================
+M1.j           Metal1, whole die                    35%       34.47%
+M2.j           Metal2, whole die                    35%       14.06%
+M3.j           Metal3, whole die                    35%       16.67%
+M4.j           Metal4, whole die                    35%       16.00%
+M5.j           Metal5, whole die                    35%       9.16%
+M2Fil.h        Metal2 and fill, lowest window       25%       9.63%, 16 windows
+M3Fil.h        Metal3 and fill, lowest window       25%       10.94%, 16 windows
+M4Fil.h        Metal4 and fill, lowest window       25%       11.20%, 16 windows
+M5Fil.h        Metal5 and fill, lowest window       25%       5.10%, 16 windows
+TM1.c          TopMetal1, whole die                 25%       2.87%
+TM2.c          TopMetal2, whole die                 25%       0.00%
+============== ==================================== ========= =====================
 
 Fill adds capacitance that the block's parasitics do not hold. The block was
-closed with 0.920 ns of setup slack at the slow corner and 0.134 ns of hold
-slack at the fast corner (run release-1.3), and the chip's timing with fill
-should be read against these margins.
+closed with 0.877 ns of setup slack at the slow corner and 0.133 ns of hold
+slack at the fast corner (run release-1.5). With every wire capacitance 10%
+higher, the setup slack at the slow corner falls to 0.697 ns (``make
+fill-report``, run release-1.5). The chip's fill should add no more
+capacitance to the block's nets than that margin covers, and the chip's
+timing with fill should be read against these figures.
 
 9 Views
 =======
 
-The hand-off views of release 1.3 are listed below. They were written in run
-release-1.3 from the final layout that its sign-off judged (``make views``).
-The abstract differs from release 1.2's only in the antenna areas of the
-pins, so the pin table of section 2 is unchanged.
+The hand-off views of release 1.5 are listed below. They were written in run
+release-1.5 from the final layouts that its sign-off judged, those of the
+117.5 MHz grade in ``build/views`` (``make views GRADE=``) and those of the
+138.24 MHz grade in ``build/views-138`` (``make views GRADE=138``). Both
+folders hold the same files for the cell ``nettle_pse``, and the checks of
+the views passed 26 of 26 in each. The file ``nettle_pse.grade`` names the
+grade (``nettle_pse`` or ``nettle_pse_138``), its ``clk`` period and the
+commit, b655b01 in both. The pin blocks of the two abstracts are equal and
+equal to release 1.4's, so the pin table of section 2 holds for both.
 
 =========================== =================================== ================= ================
 View                        Files                               Corners           Modes
@@ -569,16 +575,19 @@ Parasitics                  ``nettle_pse_slow.spef``,           one per file,   
                             ``nettle_pse_fast.spef``
 Constraints                 ``nettle_pse_func.sdc``,            all               one per file
                             ``nettle_pse_shift.sdc``
+Grade                       ``nettle_pse.grade``                all               all
 =========================== =================================== ================= ================
 
-The GDS has the bytes that the sign-off of run release-1.3 judged (SHA-256
-``f59ffae10a928b36...``). The netlist holds the decap cells, antenna diodes
+Each GDS has the bytes that the sign-off of its grade judged (SHA-256
+``be27b18ff9b449da...`` for the 117.5 MHz grade, ``77339c7d4fef8f6a...``
+for the 138.24 MHz grade). The netlist holds the decap cells, antenna diodes
 and spare cells but no plain filler. The abstract gives every signal pin its
 gate area and diffusion area, each equal to the total over the cell pins on
-its net.
-Each of the 66 inputs that reach a gate carries an antenna diode beside every
-receiving gate, 69 diodes in all, so that the top's antenna check sees their
-diffusion on the pin (run antenna-2).
+its net. Each of the 66 inputs that reach a gate carries an antenna diode
+beside every receiving gate, so that the top's antenna check sees their
+diffusion on the pin (run antenna-2). The layout of the 117.5 MHz grade holds
+69 such diodes and one more on an internal net, and that of the 138.24 MHz
+grade 69.
 
 The corners of the views are listed below.
 
@@ -598,30 +607,30 @@ on the falling edge, so that a power tool reads the sustained load's clock
 power at the workload's period. The power is that of the sign-off's power
 check, counted over the sustained window (333.5 to 466.9 us of the workload
 run, specification, section 6.6), and each model's header names the window.
-The figures of run release-1.3 are listed below. Most of the leakage at the
-typical and fast corners is that of the decap cells (71.0 of 81.5 uW at typ,
-263.6 of 288.3 uW at fast).
+The figures of the 117.5 MHz grade in run release-1.5 are listed below.
+Most of the leakage at the typical and fast corners is that of the decap
+cells (71.0 of 81.5 uW at typ, 263.6 of 288.2 uW at fast).
 
 ====== ============ ================== ==================
 Corner Leakage (uW) ``clk`` energy     ``hclk`` energy
                     (pJ per cycle)     (pJ per cycle)
 ====== ============ ================== ==================
-slow   67.52        305.5              1.95
-typ    81.50        369.9              2.46
-fast   288.3        466.3              3.03
+slow   67.48        309.4              2.27
+typ    81.48        374.7              2.87
+fast   288.2        472.3              3.56
 ====== ============ ================== ==================
 
-At the typical corner the views give 43.68 mW at the sustained load against
-the sign-off's 44.00 mW, within 3% as the views' check requires. A top that
-budgets the idle state reads 1.87 mW from section 3, not from the models.
+At the typical corner the views give 44.25 mW at the sustained load against
+the sign-off's 44.62 mW, within 3% as the views' check requires. A top that
+budgets the idle state reads 1.97 mW from section 3, not from the models.
 
 The views have the known limits below.
 
 - The kit's extraction rules hold a single nominal model and no RC corners.
   The three parasitic files are one extraction, each written in its corner's
-  session, and in run release-1.3 the typical and fast files differ from the
-  slow file in 50 and 55 values. Wire resistance does not follow the
-  corner's temperature.
+  session, and in run release-1.5 the typical and fast files of the 117.5 MHz
+  grade differ from the slow file in 25 and 30 numbers, each in its last
+  digit. Wire resistance does not follow the corner's temperature.
 - No workload of scan shifting exists, so the shift models carry the
   functional workload's clock energy. That is not the power of shifting,
   where every chain moves data through all of its registers each cycle.
@@ -630,8 +639,167 @@ The views have the known limits below.
   periods reads the same energy per cycle.
 - The models leave out the exceptions given with ``-to``, so the
   ``scan_out`` arcs are plain clock-to-output arcs. Their area
-  (3,307,415 um2) is not that of the die.
+  (3,308,012 um2, 3,308,119 um2 for the 138.24 MHz grade) is not that of the
+  die.
 - The constraint files are the block's own, with each port budget tied to the
   register clock pin nearest the mean arrival. They serve to time the block
   with its netlist and parasitics, not as constraints of the top.
 - No view has yet been used in a top.
+
+10 Speed grades
+===============
+
+10.1 Choice of grade
+--------------------
+
+The two grades are built from the same RTL for two ``clk`` periods, each
+with its own layout (specification, section 19.1). The fabric clock, the
+scan shift mode, the port budgets, the straps and the pins are the same. The
+138.24 MHz grade's views lie in ``build/views-138`` and are the cell
+``nettle_pse`` too, so the top's netlist is the same for either grade and
+the grade is chosen by the views, the GDS and the abstract that the top
+reads. The file ``nettle_pse.grade`` in each views folder names the grade,
+and the top's build should check it against the ``clk`` period of its own
+constraints.
+
+10.2 Figures
+------------
+
+The figures of each grade in run release-1.5 are listed below. The power
+figures are at the typical corner, with the supply current of each net at
+1.2 V. The power in a pass is that of one cycle of a transform pass
+(specification, section 19.5). The setup slack with 10% more wire capacitance
+comes from ``make fill-report``, and the minimum length of ``rst_n`` is four
+``clk`` cycles.
+
+======================================== ==================== ====================
+Figure                                   117.5 MHz grade      138.24 MHz grade
+======================================== ==================== ====================
+``clk`` period                           8.510 ns             7.234 ns
+``clk`` uncertainty, setup / hold        0.26 / 0.05 ns       0.26 / 0.05 ns
+Sustained power                          44.62 mW, 37.2 mA    42.42 mW, 35.4 mA
+Whole-run power                          23.32 mW, 19.4 mA    23.25 mW, 19.4 mA
+Idle power                               1.97 mW, 1.6 mA      2.47 mW, 2.1 mA
+Power in a pass                          54.2 mW, 45.2 mA     60.0 mW, 50.0 mA
+Static drop, strap crossings             0.164% (1.97 mV)     0.221% (2.65 mV)
+Static drop, stripe ends                 0.428% (5.14 mV)     0.505% (6.06 mV)
+Current density, worst                   25.4%                32.4%
+Setup slack, slow, ``func``              +0.877 ns            +0.221 ns
+Setup slack, slow, ``shift``             +27.16 ns            +27.07 ns
+Hold slack, fast                         +0.133 ns            +0.210 ns
+Setup slack, slow, 10% more wire load    +0.697 ns            +0.087 ns
+Clock-path slew, worst, slow             0.138 ns             0.141 ns
+SRAM advance, slow                       0.507 to 0.540 ns    0.748 to 0.780 ns
+SRAM advance, fast                       0.183 to 0.201 ns    0.292 to 0.329 ns
+``rst_n`` minimum low time               34.04 ns             28.94 ns
+======================================== ==================== ====================
+
+The SRAM advance of the 138.24 MHz grade lies in its own window of 0.6 to
+1.1 ns at the slow corner and 0.25 to 0.6 ns at the fast corner
+(specification, section 19.1). Its sustained power is below that of the
+117.5 MHz grade because its SRAMs draw 16.71 mW against 19.52 mW in the
+power check. The cause was not traced, so the figure may be low by up to
+2.8 mW, which would still leave it under the grade's target of 48.0 mW
+(specification, section 19.6). The grade's models carry 68.73, 81.76 and
+288.8 uW of leakage and 249.8, 302.8 and 381.2 pJ per ``clk`` cycle at the
+slow, typical and fast corners, and give 42.08 mW at the sustained load
+against the sign-off's 42.42 mW.
+
+10.3 Clocks
+-----------
+
+The pin transitions and capacitances of each grade are listed below, read as
+in section 4.1, for the slow, typical and fast corners in turn.
+
+============= ======== ======================= ======================
+Grade         Clock    Pin transition (ns)     Pin capacitance (fF)
+============= ======== ======================= ======================
+117.5 MHz     ``clk``  0.089 / 0.053 / 0.031   82.9 / 83.6 / 84.4
+117.5 MHz     ``hclk`` 0.100 / 0.057 / 0.032   93.7 / 93.8 / 94.0
+138.24 MHz    ``clk``  0.090 / 0.054 / 0.031   85.6 / 86.7 / 87.9
+138.24 MHz    ``hclk`` 0.075 / 0.045 / 0.027   67.8 / 68.5 / 69.2
+============= ======== ======================= ======================
+
+The insertion delays of each grade are listed below in ns, read as in
+section 4.2 from each grade's models and sign-off. The mean arrival is that
+at the port registers, and the shift mode gives the same figures.
+
+=========== ====== ========= ========= ============ ========= ========= ============
+Grade       Corner ``clk``   ``clk``   ``clk``      ``hclk``  ``hclk``  ``hclk``
+                   early     late      mean arrival early     late      mean arrival
+=========== ====== ========= ========= ============ ========= ========= ============
+117.5 MHz   slow   1.390     2.020     2.097        0.756     0.763     0.831
+117.5 MHz   typ    0.899     1.291     1.315        0.486     0.491     0.524
+117.5 MHz   fast   0.629     0.861     0.868        0.321     0.328     0.343
+138.24 MHz  slow   0.940     1.799     1.889        0.741     0.760     0.813
+138.24 MHz  typ    0.624     1.157     1.220        0.468     0.483     0.507
+138.24 MHz  fast   0.444     0.799     0.848        0.313     0.327     0.339
+=========== ====== ========= ========= ============ ========= ========= ============
+
+The mean ``clk`` arrival of the 138.24 MHz grade is 0.208 ns earlier at the
+slow corner than that of the 117.5 MHz grade, so a top that changes grade
+balances its clocks again. Around the mean, the port registers of the
+138.24 MHz grade spread by at most 0.091 ns at the slow corner (the
+sign-off's port skew).
+
+The clock-to-output delays of the 138.24 MHz grade are listed below in ns,
+as in section 4.3. The shift models give the same ranges within 0.001 ns.
+
+====================================================== ======== ============== ============== ==============
+Outputs                                                Clock    Slow           Typical        Fast
+====================================================== ======== ============== ============== ==============
+``pk_tvalid``, ``pk_tlast``, ``pk_tdata``              ``clk``  2.433 to 2.856 1.591 to 1.837 1.113 to 1.265
+``hrdata``, ``hreadyout``, ``hresp``, ``irq_done``     ``hclk`` 1.491 to 2.874 0.952 to 1.818 0.644 to 1.201
+``scan_out[6:0]``                                      ``clk``  2.345 to 3.402 1.526 to 2.202 1.070 to 1.502
+``scan_out[7]``                                        ``hclk`` 1.406 to 1.416 0.899 to 0.904 0.610 to 0.616
+====================================================== ======== ============== ============== ==============
+
+10.4 Ports
+----------
+
+The worst path of each port group on the routed layouts of run release-1.5
+is listed below in ns (``make port-report``, slow corner, sign-off's
+parasitics). The share is the time that the budget leaves inside the block,
+counted from the mean clock arrival at the port registers, and the slack is
+what the worst path leaves of it.
+
+=============== ======== ======= ======= ======= =======
+Ports           Budget   Share   Slack   Share   Slack
+                         117.5   117.5   138.24  138.24
+=============== ======== ======= ======= ======= =======
+``smp_tdata``   3.400    4.850   2.965   3.574   1.819
+``smp_tvalid``  3.400    4.850   1.804   3.574   0.595
+``pk_tready``   3.800    4.450   1.986   3.174   0.943
+``pk_*`` out    3.800    4.450   3.381   3.174   1.768
+AHB inputs      10.000   9.400   7.449   9.400   7.318
+AHB outputs     10.000   9.400   7.104   9.400   7.013
+=============== ======== ======= ======= ======= =======
+
+The slack of a group bounds how far the clock of the top's registers at
+that group may move from the block's mean arrival at its port registers, in
+the direction that shortens the share. That is later for the inputs and
+earlier for the outputs. On ``clk`` the inputs allow a later clock by
+1.804 ns at 117.5 MHz and 0.595 ns at 138.24 MHz, both set by
+``smp_tvalid``, and the outputs an earlier clock by 3.381 and 1.768 ns. The
+AHB groups allow more than 7 ns on ``hclk`` in both grades. The minimum
+external delay of every port is 0 ns, so an input must not change before
+the block's mean clock arrival at the port registers.
+
+10.5 What the top provides
+--------------------------
+
+For either grade the top must provide the items below.
+
+- ``clk`` at the grade's period, 8.510 ns or 7.234 ns, and ``hclk`` at
+  20 ns, with no more than the uncertainty of section 4.1, 0.26 / 0.05 ns on
+  ``clk`` and 0.60 / 0.05 ns on ``hclk``.
+- Clocks balanced to the grade's mean arrival of section 10.3, within the
+  port slacks of section 10.4.
+- The TopMetal2 straps of section 3, which are the same for both grades.
+- Transitions at the clock pins no slower than those of section 10.3 for the
+  grade.
+- Fill on every layer over the block whose added wire capacitance the
+  setup margin covers. With 10% more wire capacitance the block keeps
+  0.697 ns at 117.5 MHz and 0.087 ns at 138.24 MHz (section 10.2).
+- ``rst_n`` low for four ``clk`` cycles of the grade and ``hresetn`` low for
+  four ``hclk`` cycles (section 5).

@@ -1508,14 +1508,15 @@ and 6.4 to 6.7 ns for the 512-word macros at the slow corner, or 5.57 ns and
 registers therefore need the SRAM branch to run ahead of the register tree
 by about 0.4 ns at the slow corner, where the 117.5 MHz grade's 1.28 ns of
 longer period leaves them about 0.8 ns without any advance. On the grade's
-routed layout the reads of ``u_coh_lo`` and ``u_coh_hi`` bound the advance
-from below at 0.43 and 0.41 ns, and the SRAM inputs' setup bounds it from
-above at 3.47 ns. At the fast corner the inputs' hold after repair bounds it
-at 0.19 ns from below and the reads' hold at 1.76 ns from above. The tree
+routed layout of run release-1.5 the read of ``u_coh_hi`` bounds the advance
+from below at 0.469 ns, and the SRAM inputs' setup bounds it from above at
+3.175 ns (``make sram-window``). At the fast corner the inputs' hold after
+repair bounds it at 0.061 ns from below and the reads' hold at 1.755 ns from
+above. The tree
 aims the branch at 0.80 ns at the slow corner and lands within 0.10 ns of
 that aim, with buffers ahead of the branch or of the register tree's root
 (section 13). The fast advance is 0.35 to 0.40 of the slow one. The own
-clock-tree check holds it to 0.7 to 1.1 ns at the slow corner, 0.27 ns over
+clock-tree check holds it to 0.7 to 1.1 ns at the slow corner, 0.23 ns over
 the reads' bound, and to 0.28 to 0.5 ns at the fast corner, the same window
 by that ratio. The fast floor is also where the SRAM inputs keep the +0.1 ns
 hold target with the hold repair of the first layout.
