@@ -517,13 +517,15 @@ AFil.g to AFil.g3, the GatPoly rule GFil.g, the global rules Mn.j and Mn.k
 and the windowed rules MnFil.h and MnFil.k for Metal1 to Metal5, the rules
 TM1.c, TM1.d, TM2.c and TM2.d for the two top metals, and the rules LBE.i
 and Slt.i. The deck was run on the layouts of release 1.1 (run density-2),
-release 1.3 (run density-3) and release 1.4 (run density-4). Each time the
-same eleven rules, all of them minimum densities, failed on the block without
-fill, and the others had no marker. The eleven are listed below with the
-block's own density in the layout of release 1.3, over the whole die or, for
-the windowed rules, in the lowest of the 16 windows of 800 x 800 um, all of
-which miss. No density result of the release 1.5 layouts is given here.
-Every rule of the deck must pass on the filled chip.
+release 1.3 (run density-3), release 1.4 (run density-4) and both grades of
+release 1.5 (``make density-report``, run release-1.5). Each time the same
+eleven rules, all of them minimum densities, failed on the block without
+fill, with 71 markers on each grade of release 1.5, and the others had no
+marker. The eleven are listed below with the block's own density in the
+layout of release 1.3, over the whole die or, for the windowed rules, in the
+lowest of the 16 windows of 800 x 800 um, all of which miss. The densities
+themselves were not read again on the release 1.5 layouts. Every rule of the
+deck must pass on the filled chip.
 
 ============== ==================================== ========= =====================
 Rule           Measure                              Minimum   Block, release 1.3

@@ -50,3 +50,7 @@ density-4,2026-12-25,aa33e06,kit density deck on the 1.4 layout (the same 11 min
 grade-1,2026-12-25,0780f73,trial at 7.234 ns with the unchanged flow (placed -0.380; tree -0.003 on the SRAM reads; final +0.075 flow's report),0.075,0.000,0.160,0,0,n/a
 grade-2,2026-12-25,0a75341,first sign-off of both grades (FAIL goals: 117.5 MHz setup +0.773; 138.24 MHz hold +0.097),0.383,0.000,0.097,0,0,666171
 grade-2b,2026-12-25,8ea9781,both grades after the routed setup repair with the LEF's cut resistances (sign-off slack check: +0.877 and +0.221 ns),0.221,0.000,0.133,0,0,n/a
+release-1.5,2026-12-25,b655b01,clean clone: make signoff of both grades (SIGNOFF PASS on both); views 26 of 26 each; --release SIGNOFF PASS on both; 117.5 MHz 44.62 mW,0.877,0.000,0.133,0,0,670987
+release-1.5-138,2026-12-25,b655b01,the same run: 138.24 MHz grade (SIGNOFF PASS; 42.42 mW; idle 2.473 mW),0.221,0.000,0.210,0,0,689700
+antenna-6,2026-12-25,b655b01,stricter antenna deck on both grades of release 1.5 (0 markers in 31 rules on each),n/a,n/a,n/a,0,0,n/a
+density-5,2026-12-25,b655b01,kit density deck on both grades of release 1.5 (the same 11 minimum rules fail without fill; 71 markers each),n/a,n/a,n/a,n/a,n/a,n/a

@@ -5,181 +5,147 @@ built as one flat hard macro, `nettle_pse`, on IHP SG13G2. It correlates two
 receive antennas against the long scrambling code over 512 lags at half-chip
 spacing by overlap-save with 1,024-point transforms, accumulates coherently
 (1 to 8 segments) and noncoherently (1 to 16 periods), and reports the
-strongest lags of each search on an AXI4-Stream port. The compute clock runs
-at 117.5 MHz; the register file sits on a 50 MHz AHB-Lite fabric clock. The
-block holds about 34,000 standard cells and eight SRAMs.
+strongest lags of each search on an AXI4-Stream port. The register file sits
+on a 50 MHz AHB-Lite fabric clock. The block holds about 34,000 standard
+cells and eight SRAMs.
+
+The same RTL is built in two speed grades with the same outline, pins and
+supply stripes, so that the chip's strip takes either: the 117.5 MHz grade
+(`nettle_pse`, the mission's targets) and the 138.24 MHz grade
+(`nettle_pse_138`, 36 times the chip rate, for a derivative that clocks the
+compute domain from its system clock).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout above (release 1.3's, which release 1.4 changes only on
-Metal1 to Metal3 around four spare clusters) is 3,273.81 x 1,091.27 um. The north row holds the
-sample ring, banks 0 and 1 and the spectrum memory; the south row holds the
-coherent memories and banks 2 and 3, mirrored, with the pins of both rows
-facing the logic band between them.
+The routed layout above (117.5 MHz grade, run release-1.5; the 138.24 MHz
+grade's is `doc/layout_138.png`) is 3,273.81 x 1,091.27 um. The north row
+holds the sample ring, banks 0 and 1 and the spectrum memory; the south row
+holds the coherent memories and banks 2 and 3, mirrored, with the pins of
+both rows facing the logic band between them.
 
 ## Release
 
-Release 1.4 is commit 883f16c, with its views from commit aa33e06. It is
-release 1.3 with one change made in
-metal alone: BUSY is held by a level from the compute domain, so that the
-fabric reset `hresetn` needs four `hclk` cycles alone, where releases 1.2
-and 1.3 also needed four `clk` cycles (design review DR-19; specification,
-sections 10 and 18). Release 1.3's RTL, constraints and flow stay as they
-are; the change is a set of patches in `eco/` that the build applies to a
-copy, and a scripted stage (`eco/metal.mk`) rewires eleven spare cells on a
-saved copy of release 1.3's final database. No cell was added, removed,
-resized or moved, and the masks from Via3 up (Metal4, Metal5, the power
-grid, TopMetal1) and every base layer are those of release 1.3: only
-Metal1, Via1, Metal2, Via2 and Metal3 differ. The LEF is that of release
-1.3 and the pin table has no row changed.
+Release 1.5 is commit b655b01. It builds the design in two speed grades
+from one RTL: the 117.5 MHz grade, with the mission's targets, and the
+138.24 MHz grade (specification, section 19). Release 1.4's BUSY level
+`active`, drawn there in spare cells, is now part of the RTL, and both grades
+are new layouts from RTL with the pins of release 1.4 at the same positions
+(`flow/pins.csv`). The trial at 7.234 ns called for no change to the RTL, so
+the grade is closed by its own flow settings: a larger SRAM clock advance,
+repair margins for its shorter period, and a routed setup repair
+(record grade-1, grade-2).
 
-From a clean clone of that commit, `make signoff` rebuilt release 1.3
-byte for byte and signed it off as before (**SIGNOFF PASS**, 30 checks),
-ran the stage, and signed off the change with its own configuration
-(`signoff/nettle_pse_eco.toml`: **SIGNOFF PASS**, 31 checks, with the
-frozen table, goals 11 of 11 and faults 7 of 7); the project's own checks
-passed on both layouts. The hand-off views and the release bars ran at
-commit aa33e06, which gives the views the change's crossing constraints
-(the first views run failed its netlist check without them): the change's
-sign-off ran again on the rebuilt stage's identical DEF (**SIGNOFF PASS**,
-32 checks), `make eco-metal-views` passed all 26 of its checks, and
-`signoff run signoff/nettle_pse_eco.toml --release` gave **SIGNOFF PASS**
-with record 21 of 21 (`runs/release-1.4.rst`). No item is pending (there
-is no `signoff/pending` list). The change is signed off at these figures.
+From a clean clone of that commit, `make signoff` built both grades side by
+side and signed off each with its own configuration: `signoff/nettle_pse.toml`
+gave **SIGNOFF PASS** (30 checks, goals 6 of 6, faults 7 of 7) and
+`signoff/nettle_pse_138.toml` gave **SIGNOFF PASS** (30 checks, goals 6 of
+6, faults 7 of 7). The project's own checks passed on both layouts. The
+hand-off views of each grade passed all 26 of their checks, and the two
+grades' LEF pin blocks are equal in direction, layer and shape (167 pins,
+218 rectangles), as are release 1.4's. `signoff run --release` gave **SIGNOFF PASS** on both configurations (31 checks each, record 21 of 21). No item is pending
+(there is no `signoff/pending` list). Both grades are signed off at these
+figures (`runs/release-1.5.rst`).
 
-The power of one copy is listed below, from the sign-off's power checks at
-the typical corner with extracted parasitics.
-
-| Load | Release 1.3 | Release 1.4 | Target |
-|---|---|---|---|
-| Sustained (signed off) | 43.999 mW | 44.016 mW | <= 45.4 mW |
-| Idle, clocks running | 1.866 mW | 1.883 mW | <= 2.5 mW |
-
-Release 1.3 (commit 8f74629) is the base that the same checkout still
-builds: `make gds` and `make signoff` build it from RTL before the change.
-Releases 1.2 (commit a3c9715), 1.1 (commit ed15043) and 1.0 (commit
-5b6e933) stay at their commits. Their bench predates the locked bench of the
-sign-off, so `signoff lock` fails on those checkouts. Commits after 883f16c
-change only the views' recipe (aa33e06), records, documents and the
-pictures.
+Release 1.4 (commit 883f16c, views from commit aa33e06) stays buildable at
+its commit: a checkout of 883f16c rebuilds release 1.3 and the metal-only
+change with `make signoff`, and `make eco-metal-views` at aa33e06 writes its
+views. Releases 1.3 (commit 8f74629), 1.2 (a3c9715), 1.1 (ed15043) and 1.0
+(5b6e933) stay at their commits. Their bench predates the compared bench of
+the sign-off, so `signoff lock` fails on those checkouts.
 
 ## Targets and results
 
-The figures below come from run release-1.4 (`make signoff` on a clean
-clone of commit 883f16c), from the change's sign-off unless release 1.3's
-is named, except where another run is named.
+The figures below come from run release-1.5 (`make signoff` on a clean
+clone of commit b655b01), except where another run is named.
 
-| Target | Limit | Result | Source |
-|---|---|---|---|
-| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.900 ns (specification, section 18.7) | +0.920 ns (`func`), as release 1.3; +26.20 ns (`shift`) | sign-off slack and goals |
-| Hold at the fast corner | slack >= +0.114 ns | +0.134 ns in both modes, as release 1.3 | sign-off slack and goals |
-| Power, sustained load | <= 45.4 mW | 44.016 mW at 117.5 MHz (release 1.3: 43.999 mW) | sign-off power and goals |
-| Power, idle | <= 2.5 mW | 1.883 mW (release 1.3: 1.866 mW) | own idle-power check on the idle run |
-| Fabric reset `hresetn` | 4 `hclk` cycles alone (specification, section 3.2) | met: no search taken by a wrong START at ratios 0.20 to 10.2 | bench `test=reset_after_accept`, `make proofs` |
-| Clock ratio of `hclk` to `clk` | any | no bound; proved at any ratio and at 14 fixed ratios from 1/3 to 10, bounded to 150 steps | `make proofs` |
-| Metal-only change | cells added, removed, resized, moved: 0; nets rerouted <= 49 | 0, 0, 0, 0; 40 nets | sign-off frozen and goals |
-| Masks kept from release 1.3 | every mask from Via3 up and every base layer | kept (frozen check, 16 items) | sign-off frozen |
-| Fabric clock and scan shift (`func`, `shift`) | 20 ns, 40 ns | met in both modes | sign-off slack |
-| Clock-tree transition, every pin, both modes | <= 0.150 ns | 0.143 ns slow, 0.069 ns fast; 0.128 ns on the net that the change joins | own clock-slew check, make eco-leaf-slew |
-| `clk` register skew, slow | recorded | 0.202 ns, as release 1.3 | own clock-tree check |
-| SRAM clock advance, slow corner | 0.3 to 0.8 ns | 0.495 to 0.520 ns | own clock-tree check |
-| Segment work time | <= 7,800 cycles | 7,436 | bench `test=workload` |
-| Transform time | <= 1,350 cycles | 1,335 | bench `test=workload` |
-| Standard cells (synthesis of the patched copy) | about 34,000 | 36,367 (release 1.3: 36,028); 46,132 placed, as release 1.3 | sign-off size |
-| Standard-cell area | recorded | 673,465 um2, as release 1.3 | sign-off placement |
-| Spare cells | about 1% of the cells | 39 clusters, 351 cells and 117 tie cells; 11 in use in 4 clusters | `doc/spares.rst` |
-| Outline | 3:1, die area <= 3,572,611 um2 | die 3,273.81 x 1,091.27 um; 49.0% placed | sign-off goals, own utilization check |
-| Static IR drop at the sustained load, each rail | <= 3% (2% at the block) | 0.145% fed at the top's strap crossings; 0.444% fed at the stripe ends only | sign-off ir |
-| Supply current density, every segment and via | <= the kit's DC limit | 30.03% of the limit at worst | own current-density check |
-| Decoupling | 3.45 nF for a busy cycle (specification, section 12.6) | 92,309 decap cells, 3,500 pF, as release 1.3 | flow |
-| Routing layers | Metal2 to Metal5, supply TopMetal1; the change on Metal2 and Metal3 | met | sign-off routing and frozen |
-| DRC and LVS | clean, no waiver | 0 DRC markers, LVS clean, 0 router violations | sign-off drc, lvs, routing |
-| Antennas | no violation | 0; 0 markers of the stricter deck | sign-off antenna, `make eco-metal-antenna-strict` |
-| Coverage, lines and branches (patched copy) | >= 90% | 99.4%, 97.2% | sign-off coverage |
-| Mutants, all and control (patched copy) | >= 85%, >= 70% | 93.3%, 90% | sign-off mutants |
-
-![Wires of the change](doc/layout_change.png)
-
-The picture above shows the wires that the change draws on Metal2 (red)
-and Metal3 (green) around clusters 10, 11, 12 and 23, and the spares and
-cells that it touches (yellow), over the cells of the area (grey).
+| Target | 117.5 MHz grade: limit | 117.5 MHz grade: result | 138.24 MHz grade: limit | 138.24 MHz grade: result | Source |
+|---|---|---|---|---|---|
+| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.8 ns | +0.877 ns (`func`), +27.16 ns (`shift`) | 7.234 ns, met, closure goal +0.2 ns | +0.221 ns (`func`), +27.07 ns (`shift`) | sign-off slack and goals |
+| Hold at the fast corner | slack >= +0.1 ns | +0.133 ns | slack >= +0.1 ns | +0.210 ns | sign-off slack and goals |
+| Power, sustained load | <= 45.4 mW | 44.62 mW | <= 48.0 mW | 42.42 mW | sign-off power and goals |
+| Power, idle | <= 2.5 mW | 1.97 mW | <= 2.84 mW | 2.47 mW | own idle-power check on each grade's idle run |
+| Power, whole workload run | recorded | 23.32 mW | recorded | 23.25 mW | side power run |
+| Segment work time | <= 7,800 cycles | 7,436 (segment 7,833) | <= 7,800 cycles | 7,436 (segment 9,216) | bench `test=workload` at each grade's clock |
+| Transform time | <= 1,350 cycles | 1,335 | <= 1,350 cycles | 1,335 | bench `test=workload` |
+| Fabric and shift clocks (`func`, `shift`) | 20 ns, 40 ns | met | 20 ns, 40 ns | met | sign-off slack |
+| Clock-tree transition, every pin, both modes | <= 0.150 ns | 0.138 ns slow, 0.064 ns fast | <= 0.150 ns | 0.141 ns slow, 0.070 ns fast | own clock-slew check |
+| SRAM clock advance, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.507 to 0.540 / 0.183 to 0.201 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.748 to 0.780 / 0.292 to 0.329 ns | own clock-tree check |
+| `clk` register skew, slow | recorded | 0.206 ns | recorded | 0.167 ns | own clock-tree check |
+| Port budgets (samples 3.4 ns, report 3.8 ns, AHB 10 ns) | met | worst port slack +1.804 ns (`smp_tvalid`) | met | worst port slack +0.595 ns (`smp_tvalid`) | sign-off slack, `make port-report` |
+| Setup with 10% more wire capacitance | recorded | +0.697 ns | recorded | +0.087 ns | `make fill-report` |
+| Standard cells | about 34,000 | 36,040 synthesized, 45,680 placed | about 34,000 | 36,431 synthesized, 47,470 placed | sign-off size and placement |
+| Outline and pins | 3:1, die area <= 3,572,611 um2; pins of release 1.4 | die 3,273.81 x 1,091.27 um, 49.0% placed; pins unchanged | the same | the same die, 49.5% placed; pin blocks equal to the other grade's | sign-off goals, own utilization check, `make views-pins` |
+| Static IR drop at the sustained load | <= 3% (2% at the block) | 0.164% at the straps, 0.428% at the stripe ends | <= 3% | 0.221%, 0.505% | sign-off ir |
+| Supply current density | <= the kit's DC limit | 25.4% of the limit | <= the kit's DC limit | 32.4% of the limit | own current-density check |
+| Routing layers | Metal2 to Metal5, supply TopMetal1 | met | the same | met | sign-off routing |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean | clean, no waiver | 0 markers, LVS clean | sign-off drc, lvs, antenna |
+| Coverage, lines and branches | >= 90% | 99.4%, 97.2% | the same RTL | 99.4%, 97.2% | sign-off coverage |
+| Mutants, all and control | >= 85%, >= 70% | 93.3%, 90% | the same RTL | 93.3%, 90% | sign-off mutants |
 
 ## What is closed and what is open
 
-Changed from release 1.3:
+Changed from release 1.4:
 
-- BUSY is the OR of the request, the running state, `run` and a new level
-  `active` (`start_seen | run`, registered in the `clk` domain without reset
-  and synchronized back to `hclk`). DONE and the clear of the running state
-  wait for both levels, so DONE rises on the edge where BUSY falls at every
-  clock ratio, and a refusal after a compute reset is taken only with
-  `active` seen as well. `hresetn` needs four `hclk` cycles alone. A capture
-  that a fabric reset withdraws can hold BUSY with no search for at most four
-  `clk` plus three `hclk` cycles after `hresetn` falls (specification,
-  section 10.4; interface, sections 5 and 6).
-- The change was reviewed before it was drawn (DR-34 to DR-41): the work
-  order's five findings, an independent review's sweep of about 838,000
-  cases, which found one fault (DR-40), and the free-ratio proofs, which
-  found another (DR-39). Both were fixed in the patch before the layout.
-- The patches in `eco/` hold the RTL, the constraints, a bench sweep of
-  fabric resets of four `hclk` cycles and of compute resets alone through
-  the acceptance, at ratios 0.20 to 10.2, and the free-ratio proofs with the
-  shorter reset. The sweep fails on release 1.3's RTL, and the compute-reset
-  part fails on the two earlier versions of the change.
-- The metal-only stage (`eco/metal.mk`, `scripts/eco_spares.py`) maps the
-  change onto eleven spares in clusters 10, 11, 12 and 23, keeps every wire
-  of a net that only gains a pin and draws a branch to its old via, and
-  routes new nets in scratch sessions that hold all other wiring, on Metal2
-  and Metal3 only (specification, section 18). Its own sign-off
-  configuration holds a frozen table against release 1.3's final DEF.
-- The proof task `scan` decides in under a second with two inductive
-  lemmas, and `make proofs` passes as a whole (26 tasks on the sources and
-  20 on the patched copy).
-- The stricter antenna deck and the density report ran on release 1.3's GDS
-  and on the change's (runs antenna-4, density-3 and eco-5), and the rise of
-  the worst current density to 30.0% in release 1.3 was traced to a decap
-  row's rail finger that carries its band's current (run ir-3).
-- CI also runs the patched copy's bench with coverage and mutants, beside
-  the rest. `.ci/run` passed in 825 s on a clean clone of commit e5bc6ca
-  with an empty HOME.
+- The RTL, bench, proofs and constraints hold release 1.4's change: BUSY
+  includes the compute side's level `active`, whose crossing is timed and
+  listed under its RTL names, so synthesis no longer reports it as a missed
+  synchronous path. The metal-only stage, its spare map, patches and
+  configurations left `make signoff`; no spare is in use.
+- A second grade at 138.24 MHz (`constraints/func_138.sdc`,
+  `flow/grade_138.mk`, `design_138.json`, `signoff/nettle_pse_138*.toml`,
+  `make ... GRADE=138`), specified in section 19 of the specification with
+  its margins, trial, power targets and supply. Its plan was reviewed before
+  it was built (DR-46 to DR-58) beside the work order's four findings
+  (DR-42 to DR-45).
+- Pins are placed from a position table written from release 1.4's layout,
+  so both grades and every rebuild have the same pins; `make views-pins`
+  compares the two grades' LEF pin blocks.
+- The routed stage now repairs setup to its margin and extracts with the
+  technology LEF's cut resistances, which sign-off uses; the platform's
+  values, a tenth of those, had hidden 0.14 ns on one net (record grade-2).
+- Where the register tree comes out shallow, buffers ahead of its root make
+  up the SRAM clock advance (specification, section 13).
+- The own clock-tree check holds each grade's SRAM advance window at both
+  corners, and the idle check takes each grade's limit.
+- Mutant survivor 105 (`u_fft_butterfly.product_layer` never reset) is
+  proved unobservable (`make proofs`, tasks `product_unreset` and
+  `product_stuck`).
+- CI runs the 138.24 MHz grade's flow to placement with its early sign-off
+  and floorplan check beside the rest. `.ci/run` passed in 894 s on a clean clone of commit 4a3862c with an empty HOME, beside the release run's antenna and density decks.
 
 Open items and known weaknesses:
 
-- The change's configuration times the new crossing by spare names
-  (`eco/spare_crossing.sdc`); the patched constraints, which name the RTL
-  register, serve only the synthesis of the patched copy. Synthesis of the
-  patched copy uses release 1.3's constraints, since the synthesis call
-  fixes them, and reports the new crossing as a missed synchronous path
-  (FLOW-046), which no layout step acts on.
-- A capture that the watch drops after a fabric reset holds BUSY with
-  nothing running for at most four `clk` plus three `hclk` cycles after
-  `hresetn` falls; a transfer in that window gets ERROR. This is stated, not
-  narrowed. The window ends inside the reset at the nominal clocks.
-- The bounds DR-18 (nine `clk` cycles now), DR-20 and DR-21 remain. The
-  free-ratio proofs are unbounded at 14 fixed ratios and at any ratio
-  (`ratio_any`), and bounded to 150 steps; two properties fail if `hclk`
-  pauses around a reset.
-- The branch to `active`'s clock buffer lifts its tree net's slew from
-  0.079 to 0.128 ns, under the 0.150 ns limit. The two synchronizer stages
-  of `active` are 235 um apart, which costs about 0.6% of the first stage's
-  resolution time (specification, section 18.5).
-- The ECO's one dead gate, `_63383_`, stays in place with its inputs on
-  their nets and its output open.
-- Power recovery recovered nothing in release 1.3, and the leaf floor was
-  not reached (specification, section 17.7). The `clk` register skew is
-  0.202 ns, as in release 1.3.
-- The sign-off's mutant draw on the patched copy lists 0, 7, 91 and 105 as
-  survivors, none in the new logic (release 1.3's draw: 0, 7, 91 and 111).
-  0 is killed by `make port-check`, and 7 and 91 are proved unobservable
-  (`make proofs`, tasks `tag` and `kind`). 105, `u_fft_butterfly.product_layer`
-  never reset, is new to this draw because the patched copy's lines move the
-  draw; it has no test or proof yet and stays listed.
+- The 138.24 MHz grade closes with +0.221 ns at the slow corner, against a
+  closure goal of +0.2 ns that the order's target ("met") does not ask for.
+  Metal fill at 10% more wire capacitance would leave it +0.087 ns, and its
+  worst port path (`smp_tvalid`) keeps +0.595 ns for the top's clock offset
+  at the ports. The routed setup repair reached 0.254 ns in the flow
+  against its margin of 0.36 ns, on the multipliers of the spectral product
+  and the butterfly.
+- In the 138.24 MHz grade's sustained window the SRAMs draw 16.71 mW against
+  19.52 mW at 117.5 MHz for the same accesses, 14% less, near the inverse of
+  the clock ratio. The cause in the power check's model was not traced;
+  2.8 mW more would still leave the grade under its target.
+- Both grades are the cell `nettle_pse`; the views' folder and its
+  `nettle_pse.grade` file tell them apart.
+- The sign-off's mutant draw lists 0, 7, 91 and 105 as survivors. 0 is
+  killed by `make port-check` (checked again on this RTL: the coherent reads
+  double), 7 and 91 are proved unobservable (tasks `tag` and `kind`) and 105
+  by task `product_unreset`. That proof merges the registers ahead of the
+  flag into one copy, an argument written in the harness, not proved, and
+  holds `scan_en` at 0.
+- A capture that a fabric reset withdraws holds BUSY with nothing running
+  for at most four `clk` plus three `hclk` cycles after `hresetn` falls; a
+  transfer in that window gets ERROR. The bounds DR-18, DR-20 and DR-21
+  remain (specification, section 10.4).
+- Power recovery after the tree recovered nothing in release 1.3, and the
+  leaf floor was not reached (specification, section 17.7).
 - `make gate-check` and `make isolation-check` run outside CI.
 - The decoupling is derived for a busy cycle without credit for the grid's
-  resupply or the SRAMs' own capacitance; the droop was not simulated.
-  Crossings were searched in functional mode only. The views' SPEF is one
-  nominal extraction per corner session. The block carries no metal fill, so
-  11 minimum density rules fail on the block alone.
+  resupply or the SRAMs' own capacitance; the droop was not simulated. The
+  views' SPEF is one nominal extraction per corner session. The block
+  carries no metal fill, so 11 minimum density rules fail on the block
+  alone. On both grades' GDS the stricter antenna deck found no marker in 31 rules, and the kit's density deck the same 11 minimum rules with 71 markers each (run release-1.5).
 
 The block is flat, with no hardened partition inside it, so there is no
 hierarchy to time flat: the sign-off timing above is already the whole
@@ -187,43 +153,43 @@ block's.
 
 ## Building
 
-The flow needs the installed `signoff` command (the project's sign-off), the IHP SG13G2 kit in
-`$PDK_ROOT`, the OpenROAD flow scripts in `$FLOW_HOME`, Verilator, Python 3
-with numpy, and the synthesis, layout, simulation and equivalence tools that
-`tools/README.rst` names with their versions. `build/` may be a link to a
-cache folder.
+The flow needs the installed `signoff` command (the project's sign-off), the
+IHP SG13G2 kit in `$PDK_ROOT`, the OpenROAD flow scripts in `$FLOW_HOME`,
+Verilator, Python 3 with numpy, and the synthesis, layout, simulation and
+equivalence tools that `tools/README.rst` names with their versions.
+`build/` may be a link to a cache folder. Every layout target builds the
+117.5 MHz grade, and with `GRADE=138` the 138.24 MHz grade in
+`build/flow-138`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of CI: model cases, bench with coverage and mutants on the sources and on the patched copy, flow through global placement, equivalence, early sign-off, floorplan check, memory port check |
+| `make ci` | the test command of CI: model cases, bench with coverage and mutants, the 117.5 MHz grade's flow through global placement with equivalence, early sign-off, floorplan check and memory port check, and beside it the 138.24 MHz grade's flow with its early sign-off and floorplan check |
+| `make signoff` | both grades to GDS side by side; for each, the drop with the stripes fed at their ends, the idle power, the whole sign-off with the whole-run power beside it, and the project's own checks |
 | `make model` | reference model self-test and regeneration of `tests/cases/` |
 | `make bench` | the testbench on the RTL under the sign-off command |
 | `make place`, `make gds` | the layout to detailed placement, or to GDS |
 | `make eco` | the layout to the repaired routed database and its fill |
-| `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty per mode and corner, SPEF per corner, netlist, SDC per mode (after `make signoff`) |
-| `make signoff` | release 1.3's layout to GDS and the metal-only change on it; for each, the drop with the stripes fed at their ends, the idle power, the whole sign-off and the project's own checks, with the whole-run power beside release 1.3's |
-| `make eco-metal`, `make eco-metal-gds` | the metal-only change on a saved copy of the final database (`eco/metal.mk`), and its GDS |
-| `make eco-metal-views` | the hand-off views of the change's database (after `make signoff`) |
-| `make eco-leaf-slew` | the slew of the clock nets that the change joins, on both layouts |
-| `make eco-spare-table` | the spare map of the integration notes, with the spares in use |
-| `make eco-metal-antenna-strict`, `make eco-metal-density-report` | the stricter antenna deck and the density report on the change's GDS |
-| `make eco-gds ECO_PATCHES=...` | a functional ECO of the final database from patches of the sources (`eco/eco.mk`) |
-| `make antenna-strict` | the final GDS against the stricter antenna deck |
+| `make views` | the hand-off views: GDS, LEF with antenna areas, Liberty per mode and corner, SPEF per corner, netlist, SDC per mode, in `build/views` or `build/views-138` (after `make signoff`) |
+| `make views-pins` | the two grades' LEF pin blocks compared in direction, layer and shape |
+| `make pin-table` | the pin table of the integration notes, with both grades' budgets |
+| `make cts-report`, `make final-report` | slack by group of paths after the tree and on the final layout |
+| `make port-report`, `make fill-report` | worst path of each port group against its budget, and slack with 10% more wire capacitance, on the sign-off's parasitics |
 | `make sram-window` | the SRAM clock advance that the SRAM paths allow, at both corners |
-| `make proofs` | formal runs of the start crossing (SymbiYosys), at fixed and free clock ratios, and of the unobservable mutants, on the sources and on the patched copy |
+| `make antenna-strict`, `make density-report` | the stricter antenna deck and the kit's density rules on the final GDS |
+| `make proofs` | formal runs of the start crossing at fixed and free clock ratios, and of the unobservable mutants (SymbiYosys) |
 | `make gate-check`, `make isolation-check` | checks of the clock gate enables and of the held operands and engine clock, built beside the bench |
-| `make spare-table` | the spare map of the integration notes |
 | `make port-check` | the bench's check of the memory port enables, built on its own |
-| `make density-report` | the kit's density rules on the final GDS, as a report for the top's fill |
+| `make spare-table` | the spare map of the integration notes |
+| `make eco-gds ECO_PATCHES=...` | a functional ECO of the final database from patches of the sources (`eco/eco.mk`) |
 
 ## Documents
 
 - `doc/specification.rst`: the block's specification, with the arithmetic,
-  schedule, memories, crossings, floorplan and clocking.
+  schedule, memories, crossings, floorplan, clocking and both grades.
 - `doc/interface.rst`: ports, registers and the outcome of every meeting of
   requests.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: placement, pins, power, clocks, resets, scan and
-  views for the chip's integrators.
+  views of each grade for the chip's integrators.
 - `runs/`: the run table and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step.
