@@ -42,16 +42,18 @@ gave **SIGNOFF PASS** (30 checks, goals 6 of 6, faults 7 of 7) and
 6, faults 7 of 7). The project's own checks passed on both layouts. The
 hand-off views of each grade passed all 26 of their checks, and the two
 grades' LEF pin blocks are equal in direction, layer and shape (167 pins,
-218 rectangles), as are release 1.4's. `signoff run --release` gave **SIGNOFF PASS** on both configurations (31 checks each, record 21 of 21). No item is pending
-(there is no `signoff/pending` list). Both grades are signed off at these
+218 rectangles), as are release 1.4's. `signoff run --release` gave
+**SIGNOFF PASS** on both configurations (31 checks each, record 21 of 21).
+No item is pending (there is no `signoff/pending` list). Both grades are signed off at these
 figures (`runs/release-1.5.rst`).
 
 Release 1.4 (commit 883f16c, views from commit aa33e06) stays buildable at
 its commit: a checkout of 883f16c rebuilds release 1.3 and the metal-only
 change with `make signoff`, and `make eco-metal-views` at aa33e06 writes its
 views. Releases 1.3 (commit 8f74629), 1.2 (a3c9715), 1.1 (ed15043) and 1.0
-(5b6e933) stay at their commits. Their bench predates the compared bench of
-the sign-off, so `signoff lock` fails on those checkouts.
+(5b6e933) stay at their commits. The main bench of each of these checkouts,
+release 1.4's included, predates the bench that the sign-off now compares, so
+`signoff lock` fails on them.
 
 ## Targets and results
 
