@@ -1666,3 +1666,67 @@ of the clock ratio. The cause in the power check's model was not traced, so
 the grade's sustained figure may be low by up to that 2.8 mW, which would
 still leave it under its target. The logic outside the clock trees draws 20.7
 against 20.3 mW, and the clock trees 5.00 against 4.83 mW.
+
+20 SRAM access energy of release 1.6
+====================================
+
+20.1 Count
+----------
+
+Each SRAM macro draws its access energy at the rising edge of a port's clock,
+in an amount that the kit's Liberty gives for each state of the port's chip,
+write and read enables (``MEN``, ``WEN``, ``REN``). The energies of a read
+and a write are listed below.
+
+================================= ============== ============== ==============
+Macro and access                  Slow (pJ)      Typical (pJ)   Fast (pJ)
+================================= ============== ============== ==============
+``2P_256x32``, read / write       22.0 / 28.0    26.0 / 33.4    34.0 / 41.3
+``2P_512x32``, read / write       29.2 / 35.0    36.0 / 42.3    45.4 / 54.9
+``1P_512x64``, read / write       55.9 / 66.3    68.9 / 80.0    87.0 / 104.6
+================================= ============== ============== ==============
+
+The wrappers drive the chip enable and the read or write enable of a port
+from one signal (section 8.3). The sign-off's power analysis keeps one duty
+for each pin and takes the probability of an enable state as the product of
+the pins' duties, so a port that is enabled in a fraction p of the cycles is
+charged p squared of its accesses. The figures of releases 1.0 to 1.5 left
+out that part of the access energy. Their timing and layout results do not
+depend on it.
+
+Every power figure of the block is therefore counted. The workload run on
+the final netlist records the enable state of each SRAM port at each rising
+edge of its clock, sampled as it stood just before the edge
+(``tb/sram_access_probe.sv``). ``scripts/sram_energy.py`` counts the
+accesses of each port over the window of a power run, takes each state's
+energy from the Liberty of each corner, and replaces the power run's
+estimate of the same clock pins with the count. It checks each port's duties
+and clock rises against the power run's activity within 0.01 and 1%. Pin
+energy of the address and data inputs and leakage are the power run's.
+
+20.2 Targets
+------------
+
+The targets of release 1.6 keep the derivations of sections 17.2 and 19.4
+on the counted figure, and are listed below. Release 1.2's RTL gives the
+same enable state at every clock rise of the workload as release 1.5's
+(record count-1), so its counted sustained power is its 48.35 mW plus the
+same +6.33 mW, 54.68 mW, and 6% under it is 51.4 mW. The 138.24 MHz target
+adds the 2.61 mW of section 19.4. The earlier targets of 45.4 and 48.0 mW
+were set on the reported figure and are kept in the records as such.
+
+============================= ============== ============== =====================================
+Figure                        117.5 MHz      138.24 MHz     Reason
+============================= ============== ============== =====================================
+Sustained power, counted      <= 51.4 mW     <= 54.0 mW     6% under release 1.2 counted alike,
+                                                            plus section 19.4's allowance
+Idle power, counted           <= 2.5 mW      <= 2.84 mW     sections 17.2 and 19.4, unchanged
+Whole-run power, counted      recorded       recorded
+Setup slack, slow, both modes >= +0.8 ns     >= +0.2 ns     sections 17.2 and 19.1, unchanged
+Hold slack, fast, both modes  >= +0.1 ns     >= +0.1 ns     unchanged
+============================= ============== ============== =====================================
+
+Release 1.5 counts 50.96 and 51.55 mW sustained and 2.12 and 2.62 mW idle
+in the two grades (record count-1), against the reported 44.62, 42.42, 1.97
+and 2.47 mW. Every limit of the sign-off configurations stays as in release
+1.5.
