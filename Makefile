@@ -20,17 +20,18 @@ include eco/eco.mk
 # The drop with the stripes fed at their ends only runs before the whole
 # sign-off, because the fault of the own current-density check reads its
 # currents. Sign-off copies no run folder into a fault's project, so the
-# currents are copied out of it first. The idle power runs beside that drop,
-# and its report is copied out in the same way for the fault of the own
-# idle-power check. The power averaged over the whole workload runs beside the
-# whole sign-off. The two grades run side by side, each with its own
+# currents are copied out of it first. The idle power and the sustained power
+# without the SRAM bound run beside that drop, with the netlist run that
+# records each SRAM access, and their files are copied out in the same way for
+# the faults of the own power checks. The power averaged over the whole
+# workload runs beside the whole sign-off. The two grades run side by side, each with its own
 # configurations, run folders and own checks. The own checks run even where
 # the sign-off command fails, and a missing own-checks target fails the run.
 # Each command's status waits in a file, so that make -n never starts it.
 # SIGNOFF_ARGS adds options, such as --record after a change of the figures.
 SIGNOFF_ARGS       ?=
 SIGNOFF_GRADES      = 117 138
-SIGNOFF_SIDES       = average idle
+SIGNOFF_SIDES       = average idle sustained
 SIDE_CORES          = 2
 SIGNOFF_CORES_EACH ?= 6
 
@@ -55,12 +56,18 @@ end_feed = { signoff run signoff/$(1).toml --only ir --out build/$(2) -j $(SIGNO
 side_power = { signoff run signoff/$(1).toml --only power --out build/$(2) -j $(SIDE_CORES) \
         > build/$(2).log 2>&1; echo $$? > build/$(2).status; }
 
-# $(call keep_idle,RUN,FOLDER): the idle run's report for its own check.
-keep_idle = rm -rf $(2) && mkdir -p $(2) && { cp build/$(1)/report.json $(2)/ \
-    || echo "the run $(1) left no report, so its idle-power fault cannot run"; }
+# $(call keep_power,RUN,FOLDER): a power run's report, instance table and
+# activity for the own checks that count its SRAM accesses.
+keep_power = rm -rf $(2) && mkdir -p $(2)/power $(2)/activity && { cp build/$(1)/report.json $(2)/ && \
+    cp build/$(1)/power/instances.tsv $(2)/power/ && cp build/$(1)/activity/activity.tcl $(2)/activity/ \
+    || echo "the run $(1) left no power files, so the own checks that count it cannot run"; }
 
-# $(call grade_first,GRADE): the end-feed drop and the idle power of a grade.
+# $(call grade_first,GRADE): the end-feed drop, the idle and sustained power
+# without the SRAM bound, and the SRAM access record of a grade.
 grade_first = $(call side_power,$(call grade_config,$(1))_idle,$(call grade_run,$(1))-idle) & \
+    $(call side_power,$(call grade_config,$(1))_sustained,$(call grade_run,$(1))-sustained) & \
+    { $(MAKE) --no-print-directory -f scripts/own_checks.mk own-sram-access GRADE=$(call grade_var,$(1)) \
+          > build/$(call grade_run,$(1))-access.log 2>&1; tail -n 1 build/$(call grade_run,$(1))-access.log; } & \
     $(call end_feed,$(call grade_config,$(1))_end_feed,$(call grade_run,$(1))-end-feed,$(OWN_BUILD_$(1))/currents-end-feed)
 
 # $(call grade_whole,GRADE): the whole sign-off of a grade and its average power.
@@ -82,7 +89,8 @@ signoff: grades-gds
 	$(MAKE) --no-print-directory check-power-sources GRADE=138
 	mkdir -p build
 	$(call grade_first,117) & $(call grade_first,138) & wait
-	$(foreach grade,$(SIGNOFF_GRADES),$(call keep_idle,$(call grade_run,$(grade))-idle,$(OWN_BUILD_$(grade))/idle);)
+	$(foreach grade,$(SIGNOFF_GRADES),$(foreach side,idle sustained,\
+	    $(call keep_power,$(call grade_run,$(grade))-$(side),$(OWN_BUILD_$(grade))/$(side));))
 	$(call grade_whole,117) & $(call grade_whole,138) & wait
 	for run in $(foreach grade,$(SIGNOFF_GRADES),$(call grade_run,$(grade))); do \
 	    for side in $(SIGNOFF_SIDES); do tail -n 3 build/$$run-$$side.log; done; tail -n 40 build/$$run.log; done

@@ -35,23 +35,41 @@ OWN_LAYOUT_ENV = LAYOUT_LEFS="$(strip $(OWN_LEFS))" PLATFORM_DIR=$(PLATFORM_DIR)
 # With OWN_BAD=1 every check reads a wrong input and must fail: one scan
 # flop's enable tied low, resets never asserted, a die cut to 2.7 to 1, the
 # placed layout without its clock tree, a clock-path slew limit of 50 ps,
-# TopMetal1 stripes at a hundredth of their width, and an idle power of twice
-# its limit.
+# TopMetal1 stripes at a hundredth of their width, sustained and idle power
+# runs at twice their bound, and an SRAM access record without the accesses
+# of its busiest port.
 OWN_BAD_DIR = $(OWN_BUILD)/bad
 PLACED_DEF  = $(OWN_RESULTS)/3_place.def
 
-# The idle run measures power only, so sign-off judges no goal there.
+# Power runs of the three windows. make signoff copies the idle and
+# sustained runs' report, instance table and activity out of their folders,
+# because sign-off's fault copies hold no run folder.
 SIGNOFF_RUN    = build/signoff$(if $(GRADE),-$(GRADE))
-IDLE_REPORT   ?= $(SIGNOFF_RUN)-idle/report.json
-IDLE_FIGURE    = power_mw
+IDLE_RUN      ?= $(OWN_BUILD)/idle
+SUSTAINED_RUN ?= $(OWN_BUILD)/sustained
+WHOLE_RUN     ?= $(SIGNOFF_RUN)-average
+POWER_FIGURE   = power_mw
+
+# SRAM accesses of the workload run on the final netlist
+SRAM_BUILD     = $(OWN_BUILD)/sram
+SRAM_ACCESS    = $(SRAM_BUILD)/access.txt
+SRAM_BENCH_LOG = $(SRAM_BUILD)/bench.log
+SRAM_BOUND     = signoff/sram_bound.toml
+SRAM_CORNERS   = --corner typ $(ADDITIONAL_TYP_LIBS) \
+                 --corner slow $(filter $(SRAM_DIR)/%,$(SLOW_LIB_FILES)) \
+                 --corner fast $(filter $(SRAM_DIR)/%,$(FAST_LIB_FILES))
 
 # Limits of the grade: idle power in mW, and the SRAM clock advance on the
 # register mean as corner, least and most in ns
 ifeq ($(GRADE),138)
 IDLE_LIMIT_MW       = 2.84
+SUSTAINED_TARGET_MW = 54.0
+SRAM_PERIOD_NS      = 7.234
 SRAM_ADVANCE_WINDOW = slow 0.7 1.1 fast 0.28 0.5
 else
 IDLE_LIMIT_MW       = 2.5
+SUSTAINED_TARGET_MW = 51.4
+SRAM_PERIOD_NS      = 8.51
 SRAM_ADVANCE_WINDOW = slow 0.3 0.8 fast 0.1 0.5
 endif
 
@@ -63,7 +81,9 @@ TREE_DEF     = $(PLACED_DEF)
 TREE_SPEF    =
 SLEW_SDC     = $(OWN_BAD_DIR)/clock_slew_limit.sdc
 DENSITY_DEF  = $(OWN_BAD_DIR)/thin_stripes.def
-IDLE_JUDGED  = $(OWN_BAD_DIR)/idle_raised.json
+IDLE_JUDGED  = $(OWN_BAD_DIR)/idle
+SUSTAINED_JUDGED = $(OWN_BAD_DIR)/sustained
+ACCESS_JUDGED    = $(OWN_BAD_DIR)/access_cut.txt
 else
 SCAN_NETLIST = $(OWN_NETLIST)
 RESET_CYCLES = 4
@@ -72,7 +92,9 @@ TREE_DEF     = $(OWN_DEF)
 TREE_SPEF    = $(OWN_SPEF)
 SLEW_SDC     =
 DENSITY_DEF  = $(OWN_DEF)
-IDLE_JUDGED  = $(IDLE_REPORT)
+IDLE_JUDGED  = $(IDLE_RUN)
+SUSTAINED_JUDGED = $(SUSTAINED_RUN)
+ACCESS_JUDGED    = $(SRAM_ACCESS)
 endif
 
 # $(call cut_scan_enable,NETLIST,OUTPUT): the first chained scan flop's enable
@@ -107,12 +129,21 @@ awk '/^(PINS|SPECIALNETS) / { section = $$1 } /^END (PINS|SPECIALNETS)/ { sectio
     { print } END { exit !thin }' $(1) > $(2)
 endef
 
-# $(call raise_idle_power,REPORT,OUTPUT): the idle figure set to twice its
-# limit.
-define raise_idle_power
+# $(call raise_power,RUN,OUTPUT,MW): a copy of a power run whose figure is
+# set to twice MW.
+define raise_power
+rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/power $(1)/activity $(2)/ && \
 $(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-    report["figures"]["$(IDLE_FIGURE)"] = 2 * $(IDLE_LIMIT_MW); json.dump(report, open(sys.argv[2], "w"), indent=1)' \
-    $(1) $(2)
+    report["figures"]["$(POWER_FIGURE)"] = 2 * float(sys.argv[3]); json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+    $(1)/report.json $(2)/report.json $(3)
+endef
+
+# $(call cut_accesses,RECORD,OUTPUT): the SRAM access record with every
+# access of its busiest port turned into an idle cycle.
+define cut_accesses
+busiest=$$(awk '$$1 != "port" && $$3 != "000" { count[$$1]++ } \
+    END { for (port in count) if (count[port] > most) { most = count[port]; name = port }; print name }' $(1)); \
+test -n "$$busiest" && awk -v port=$$busiest '$$1 == port { $$3 = "000" } { print }' $(1) > $(2)
 endef
 
 # -----------------------------------------------------------------------------
@@ -144,18 +175,22 @@ own_netlist = true
 endif
 
 OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew \
-                    own-current-density own-idle-power
+                    own-current-density own-sustained-power own-idle-power own-whole-power
 
 OWN_FAULT_TARGETS = own-fault-scan-enable-cut own-fault-resets-tied-off own-fault-narrow-die \
-                    own-fault-no-clock-tree own-fault-current-density own-fault-idle-power
+                    own-fault-no-clock-tree own-fault-current-density own-fault-idle-power \
+                    own-fault-sustained-power own-fault-sram-access-cut
 
-.PHONY: own-checks own-checks-bad $(OWN_CHECK_TARGETS) $(OWN_FAULT_TARGETS)
+.PHONY: own-checks own-checks-bad own-sram-access $(OWN_CHECK_TARGETS) $(OWN_FAULT_TARGETS)
 
-# Every check runs, and the target fails if one of them does.
+# Every check runs, and the target fails if one of them does. The SRAM access
+# record of the final netlist comes first, since the power checks count it.
 own-checks:
+	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) own-sram-access
 	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) $(OWN_CHECK_TARGETS)
 
 own-checks-bad:
+	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) own-sram-access
 	@$(MAKE) --no-print-directory -k -j1 -f $(OWN_CHECKS_MK) OWN_BAD=1 $(OWN_CHECK_TARGETS)
 
 # -----------------------------------------------------------------------------
@@ -259,16 +294,47 @@ own-current-density:
 	    status=$$?; $(call own_verdict,current_density,$(OWN_BUILD)/power/current_density.log,$$status)
 
 # -----------------------------------------------------------------------------
-# Idle power
+# Counted power
 # -----------------------------------------------------------------------------
 
+# The workload test on the final netlist, with a probe on every SRAM port
+own-sram-access:
+	@mkdir -p $(SRAM_BUILD)
+	@$(call own_netlist,sram_access)
+	@$(call own_input,sram_access,$(OWN_NETLIST))
+	@rm -f $(SRAM_ACCESS)
+	@$(call netlist_simulation,nettle_pse_tb,$(OWN_NETLIST) tb/nettle_pse_tb.sv tb/sram_access_probe.sv, \
+	    +test=workload +period_ns=$(SRAM_PERIOD_NS) +sram_access=$(SRAM_ACCESS),$(SRAM_BENCH_LOG)); \
+	    status=$$?; \
+	    if [ $$status = 0 ] && grep -q "^BENCH PASS" $(SRAM_BENCH_LOG) && test -s $(SRAM_ACCESS); then \
+	        echo "PASS sram_access $$(grep -c -v '^port' $(SRAM_ACCESS)) port clock rises recorded at $(SRAM_PERIOD_NS) ns"; \
+	    else echo "FAIL sram_access the workload run ended with status $$status, see $(SRAM_BENCH_LOG)"; exit 1; fi
+
+# $(call count_power,NAME,WINDOW,RUN,RECORD,OPTIONS): the block's power over
+# a window with every SRAM access counted.
+define count_power
+mkdir -p $(OWN_BUILD)/power; \
+$(PYTHON) scripts/sram_energy.py --name $(1) --window $(2) --run $(3) --access $(4) --bench-log $(SRAM_BENCH_LOG) \
+    $(SRAM_CORNERS) $(5) --output $(OWN_BUILD)/power/$(1).json > $(OWN_BUILD)/power/$(1).log 2>&1; \
+    status=$$?; $(call own_verdict,$(1),$(OWN_BUILD)/power/$(1).log,$$status)
+endef
+
+own-sustained-power:
+	@$(call own_input,sustained_power,$(SUSTAINED_RUN)/report.json)
+	@$(if $(filter 1,$(OWN_BAD)),$(call raise_power,$(SUSTAINED_RUN),$(SUSTAINED_JUDGED),$(SUSTAINED_TARGET_MW)),true)
+	@$(call count_power,sustained_power,sustained,$(SUSTAINED_JUDGED),$(SRAM_ACCESS),--max-mw $(SUSTAINED_TARGET_MW) --bound $(SRAM_BOUND))
+
 own-idle-power:
-	@mkdir -p $(OWN_BUILD)/power $(OWN_BAD_DIR)
-	@$(call own_input,idle_power,$(IDLE_REPORT))
-	@$(if $(filter 1,$(OWN_BAD)),$(call raise_idle_power,$(IDLE_REPORT),$(IDLE_JUDGED)),true)
-	@$(PYTHON) scripts/check_report_figure.py $(IDLE_JUDGED) --name idle_power --figure $(IDLE_FIGURE) \
-	    --max $(IDLE_LIMIT_MW) --unit mW > $(OWN_BUILD)/power/idle_power.log 2>&1; \
-	    status=$$?; $(call own_verdict,idle_power,$(OWN_BUILD)/power/idle_power.log,$$status)
+	@$(call own_input,idle_power,$(IDLE_RUN)/report.json)
+	@$(if $(filter 1,$(OWN_BAD)),$(call raise_power,$(IDLE_RUN),$(IDLE_JUDGED),$(IDLE_LIMIT_MW)),true)
+	@$(call count_power,idle_power,idle,$(IDLE_JUDGED),$(SRAM_ACCESS),--max-mw $(IDLE_LIMIT_MW))
+
+own-whole-power:
+	@$(call own_input,whole_power,$(WHOLE_RUN)/report.json)
+	@$(call own_input,whole_power,$(SRAM_ACCESS))
+	@mkdir -p $(OWN_BAD_DIR)
+	@$(if $(filter 1,$(OWN_BAD)),$(call cut_accesses,$(SRAM_ACCESS),$(ACCESS_JUDGED)),true)
+	@$(call count_power,whole_power,whole,$(WHOLE_RUN),$(ACCESS_JUDGED),)
 
 # -----------------------------------------------------------------------------
 # Faults planted in place
@@ -313,6 +379,18 @@ own-fault-current-density:
 
 own-fault-idle-power:
 	@$(own_fault_copy)
-	@$(call own_input,idle_power,$(IDLE_REPORT))
-	@$(call raise_idle_power,$(IDLE_REPORT),$(IDLE_REPORT).fault)
-	@mv $(IDLE_REPORT).fault $(IDLE_REPORT)
+	@$(call own_input,idle_power,$(IDLE_RUN)/report.json)
+	@$(call raise_power,$(IDLE_RUN),$(IDLE_RUN).fault,$(IDLE_LIMIT_MW))
+	@rm -rf $(IDLE_RUN) && mv $(IDLE_RUN).fault $(IDLE_RUN)
+
+own-fault-sustained-power:
+	@$(own_fault_copy)
+	@$(call own_input,sustained_power,$(SUSTAINED_RUN)/report.json)
+	@$(call raise_power,$(SUSTAINED_RUN),$(SUSTAINED_RUN).fault,$(SUSTAINED_TARGET_MW))
+	@rm -rf $(SUSTAINED_RUN) && mv $(SUSTAINED_RUN).fault $(SUSTAINED_RUN)
+
+own-fault-sram-access-cut:
+	@$(own_fault_copy)
+	@$(call own_input,sustained_power,$(SRAM_ACCESS))
+	@$(call cut_accesses,$(SRAM_ACCESS),$(SRAM_ACCESS).fault)
+	@mv $(SRAM_ACCESS).fault $(SRAM_ACCESS)

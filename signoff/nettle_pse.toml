@@ -4,9 +4,10 @@
 
 # The supply is fed where the top's TopMetal2 straps cross the block's
 # TopMetal1 stripes.
-include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_common.toml", "signoff/nettle_pse_base.toml", "signoff/power_straps.toml"]
+include = ["signoff/nettle_pse.limits.toml", "signoff/nettle_pse_common.toml", "signoff/nettle_pse_base.toml", "signoff/power_straps.toml",
+           "signoff/sram_bound.toml"]
 
-# Power, drop and the models' energy are taken at the sustained load, over
+# Power and drop are taken at the sustained load, over
 # the window that the workload run prints.
 [power]
 from_ns = "sustained_from_ns"
@@ -14,12 +15,11 @@ to_ns   = "sustained_to_ns"
 
 # Release 1.3 goals
 
-# Sustained power 6% under release 1.2's 48.35 mW
-[[goal]]
-figure = "power_mw"
-max = 45.4
+# The power goals are judged on the counted power by the own checks
+# sustained_power and idle_power (specification section 20.2), because the
+# power check charges part of each SRAM access and this configuration's power
+# figure carries the drop's upper bound of signoff/sram_bound.toml.
 
-# Closure aim of +1.0 ns less 0.2 ns that power recovery may trade
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.8
@@ -81,11 +81,31 @@ says = "FAIL current_density over the limit on TopMetal1"
 needs = ["build/flow/results/6_final.def", "build/own/currents-end-feed/VDD.current.csv",
          "build/own/currents-end-feed/VSS.current.csv"]
 
-# Idle power: the figure set to twice its limit in the idle run's report,
-# which make signoff copies out of that run's folder before the whole sign-off
+# Idle power, counted: the idle run's figure set to twice its limit, in the
+# copy of that run which make signoff keeps before the whole sign-off
 [[fault]]
 name = "idle_power_raised"
-build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1 IDLE_REPORT=build/own/idle/report.json"
-command = "make -f scripts/own_checks.mk own-idle-power IDLE_REPORT=build/own/idle/report.json"
-says = "FAIL idle_power power_mw 5.000 mW against at most 2.5 mW"
-needs = ["build/own/idle/report.json"]
+build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-idle-power"
+says = "FAIL idle_power counted power"
+needs = ["build/own/idle/report.json", "build/own/idle/power/instances.tsv", "build/own/idle/activity/activity.tcl",
+         "build/own/sram/access.txt", "build/own/sram/bench.log"]
+
+# Sustained power, counted: the sustained run's figure set to twice the
+# target, in the copy of that run which make signoff keeps
+[[fault]]
+name = "sustained_power_raised"
+build = "make -f scripts/own_checks.mk own-fault-sustained-power OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-sustained-power"
+says = "FAIL sustained_power counted power"
+needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv",
+         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log"]
+
+# SRAM access count: every access of the busiest port left out of the record
+[[fault]]
+name = "sram_accesses_cut"
+build = "make -f scripts/own_checks.mk own-fault-sram-access-cut OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-sustained-power"
+says = "duty of MEN"
+needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv",
+         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log"]

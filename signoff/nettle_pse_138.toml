@@ -5,9 +5,9 @@
 # The supply is fed where the top's TopMetal2 straps cross the block's
 # TopMetal1 stripes, which lie as in the 117.5 MHz grade.
 include = ["signoff/nettle_pse_138.limits.toml", "signoff/nettle_pse_common.toml", "signoff/nettle_pse_138_base.toml",
-           "signoff/power_straps.toml"]
+           "signoff/power_straps.toml", "signoff/sram_bound.toml"]
 
-# Power, drop and the models' energy are taken at the sustained load, over
+# Power and drop are taken at the sustained load, over
 # the window that the workload run prints.
 [power]
 from_ns = "sustained_from_ns"
@@ -15,14 +15,11 @@ to_ns   = "sustained_to_ns"
 
 # Grade goals
 
-# Sustained power: 45.4 mW plus the always-running clock share for 17.6%
-# more cycles, 5% of sizing on the logic, and one gated 144-bit stage
-[[goal]]
-figure = "power_mw"
-max = 48.0
+# The power goals are judged on the counted power by the own checks
+# sustained_power and idle_power (specification section 20.2), because the
+# power check charges part of each SRAM access and this configuration's power
+# figure carries the drop's upper bound of signoff/sram_bound.toml.
 
-# Setup met in every mode, with 0.2 ns kept for the top's metal fill, which
-# at 10% more wire capacitance takes about 0.12 ns from the worst path
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.2
@@ -84,11 +81,31 @@ says = "FAIL current_density over the limit on TopMetal1"
 needs = ["build/flow-138/results/6_final.def", "build/own-138/currents-end-feed/VDD.current.csv",
          "build/own-138/currents-end-feed/VSS.current.csv"]
 
-# Idle power: the figure set to twice its limit in the idle run's report,
-# which make signoff copies out of that run's folder before the whole sign-off
+# Idle power, counted: the idle run's figure set to twice its limit, in the
+# copy of that run which make signoff keeps before the whole sign-off
 [[fault]]
 name = "idle_power_raised"
-build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1 IDLE_REPORT=build/own-138/idle/report.json GRADE=138"
-command = "make -f scripts/own_checks.mk own-idle-power IDLE_REPORT=build/own-138/idle/report.json GRADE=138"
-says = "FAIL idle_power power_mw 5.680 mW against at most 2.84 mW"
-needs = ["build/own-138/idle/report.json"]
+build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1 GRADE=138"
+command = "make -f scripts/own_checks.mk own-idle-power GRADE=138"
+says = "FAIL idle_power counted power"
+needs = ["build/own-138/idle/report.json", "build/own-138/idle/power/instances.tsv", "build/own-138/idle/activity/activity.tcl",
+         "build/own-138/sram/access.txt", "build/own-138/sram/bench.log"]
+
+# Sustained power, counted: the sustained run's figure set to twice the
+# target, in the copy of that run which make signoff keeps
+[[fault]]
+name = "sustained_power_raised"
+build = "make -f scripts/own_checks.mk own-fault-sustained-power OWN_FAULT_COPY=1 GRADE=138"
+command = "make -f scripts/own_checks.mk own-sustained-power GRADE=138"
+says = "FAIL sustained_power counted power"
+needs = ["build/own-138/sustained/report.json", "build/own-138/sustained/power/instances.tsv",
+         "build/own-138/sustained/activity/activity.tcl", "build/own-138/sram/access.txt", "build/own-138/sram/bench.log"]
+
+# SRAM access count: every access of the busiest port left out of the record
+[[fault]]
+name = "sram_accesses_cut"
+build = "make -f scripts/own_checks.mk own-fault-sram-access-cut OWN_FAULT_COPY=1 GRADE=138"
+command = "make -f scripts/own_checks.mk own-sustained-power GRADE=138"
+says = "duty of MEN"
+needs = ["build/own-138/sustained/report.json", "build/own-138/sustained/power/instances.tsv",
+         "build/own-138/sustained/activity/activity.tcl", "build/own-138/sram/access.txt", "build/own-138/sram/bench.log"]

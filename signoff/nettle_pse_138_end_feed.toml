@@ -5,7 +5,7 @@
 # The worst feed that an integrator could build: each TopMetal1 stripe joined
 # to the top only at its two ends. Run with --only ir.
 include = ["signoff/nettle_pse_138.limits.toml", "signoff/nettle_pse_common.toml",
-           "signoff/nettle_pse_138_base.toml", "signoff/power_ends.toml"]
+           "signoff/nettle_pse_138_base.toml", "signoff/power_ends.toml", "signoff/sram_bound.toml"]
 name = "nettle_pse_138-end_feed"
 
 # At the sustained load, as the main configuration
