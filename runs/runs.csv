@@ -54,3 +54,4 @@ release-1.5,2026-12-25,b655b01,clean clone: make signoff of both grades (SIGNOFF
 release-1.5-138,2026-12-25,b655b01,the same run: 138.24 MHz grade (SIGNOFF PASS; 42.42 mW; idle 2.473 mW),0.221,0.000,0.210,0,0,689700
 antenna-6,2026-12-25,b655b01,stricter antenna deck on both grades of release 1.5 (0 markers in 31 rules on each),n/a,n/a,n/a,0,0,n/a
 density-5,2026-12-25,b655b01,kit density deck on both grades of release 1.5 (the same 11 minimum rules fail without fill; 71 markers each),n/a,n/a,n/a,n/a,n/a,n/a
+count-1,2026-12-25,b655b01,SRAM accesses counted on both grades of release 1.5 (sustained 50.958 and 51.546 mW counted against 44.624 and 42.422 reported; release 1.2 counted 54.68 mW),n/a,n/a,n/a,n/a,n/a,n/a
