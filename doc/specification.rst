@@ -1011,7 +1011,8 @@ half of it. The target takes about 90,000 cells, or about three quarters of
 the free row area at 48% utilization. The decap cells are placed before
 detailed routing, where they keep clear of the kit's Metal1 spacing rule,
 and plain fill closes the rows after it. Their leakage is 71 uW at the
-typical corner (run signoff-5).
+typical corner (run signoff-5). Section 20.3 restates the need on the counted SRAM
+access energy and raises the target to 4,000 pF.
 
 13 Clock tree
 =============
@@ -1730,3 +1731,30 @@ Release 1.5 counts 50.96 and 51.55 mW sustained and 2.12 and 2.62 mW idle
 in the two grades (record count-1), against the reported 44.62, 42.42, 1.97
 and 2.47 mW. Every limit of the sign-off configurations stays as in release
 1.5.
+
+20.3 Decoupling on the count
+----------------------------
+
+The decoupling of section 12.6 holds the droop from one cycle of a transform
+pass under 120 mV, with no credit for the grid's resupply within the cycle or
+for the SRAMs' own capacitance. The four banks' read and write in a pass
+cycle alone take 4 x (26.0 + 33.4) = 237.8 pJ at the typical corner, which
+the reported figures charged at the square of the banks' duty. A pass cycle
+draws (P_sustained - (1 - f) x P_idle) / f, where f is the share of the
+cycles in passes (81.7% at 117.5 MHz, 69.4% at 138.24 MHz). Its charge at
+1.2 V and the droop on 3,500 pF and on 4,000 pF are listed below.
+
+================================ ========== ========== ======== ============ ============
+Load                             Pass cycle Current    Charge   On 3,500 pF  On 4,000 pF
+================================ ========== ========== ======== ============ ============
+117.5 MHz, release 1.5 counted   61.9 mW    51.6 mA    439 pC   125 mV       110 mV
+117.5 MHz, target 51.4 / 2.5 mW  62.4 mW    52.0 mA    442 pC   126 mV       111 mV
+138.24 MHz, release 1.5 counted  73.1 mW    60.9 mA    441 pC   126 mV       110 mV
+138.24 MHz, target 54.0 / 2.84   76.6 mW    63.8 mA    462 pC   132 mV       115 mV
+================================ ========== ========== ======== ============ ============
+
+The 3,500 pF of section 12.6 no longer hold 120 mV on the counted load, and
+the 138.24 MHz target needs 3,846 pF. The decap target of both grades is
+therefore 4,000 pF, which the free rows hold (105,538 cells in a trial on
+release 1.5's placement, routed with no violation). The grid was sized for
+121 mA on each net (section 12.2), about twice the highest in-pass current.

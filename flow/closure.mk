@@ -54,9 +54,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 # Decap cells go in before the router, where they keep clear of the Metal1
 # spacing rule, and plain fill closes the rows after it. The target in pF
 # holds the droop from the charge of one busy cycle at the sustained load,
-# SRAMs included, under 10% of the supply.
+# with every SRAM access counted, under 10% of the supply in both grades.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
-export DECAP_TARGET_PF     ?= 3500
+export DECAP_TARGET_PF     ?= 4000
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # -----------------------------------------------------------------------------
