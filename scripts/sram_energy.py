@@ -308,12 +308,29 @@ for corner in corners:
           f"power run's estimate {totals[corner]['estimate_mw']:.3f} mW, "
           f"correction {totals[corner]['correction_mw']:+.3f} mW")
 print(f"block: reported {reported_mw:.3f} mW, counted {counted_mw:.3f} mW")
+
+breakdown = {}
+for group in ("clock", "sequential", "combinational", "pad"):
+    value = run_figures.get(f"{group}_power_mw")
+    if not isinstance(value, (int, float)):
+        fail(f"the power run's report has no {group}_power_mw")
+    breakdown[group] = value
+macro_reported = run_figures.get("macro_power_mw")
+if not isinstance(macro_reported, (int, float)):
+    fail("the power run's report has no macro_power_mw")
+breakdown["sram"] = macro_reported + totals[power_corner]["correction_mw"]
+breakdown["leakage"] = run_figures.get("leakage_power_mw")
+if abs(sum(breakdown[group] for group in ("clock", "sequential", "combinational", "pad", "sram")) - counted_mw) > 0.01:
+    fail("the power run's groups do not add up to its power figure")
+print("counted by group, mW: " + ", ".join(f"{group} {value:.3f}" for group, value in breakdown.items())
+      + " (leakage is part of the groups)")
 if bound:
     print(f"drop bound: {bound['added_mw']:.3f} mW added over the instances, "
           f"{bound['excess_mw']:.3f} mW over the counted load")
 
 result = {"window": options.window, "from_ns": from_ns, "to_ns": to_ns, "power_corner": power_corner,
           "reported_mw": reported_mw, "counted_mw": counted_mw, "corners": totals, "instances": table,
+          "groups_mw": breakdown,
           "bound": bound, "max_mw": options.max_mw}
 with open(options.output, "w") as output:
     json.dump(result, output, indent=2)
