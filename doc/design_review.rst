@@ -854,3 +854,82 @@ fast corner); no exception on the crossbars, the butterfly or the banks;
 pulse widths against the 3.617 ns half period; the crossings' bound and the
 reset window at a clock ratio of 2.76; the fast hold of 0.160 ns on the
 trial; and the arithmetic of both power targets.
+
+8 Findings on the SRAM access energy of release 1.6
+===================================================
+
+The order that counts every SRAM access in the block's power figures
+(specification, section 20) was reviewed against the statement of work,
+release 1.5's specification, records, wrappers and sign-off configurations,
+the kit's SRAM Liberty and the sign-off command's notes on power before it
+was issued. The banks' reported power fits the square of their enable duty
+in both grades, which supports the order's cause (record count-1). Its five
+findings are listed below with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-59
+     - The sign-off adds one ``[power] macro_mw`` value to every instance of
+       a macro. The sample ring and the spectrum memory are the same macro,
+       with about 0.4 and 1.1 mW of counted access at 117.5 MHz and 0.15 mW
+       and none in idle, so no one value comes within 2% of both, and the
+       busier one's value over-counts the pair by about 0.57 mW, more than
+       the margin to the restated target.
+     - high
+     - The power goals are judged by the own checks ``sustained_power`` and
+       ``idle_power`` on the counted figure, and the sign-off's power figure
+       stands in ``signoff/pending`` under a project key with a ``tool:``
+       reason. The busiest instance's counted access per macro
+       (``signoff/sram_bound.toml``) serves only as an upper bound in the
+       configurations that judge the drop and the current density.
+     - The own power checks with their faults (``sustained_power_raised``,
+       ``idle_power_raised``, ``sram_accesses_cut``); the drop and current
+       density of both grades at the bound (run release-1.6).
+   * - DR-60
+     - A pass cycle's four bank reads and writes take 237.8 pJ, 198 pC at
+       1.2 V, which section 19.5 counted at the duty's share. On the count
+       a pass cycle's charge is about 440 pC, 125 mV on 3,500 pF, over the
+       120 mV bound, and about 132 mV at the restated 138.24 MHz target.
+     - high
+     - The decoupling holds 120 mV for one pass cycle at the counted load
+       and at each restated target, with the bound's own assumptions. The
+       decap target is 4,000 pF in both grades (section 20.3).
+     - Section 20.3's derivation; the decap count and its leakage in run
+       release-1.6.
+   * - DR-61
+     - The power run keeps one toggle rate and one duty per pin, so the
+       joint enable states cannot be read from it, and multiplying duties
+       repeats the error (a bank at 81.7% gives 4.68 mW against 5.71 mW
+       counted).
+     - medium
+     - The count comes from the project's own workload run on the final
+       netlist, sampling the SRAM enables before each rising clock edge in
+       the printed window, and checks each port's duties and clock rises
+       against the power run's activity.
+     - ``scripts/sram_energy.py`` and its duty check, seen to fail on a
+       record without the busiest port's accesses (fault
+       ``sram_accesses_cut`` in run release-1.6).
+   * - DR-62
+     - The views' slow, typical and fast models take power from the
+       sign-off's duties at every corner. A correction at typical energies
+       leaves the fast model about 1.7 mW low at 117.5 MHz and 2.6 mW at
+       138.24 MHz (a 256x32 read is 34.0 pJ fast against 26.0 typical).
+     - medium
+     - The count is made at each view corner with that corner's Liberty
+       energies, and each corner's model carries its own correction.
+     - The views' power per corner against the count (run release-1.6).
+   * - DR-63
+     - The sample ring is written in idle, two words in every eight beats,
+       0.154 mW at 80.0 pJ a write, against about 0.004 mW reported. Idle
+       power is low by 0.15 mW in both grades, so the 138.24 MHz grade is
+       at about 2.62 mW against its 2.84 mW limit.
+     - low
+     - Idle is counted like the other windows and restated.
+     - The own ``idle_power`` check on the counted figure.
