@@ -318,6 +318,10 @@ for group in ("clock", "sequential", "combinational", "pad"):
 macro_reported = run_figures.get("macro_power_mw")
 if not isinstance(macro_reported, (int, float)):
     fail("the power run's report has no macro_power_mw")
+instances_mw = sum(row["reported_mw"] for row in table)
+if abs(macro_reported - instances_mw) > 0.05:
+    fail(f"the power run's macro power {macro_reported:.3f} mW is not its SRAM instances' {instances_mw:.3f} mW, "
+         "so it carries power added per macro and cannot be counted")
 breakdown["sram"] = macro_reported + totals[power_corner]["correction_mw"]
 breakdown["leakage"] = run_figures.get("leakage_power_mw")
 if abs(sum(breakdown[group] for group in ("clock", "sequential", "combinational", "pad", "sram")) - counted_mw) > 0.01:
