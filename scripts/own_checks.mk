@@ -130,11 +130,12 @@ awk '/^(PINS|SPECIALNETS) / { section = $$1 } /^END (PINS|SPECIALNETS)/ { sectio
 endef
 
 # $(call raise_power,RUN,OUTPUT,MW): a copy of a power run whose figure is
-# set to twice MW.
+# set to twice MW, the rise taken by its logic.
 define raise_power
 rm -rf $(2) && mkdir -p $(2) && cp -r $(1)/power $(1)/activity $(2)/ && \
-$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-    report["figures"]["$(POWER_FIGURE)"] = 2 * float(sys.argv[3]); json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); figures = report["figures"]; \
+    added = 2 * float(sys.argv[3]) - figures["$(POWER_FIGURE)"]; figures["$(POWER_FIGURE)"] += added; \
+    figures["combinational_power_mw"] += added; json.dump(report, open(sys.argv[2], "w"), indent=1)' \
     $(1)/report.json $(2)/report.json $(3)
 endef
 
