@@ -6,10 +6,12 @@ VIEWS_THREADS ?= 4
 
 include tools/views_tools.mk
 
-# Each grade's views lie in a folder of their own and take their power from
-# that grade's sign-off run.
+# Each grade's views lie in a folder of their own. They take their power from
+# that grade's sign-off run and from the count of the SRAM accesses in the
+# same window, which the own checks write.
 VIEWS_DIR     ?= build/views$(if $(GRADE),-$(GRADE))
 VIEWS_SIGNOFF ?= build/signoff$(if $(GRADE),-$(GRADE))
+VIEWS_COUNT   ?= build/own$(if $(GRADE),-$(GRADE))/power/sustained_power.json
 VIEWS_SDC_DIR ?= constraints
 VIEWS_LOGS     = $(VIEWS_DIR)/logs
 VIEWS_DB       = $(RESULTS)/6_final.odb
@@ -41,13 +43,18 @@ $(VIEWS_SIGNOFF_FILES):
 	    "(VIEWS_SIGNOFF=$(VIEWS_SIGNOFF)); run the sign-off first." >&2
 	@exit 1
 
+$(VIEWS_COUNT):
+	@echo "views: $@ is missing. The models take the SRAM access energy from its count over the" \
+	    "sustained window (VIEWS_COUNT=$(VIEWS_COUNT)); run the own checks first." >&2
+	@exit 1
+
 # -----------------------------------------------------------------------------
 # Stage key
 # -----------------------------------------------------------------------------
 
 # The stamp lies in the views' own folder, so that views built elsewhere
 # leave the flow's stamps alone.
-VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF), \
+VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(VIEWS_COUNT), \
                  flow/views.mk flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl \
                  flow/check_abstract.tcl flow/check_view_timing.tcl flow/check_view_netlist.tcl tools/views_tools.mk \
                  scripts/lef_antenna.py scripts/views_power.py scripts/liberty_power.py scripts/views_check_signoff.py \
@@ -91,7 +98,7 @@ define view_power
 	$(PYTHON) scripts/views_power.py --corner $(1) --libs $(VIEW_LIBS_$(1)) \
 	    --netlist $(VIEWS_DIR)/nettle_pse.v --spef $(VIEWS_DIR)/nettle_pse_$(1).spef \
 	    --sdc $(VIEWS_DIR)/nettle_pse_func.sdc --signoff $(VIEWS_SIGNOFF) --def $(RESULTS)/6_final.def \
-	    --work $(VIEWS_LOGS)/power_$(1) --output $(VIEWS_LOGS)/power_$(1).json --threads $(VIEWS_THREADS)
+	    --count $(VIEWS_COUNT) --work $(VIEWS_LOGS)/power_$(1) --output $(VIEWS_LOGS)/power_$(1).json --threads $(VIEWS_THREADS)
 endef
 
 # $(call view_liberty,MODE,CORNER): the timing model with the corner's power.
@@ -133,7 +140,7 @@ check_netlist = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CELL_LIBS="$(strip $(VIE
 
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
+$(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES) $(VIEWS_COUNT)
 	rm -f $(VIEWS_DIR)/stamp.*
 	rm -rf $(VIEWS_LOGS)
 	rm -f $(VIEWS_DIR)/nettle_pse*
@@ -202,7 +209,8 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES)
 # The sign-off comparison runs last and its status waits in a file, so that
 # the list of checks is written whatever it finds.
 	$(PYTHON) scripts/views_check_signoff.py --view $(VIEWS_DIR)/nettle_pse.gds --layout $(RESULTS)/6_final.gds \
-	    --signoff $(VIEWS_SIGNOFF) --power $(VIEWS_LOGS)/power_typ.json > $(VIEWS_LOGS)/check_signoff.log 2>&1; \
+	    --signoff $(VIEWS_SIGNOFF) --power $(VIEWS_LOGS)/power_typ.json --count $(VIEWS_COUNT) \
+	    > $(VIEWS_LOGS)/check_signoff.log 2>&1; \
 	    echo $$? > $(VIEWS_LOGS)/check_signoff.status
 	grep -h -E "^(PASS|FAIL)" $(VIEWS_LOGS)/check_abstract.log $(VIEWS_LOGS)/check_view_timing_*.log \
 	    $(VIEWS_LOGS)/check_view_power_*.log $(VIEWS_LOGS)/check_netlist_*.log $(VIEWS_LOGS)/check_signoff.log \

@@ -94,10 +94,13 @@ if power["window_ns"]:
     counted = f"from {start / 1e3:.1f} to {end / 1e3:.1f} us of the {run / 1e3:.1f} us run"
 else:
     counted = "over the whole run"
+if not isinstance(power.get("correction_w"), (int, float)) or not power.get("count"):
+    fail(f"{options.power} gives no SRAM access correction")
 note = ("  /* Power added by scripts/liberty_power.py from the workload power of the\n"
-        f"     {power['corner']} corner ({power['signoff']}), counted {counted}:\n"
-        "     cell_leakage_power, and on each clock pin the energy of one cycle,\n"
-        "     half on each edge. */\n")
+        f"     {power['corner']} corner ({power['signoff']}), counted {counted},\n"
+        f"     with the SRAM accesses counted in {power['count']}\n"
+        f"     ({power['correction_w'] * 1e3:+.3f} mW on clk): cell_leakage_power, and on each\n"
+        "     clock pin the energy of one cycle, half on each edge. */\n")
 text = text.replace(library.group(1), library.group(1) + note, 1)
 
 with open(options.output, "w") as target:

@@ -14,11 +14,15 @@ parser.add_argument("--view", required=True, help="GDS of the views")
 parser.add_argument("--layout", required=True, help="GDS that the sign-off reads")
 parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
 parser.add_argument("--power", required=True, help="workload power of the views at the typical corner")
+parser.add_argument("--count", required=True, help="SRAM access count of the sign-off's power window")
 options = parser.parse_args()
 
 # The views' typical workload power is computed apart from the sign-off's own,
 # from another extraction and with the top's output loads left out.
 POWER_TOLERANCE = 0.03
+
+# The count must have been made from the figures of this sign-off run.
+COUNT_TOLERANCE = 1e-6
 
 failed = False
 
@@ -87,6 +91,7 @@ verdict("gds_signoff", problems,
 
 problems = []
 power = load_json(options.power, problems)
+count = load_json(options.count, problems)
 figures = {}
 if report is None:
     problems.append(f"no sign-off record {report_path}")
@@ -95,21 +100,52 @@ else:
     figures = checks.get("power", {}).get("figures", {}) if isinstance(checks, dict) else {}
     if not figures:
         problems.append(f"{report_path} holds no figures of the power check")
+
+# The sign-off's figures take the SRAM accesses from the pins' duties, so the
+# views are held against them with the count's correction of that corner.
+correction = counted = None
+if power is not None and count is not None:
+    corner = power.get("corner")
+    if count.get("window") != "sustained":
+        problems.append(f"{options.count} counts the {count.get('window')} window, not the sustained one")
+    if count.get("power_corner") != corner:
+        problems.append(f"{options.count} corrects the power at {count.get('power_corner')}, the views' at {corner}")
+    corners = count.get("corners")
+    correction = corners.get(corner, {}).get("correction_mw") if isinstance(corners, dict) else None
+    counted = count.get("counted_mw")
+    if not isinstance(correction, (int, float)) or not isinstance(counted, (int, float)):
+        problems.append(f"{options.count} gives no counted_mw and {corner} correction_mw")
+        correction = counted = None
+    elif abs(power.get("correction_w", 0.0) * 1e3 - correction) > 1e-9:
+        problems.append(f"the views carry a correction of {power.get('correction_w', 0.0) * 1e3:+.4f} mW,"
+                        f" the count {correction:+.4f} mW")
+    reported = figures.get("power_mw", {}).get("value")
+    if not isinstance(reported, (int, float)) or reported <= 0:
+        problems.append("no figure power_mw in the sign-off's power check")
+    elif abs(count.get("reported_mw", 0.0) - reported) > COUNT_TOLERANCE * reported:
+        problems.append(f"{options.count} was counted against a power run of {count.get('reported_mw')} mW,"
+                        f" the sign-off's is {reported:.6g} mW")
+
 lines = []
-if power is not None and figures:
-    for name, ours in (("internal_power_mw", power["internal_w"] * 1e3),
-                       ("switching_power_mw", power["switching_w"] * 1e3),
-                       ("leakage_power_mw", power["leakage_w"] * 1e3),
-                       ("power_mw", (power["internal_w"] + power["switching_w"] + power["leakage_w"]) * 1e3)):
+if power is not None and figures and correction is not None:
+    for name, ours, added in (("internal_power_mw", power["internal_w"] * 1e3, correction),
+                              ("switching_power_mw", power["switching_w"] * 1e3, 0.0),
+                              ("leakage_power_mw", power["leakage_w"] * 1e3, 0.0)):
         theirs = figures.get(name, {}).get("value")
         if not isinstance(theirs, (int, float)) or theirs <= 0:
             problems.append(f"no figure {name} in the sign-off's power check")
             continue
+        theirs += added
         if abs(ours - theirs) > POWER_TOLERANCE * theirs:
             problems.append(f"{name} {ours:.4g} in the views, {theirs:.4g} at sign-off")
         lines.append(f"{name.replace('_mw', '')} {ours:.4g} against {theirs:.4g}")
+    ours = (power["internal_w"] + power["switching_w"] + power["leakage_w"]) * 1e3
+    if abs(ours - counted) > POWER_TOLERANCE * counted:
+        problems.append(f"power_mw {ours:.4g} in the views, {counted:.4g} counted")
+    lines.append(f"power {ours:.4g} against {counted:.4g}")
 verdict("power_signoff", problems,
-        f"typical workload power of the views within {POWER_TOLERANCE:.0%} of the sign-off's, mW: "
+        f"typical workload power of the views within {POWER_TOLERANCE:.0%} of the sign-off's with the SRAM"
+        f" accesses counted ({correction if correction is not None else 0.0:+.3f} mW on internal power), mW: "
         + ", ".join(lines))
 
 sys.exit(1 if failed else 0)

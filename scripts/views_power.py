@@ -19,6 +19,7 @@ parser.add_argument("--spef", required=True)
 parser.add_argument("--sdc", required=True, help="functional constraints of the views")
 parser.add_argument("--signoff", required=True, help="folder of the sign-off run of this layout")
 parser.add_argument("--def", required=True, dest="layout_def", help="DEF of the layout")
+parser.add_argument("--count", required=True, help="SRAM access count of the sustained window")
 parser.add_argument("--work", required=True, help="stem of the session's script, log and table")
 parser.add_argument("--output", required=True)
 parser.add_argument("--threads", default="1")
@@ -33,6 +34,9 @@ MIN_ANNOTATED = 95.0
 # Dynamic power of cells that no clock reaches (ties, reset buffers, diodes)
 # goes to clk, and must stay a small part of the whole.
 MAX_UNCLOCKED = 0.01
+
+# The count's window against the sign-off's, in ns
+WINDOW_TOLERANCE = 1.0
 
 def fail(message):
     print(f"views_power: {message}", file=sys.stderr)
@@ -85,6 +89,38 @@ for clock in CLOCKS:
     if not isinstance(value, (int, float)) or value <= 0:
         fail(f"{report_path} gives no workload period of {clock}")
     periods[clock] = float(value)
+
+# -----------------------------------------------------------------------------
+# SRAM access count
+# -----------------------------------------------------------------------------
+
+# The analysis takes each SRAM access from the duties of MEN, WEN and REN
+# apart, which undercounts the accesses. The count of the same window replaces
+# that estimate by the accesses seen in the workload run, corner by corner.
+try:
+    with open(options.count) as source:
+        count = json.load(source)
+except (OSError, ValueError) as error:
+    fail(f"the SRAM access count {options.count} cannot be read: {error}")
+if not isinstance(count, dict) or count.get("window") != "sustained":
+    fail(f"{options.count} counts the {count.get('window') if isinstance(count, dict) else None} window,"
+         " not the sustained one")
+corners = count.get("corners")
+counted_corner = corners.get(options.corner) if isinstance(corners, dict) else None
+if not isinstance(counted_corner, dict):
+    fail(f"{options.count} holds no {options.corner} corner")
+correction_mw = counted_corner.get("correction_mw")
+estimate_mw = counted_corner.get("estimate_mw")
+if not isinstance(correction_mw, (int, float)) or not isinstance(estimate_mw, (int, float)) or estimate_mw <= 0:
+    fail(f"{options.count} gives no correction_mw and estimate_mw of the {options.corner} corner")
+if window is None:
+    fail(f"{report_path} counts the power over the whole run, the count over the sustained window")
+counted_window = (count.get("from_ns"), count.get("to_ns"))
+if not all(isinstance(value, (int, float)) for value in counted_window) \
+        or any(abs(ours - theirs) > WINDOW_TOLERANCE for ours, theirs in zip(counted_window, window[:2])):
+    fail(f"{options.count} counts from {counted_window[0]} to {counted_window[1]} ns,"
+         f" the sign-off from {window[0]:.0f} to {window[1]:.0f} ns")
+correction = correction_mw * 1e-3
 
 # -----------------------------------------------------------------------------
 # Session
@@ -172,6 +208,7 @@ with open(f"{options.work}_clocks.tsv") as table:
 internal = switching = leakage = 0.0
 dynamic = dict.fromkeys(CLOCKS, 0.0)
 unclocked = 0.0
+sram_internal = 0.0
 cells = 0
 with open(f"{options.work}.tsv") as table:
     for line in table:
@@ -187,6 +224,10 @@ with open(f"{options.work}.tsv") as table:
         clocks = clock_of.get(name)
         if clocks is None:
             fail(f"cell {name} has no line in {options.work}_clocks.tsv")
+        if fields[1].startswith("RM_IHPSG13_"):
+            sram_internal += cell_internal
+            if clocks != ["clk"]:
+                fail(f"SRAM {name} is clocked by {', '.join(clocks) or 'no clock'}, not by clk alone")
         unknown = [clock for clock in clocks if clock not in CLOCKS]
         if unknown:
             fail(f"cell {name} is clocked by {', '.join(unknown)}")
@@ -202,6 +243,18 @@ if cells == 0 or total_dynamic <= 0 or leakage <= 0:
 if abs(unclocked) > MAX_UNCLOCKED * total_dynamic:
     fail(f"cells without a clock draw {unclocked * 1e3:.3f} mW of {total_dynamic * 1e3:.3f} mW")
 
+# The SRAMs' access energy is internal power on clk. The count's estimate
+# must lie inside their internal power here, or the two analyses do not read
+# the clock pins alike.
+if estimate_mw * 1e-3 > sram_internal * 1.001:
+    fail(f"the count's estimate of {estimate_mw:.3f} mW exceeds the SRAMs' internal power of"
+         f" {sram_internal * 1e3:.3f} mW at {options.corner}")
+analysis_internal = internal
+analysis_clk = dynamic["clk"]
+analysis = internal + switching + leakage
+internal += correction
+dynamic["clk"] += correction
+
 # Energy of one cycle of each clock at its workload period, in pJ.
 result = {
     "generated_by": "scripts/views_power.py",
@@ -213,6 +266,12 @@ result = {
     "switching_w": switching,
     "leakage_w": leakage,
     "unclocked_w": unclocked,
+    "count": options.count,
+    "analysis_w": analysis,
+    "analysis_internal_w": analysis_internal,
+    "analysis_clk_w": analysis_clk,
+    "correction_w": correction,
+    "counted_w": internal + switching + leakage,
     "window_ns": window,
     "clocks": {clock: {"period_ns": periods[clock],
                        "power_w": dynamic[clock],
@@ -223,6 +282,8 @@ with open(options.output, "w") as target:
     json.dump(result, target, indent=1)
 
 print(f"views_power {options.corner}: {cells} cells, {annotated_pct:.1f}% of {pins} pins annotated,"
+      f" analysis {analysis * 1e3:.3f} mW, SRAM access correction {correction_mw:+.3f} mW,"
+      f" counted {(internal + switching + leakage) * 1e3:.3f} mW,"
       f" internal {internal * 1e3:.3f} mW, switching {switching * 1e3:.3f} mW, leakage {leakage * 1e6:.3f} uW, "
       + ", ".join(f"{clock} {dynamic[clock] * 1e3:.3f} mW = {result['clocks'][clock]['energy_pj']:.2f} pJ a cycle"
                   for clock in CLOCKS))
