@@ -6,17 +6,20 @@ VIEWS_THREADS ?= 4
 
 include tools/views_tools.mk
 
-# Each grade's views lie in a folder of their own. They take their power from
-# that grade's sign-off run and from the count of the SRAM accesses in the
-# same window, which the own checks write.
-VIEWS_DIR     ?= build/views$(if $(GRADE),-$(GRADE))
-VIEWS_SIGNOFF ?= build/signoff$(if $(GRADE),-$(GRADE))
-VIEWS_COUNT   ?= build/own$(if $(GRADE),-$(GRADE))/power/sustained_power.json
-VIEWS_SDC_DIR ?= constraints
-VIEWS_LOGS     = $(VIEWS_DIR)/logs
-VIEWS_DB       = $(RESULTS)/6_final.odb
-VIEWS_RULES    = $(PLATFORM_DIR)/rcx_patterns.rules
-VIEWS_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+# Each grade's views lie in a folder of their own. Their power comes from the
+# grade's power-only run of the sustained window, because the main sign-off
+# run carries a bound per SRAM for the drop analysis. The SRAM access energy
+# comes from the count of the same window, which the own checks write. The
+# GDS is held against the main run, which alone reads it and gives a verdict.
+VIEWS_DIR          ?= build/views$(if $(GRADE),-$(GRADE))
+VIEWS_SIGNOFF      ?= build/signoff$(if $(GRADE),-$(GRADE))-sustained
+VIEWS_SIGNOFF_MAIN ?= build/signoff$(if $(GRADE),-$(GRADE))
+VIEWS_COUNT        ?= build/own$(if $(GRADE),-$(GRADE))/power/sustained_power.json
+VIEWS_SDC_DIR      ?= constraints
+VIEWS_LOGS          = $(VIEWS_DIR)/logs
+VIEWS_DB            = $(RESULTS)/6_final.odb
+VIEWS_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # -----------------------------------------------------------------------------
 # Corners and modes
@@ -33,15 +36,26 @@ VIEWS_MODES   = func shift
 # Sign-off data
 # -----------------------------------------------------------------------------
 
-# The power in the timing models comes from the sign-off run of this layout:
-# its workload activity, its port loads and its record of the inputs it read.
+# The power in the timing models comes from the sign-off's power run of this
+# layout: its workload activity, its port loads and its record of the inputs
+# it read.
 VIEWS_SIGNOFF_FILES = $(VIEWS_SIGNOFF)/report.json $(VIEWS_SIGNOFF)/power/ports.sdc \
                       $(VIEWS_SIGNOFF)/activity/activity.tcl
 
 $(VIEWS_SIGNOFF_FILES):
-	@echo "views: $@ is missing. The models take their power from a sign-off run of this layout" \
-	    "(VIEWS_SIGNOFF=$(VIEWS_SIGNOFF)); run the sign-off first." >&2
+	@echo "views: $@ is missing. The models take their power from the sign-off's power run of the" \
+	    "sustained window of this layout (VIEWS_SIGNOFF=$(VIEWS_SIGNOFF)); run it first." >&2
 	@exit 1
+
+# Both may name one run, where the power run's rule already stands.
+VIEWS_MAIN_FILES = $(filter-out $(VIEWS_SIGNOFF_FILES),$(VIEWS_SIGNOFF_MAIN)/report.json)
+
+ifneq ($(VIEWS_MAIN_FILES),)
+$(VIEWS_MAIN_FILES):
+	@echo "views: $@ is missing. The views' GDS is held against the main sign-off run of this layout" \
+	    "(VIEWS_SIGNOFF_MAIN=$(VIEWS_SIGNOFF_MAIN)); run the sign-off first." >&2
+	@exit 1
+endif
 
 $(VIEWS_COUNT):
 	@echo "views: $@ is missing. The models take the SRAM access energy from its count over the" \
@@ -54,7 +68,7 @@ $(VIEWS_COUNT):
 
 # The stamp lies in the views' own folder, so that views built elsewhere
 # leave the flow's stamps alone.
-VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(VIEWS_COUNT), \
+VIEWS_KEY   := $(call key,$(FINAL_KEY) $(VIEWS_DIR) $(VIEWS_SIGNOFF) $(VIEWS_SIGNOFF_MAIN) $(VIEWS_COUNT), \
                  flow/views.mk flow/views_layout.tcl flow/views_sdc.tcl flow/views_timing.tcl \
                  flow/check_abstract.tcl flow/check_view_timing.tcl flow/check_view_netlist.tcl tools/views_tools.mk \
                  scripts/lef_antenna.py scripts/views_power.py scripts/liberty_power.py scripts/views_check_signoff.py \
@@ -140,7 +154,7 @@ check_netlist = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_CELL_LIBS="$(strip $(VIE
 
 views: $(VIEWS_STAMP)
 
-$(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES) $(VIEWS_COUNT)
+$(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES) $(VIEWS_MAIN_FILES) $(VIEWS_COUNT)
 	rm -f $(VIEWS_DIR)/stamp.*
 	rm -rf $(VIEWS_LOGS)
 	rm -f $(VIEWS_DIR)/nettle_pse*
@@ -209,8 +223,8 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES) $(VIEWS_COUNT)
 # The sign-off comparison runs last and its status waits in a file, so that
 # the list of checks is written whatever it finds.
 	$(PYTHON) scripts/views_check_signoff.py --view $(VIEWS_DIR)/nettle_pse.gds --layout $(RESULTS)/6_final.gds \
-	    --signoff $(VIEWS_SIGNOFF) --power $(VIEWS_LOGS)/power_typ.json --count $(VIEWS_COUNT) \
-	    > $(VIEWS_LOGS)/check_signoff.log 2>&1; \
+	    --signoff $(VIEWS_SIGNOFF_MAIN) --power-run $(VIEWS_SIGNOFF) --power $(VIEWS_LOGS)/power_typ.json \
+	    --count $(VIEWS_COUNT) > $(VIEWS_LOGS)/check_signoff.log 2>&1; \
 	    echo $$? > $(VIEWS_LOGS)/check_signoff.status
 	grep -h -E "^(PASS|FAIL)" $(VIEWS_LOGS)/check_abstract.log $(VIEWS_LOGS)/check_view_timing_*.log \
 	    $(VIEWS_LOGS)/check_view_power_*.log $(VIEWS_LOGS)/check_netlist_*.log $(VIEWS_LOGS)/check_signoff.log \

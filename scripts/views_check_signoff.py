@@ -13,8 +13,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--view", required=True, help="GDS of the views")
 parser.add_argument("--layout", required=True, help="GDS that the sign-off reads")
 parser.add_argument("--signoff", required=True, help="folder of the sign-off run")
+parser.add_argument("--power-run", required=True, help="folder of the sign-off's power run that the views read")
 parser.add_argument("--power", required=True, help="workload power of the views at the typical corner")
-parser.add_argument("--count", required=True, help="SRAM access count of the sign-off's power window")
+parser.add_argument("--count", required=True, help="SRAM access count of the power run's window")
 options = parser.parse_args()
 
 # The views' typical workload power is computed apart from the sign-off's own,
@@ -89,17 +90,22 @@ verdict("gds_signoff", problems,
 # Power
 # -----------------------------------------------------------------------------
 
+# The power run is a power-only run of the sign-off, whose verdict stays
+# partial, so only its power check must have passed.
 problems = []
 power = load_json(options.power, problems)
 count = load_json(options.count, problems)
+power_path = os.path.join(options.power_run, "report.json")
+power_report = load_json(power_path, problems)
 figures = {}
-if report is None:
-    problems.append(f"no sign-off record {report_path}")
-else:
-    checks = report.get("checks", {})
-    figures = checks.get("power", {}).get("figures", {}) if isinstance(checks, dict) else {}
+if power_report is not None:
+    checks = power_report.get("checks", {})
+    power_check = checks.get("power", {}) if isinstance(checks, dict) else {}
+    figures = power_check.get("figures", {})
     if not figures:
-        problems.append(f"{report_path} holds no figures of the power check")
+        problems.append(f"{power_path} holds no figures of the power check")
+    if power_check.get("status") != "pass":
+        problems.append(f"the power check in {power_path} is {power_check.get('status')}")
 
 # The sign-off's figures take the SRAM accesses from the pins' duties, so the
 # views are held against them with the count's correction of that corner.
@@ -121,10 +127,11 @@ if power is not None and count is not None:
                         f" the count {correction:+.4f} mW")
     reported = figures.get("power_mw", {}).get("value")
     if not isinstance(reported, (int, float)) or reported <= 0:
-        problems.append("no figure power_mw in the sign-off's power check")
-    elif abs(count.get("reported_mw", 0.0) - reported) > COUNT_TOLERANCE * reported:
+        problems.append(f"no figure power_mw in the power check of {power_path}")
+    elif not isinstance(count.get("reported_mw"), (int, float)) \
+            or abs(count["reported_mw"] - reported) > COUNT_TOLERANCE * reported:
         problems.append(f"{options.count} was counted against a power run of {count.get('reported_mw')} mW,"
-                        f" the sign-off's is {reported:.6g} mW")
+                        f" {options.power_run} reports {reported:.6g} mW")
 
 lines = []
 if power is not None and figures and correction is not None:
@@ -133,19 +140,20 @@ if power is not None and figures and correction is not None:
                               ("leakage_power_mw", power["leakage_w"] * 1e3, 0.0)):
         theirs = figures.get(name, {}).get("value")
         if not isinstance(theirs, (int, float)) or theirs <= 0:
-            problems.append(f"no figure {name} in the sign-off's power check")
+            problems.append(f"no figure {name} in the power check of {power_path}")
             continue
         theirs += added
         if abs(ours - theirs) > POWER_TOLERANCE * theirs:
-            problems.append(f"{name} {ours:.4g} in the views, {theirs:.4g} at sign-off")
+            problems.append(f"{name} {ours:.4g} in the views, {theirs:.4g} in the power run")
         lines.append(f"{name.replace('_mw', '')} {ours:.4g} against {theirs:.4g}")
     ours = (power["internal_w"] + power["switching_w"] + power["leakage_w"]) * 1e3
     if abs(ours - counted) > POWER_TOLERANCE * counted:
         problems.append(f"power_mw {ours:.4g} in the views, {counted:.4g} counted")
     lines.append(f"power {ours:.4g} against {counted:.4g}")
 verdict("power_signoff", problems,
-        f"typical workload power of the views within {POWER_TOLERANCE:.0%} of the sign-off's with the SRAM"
-        f" accesses counted ({correction if correction is not None else 0.0:+.3f} mW on internal power), mW: "
+        f"typical workload power of the views within {POWER_TOLERANCE:.0%} of the power run's in {options.power_run}"
+        f" with the SRAM accesses counted ({correction if correction is not None else 0.0:+.3f} mW on internal"
+        " power), mW: "
         + ", ".join(lines))
 
 sys.exit(1 if failed else 0)

@@ -17,7 +17,7 @@ parser.add_argument("--libs", required=True, nargs="+")
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--spef", required=True)
 parser.add_argument("--sdc", required=True, help="functional constraints of the views")
-parser.add_argument("--signoff", required=True, help="folder of the sign-off run of this layout")
+parser.add_argument("--signoff", required=True, help="folder of the sign-off's power run of this layout")
 parser.add_argument("--def", required=True, dest="layout_def", help="DEF of the layout")
 parser.add_argument("--count", required=True, help="SRAM access count of the sustained window")
 parser.add_argument("--work", required=True, help="stem of the session's script, log and table")
@@ -83,12 +83,23 @@ for note in report.get("checks", {}).get("power", {}).get("notes", []):
             fail(f"{report_path}: the window note of the power check is not understood: {note}")
         window = [float(value) for value in match.groups()]
 
+# A power-only run records no timing figures, so each clock's period is read
+# from the power check's own comparison of the workload with the mode.
 periods = {}
+for item in report.get("checks", {}).get("power", {}).get("items", []):
+    name = str(item.get("name", ""))
+    if not name.startswith("period/"):
+        continue
+    match = re.fullmatch(r"the workload \S+ runs (\w+) at (\d+(?:\.\d+)?) ns, and the mode \S+ signs it off at "
+                         r"(\d+(?:\.\d+)?) ns", str(item.get("text", "")))
+    if not match or match.group(1) != name.split("/", 1)[1]:
+        fail(f"{report_path}: the power check's item {name} is not understood: {item.get('text')}")
+    if item.get("status") != "pass":
+        fail(f"{report_path}: the power check's item {name} did not pass")
+    periods[match.group(1)] = float(match.group(2))
 for clock in CLOCKS:
-    value = report.get("figures", {}).get(f"period_{clock}_ns")
-    if not isinstance(value, (int, float)) or value <= 0:
+    if periods.get(clock, 0.0) <= 0:
         fail(f"{report_path} gives no workload period of {clock}")
-    periods[clock] = float(value)
 
 # -----------------------------------------------------------------------------
 # SRAM access count
@@ -120,6 +131,12 @@ if not all(isinstance(value, (int, float)) for value in counted_window) \
         or any(abs(ours - theirs) > WINDOW_TOLERANCE for ours, theirs in zip(counted_window, window[:2])):
     fail(f"{options.count} counts from {counted_window[0]} to {counted_window[1]} ns,"
          f" the sign-off from {window[0]:.0f} to {window[1]:.0f} ns")
+reported_mw = report.get("figures", {}).get("power_mw")
+counted_against = count.get("reported_mw")
+if not isinstance(reported_mw, (int, float)) or not isinstance(counted_against, (int, float)) \
+        or abs(counted_against - reported_mw) > 1e-6 * reported_mw:
+    fail(f"{options.count} was counted against a power run of {count.get('reported_mw')} mW,"
+         f" {options.signoff} reports {reported_mw} mW")
 correction = correction_mw * 1e-3
 
 # -----------------------------------------------------------------------------
