@@ -84,6 +84,7 @@ DENSITY_DEF  = $(OWN_BAD_DIR)/thin_stripes.def
 IDLE_JUDGED  = $(OWN_BAD_DIR)/idle
 SUSTAINED_JUDGED = $(OWN_BAD_DIR)/sustained
 ACCESS_JUDGED    = $(OWN_BAD_DIR)/access_cut.txt
+COUNT_DIR        = $(OWN_BAD_DIR)/power
 else
 SCAN_NETLIST = $(OWN_NETLIST)
 RESET_CYCLES = 4
@@ -95,6 +96,7 @@ DENSITY_DEF  = $(OWN_DEF)
 IDLE_JUDGED  = $(IDLE_RUN)
 SUSTAINED_JUDGED = $(SUSTAINED_RUN)
 ACCESS_JUDGED    = $(SRAM_ACCESS)
+COUNT_DIR        = $(OWN_BUILD)/power
 endif
 
 # $(call cut_scan_enable,NETLIST,OUTPUT): the first chained scan flop's enable
@@ -314,10 +316,10 @@ own-sram-access:
 # $(call count_power,NAME,WINDOW,RUN,RECORD,OPTIONS): the block's power over
 # a window with every SRAM access counted.
 define count_power
-mkdir -p $(OWN_BUILD)/power; \
+mkdir -p $(COUNT_DIR); \
 $(PYTHON) scripts/sram_energy.py --name $(1) --window $(2) --run $(3) --access $(4) --bench-log $(SRAM_BENCH_LOG) \
-    $(SRAM_CORNERS) $(5) --output $(OWN_BUILD)/power/$(1).json > $(OWN_BUILD)/power/$(1).log 2>&1; \
-    status=$$?; $(call own_verdict,$(1),$(OWN_BUILD)/power/$(1).log,$$status)
+    $(SRAM_CORNERS) $(5) --output $(COUNT_DIR)/$(1).json > $(COUNT_DIR)/$(1).log 2>&1; \
+    status=$$?; $(call own_verdict,$(1),$(COUNT_DIR)/$(1).log,$$status)
 endef
 
 own-sustained-power:
