@@ -10,6 +10,7 @@ module bank_xbar (
 
   // transform reads
   input  logic             rd_valid,
+  input  logic             rd_padding,
   input  logic [1:0]       rd_rotate,
   input  logic [3:0][7:0]  rd_words,
 
@@ -29,6 +30,7 @@ module bank_xbar (
 
   // loads, four consecutive points
   input  logic             load_valid,
+  input  logic             load_padding,
   input  logic [7:0]       load_index,
   input  logic [3:0][31:0] load_points,
 
@@ -46,12 +48,25 @@ module bank_xbar (
   // because loads write the banks while the engine is stopped.
 
   // Leg m lies in bank (s + m) mod 4, so bank b serves leg (b - s) mod 4.
+  // A bank whose leg is padding is not read, and its address holds.
   logic       address_clk;
+  logic [3:0] bank_read;
   logic [1:0] rotate_issue;
   logic [1:0] rotate_read;
   logic [1:0] rotate_out;
+  logic       padding_issue;
+  logic       padding_read;
+  logic       padding_out;
   logic       valid_out;
   logic       valid_legs;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] leg;
+      leg             = 2'(bank) - rd_rotate;
+      bank_read[bank] = rd_valid & ~(rd_padding & leg[1]);
+    end
+  end
 
   clock_gate u_address_gate (
     .clk     (engine_clk),
@@ -62,22 +77,27 @@ module bank_xbar (
 
   always_ff @(posedge address_clk) begin
     for (int bank = 0; bank < 4; bank++) begin
-      bank_rd_addr[bank] <= rd_words[2'(bank) - rd_rotate];
+      if (bank_read[bank]) begin
+        bank_rd_addr[bank] <= rd_words[2'(bank) - rd_rotate];
+      end
     end
-    rotate_issue <= rd_rotate;
+    rotate_issue  <= rd_rotate;
+    padding_issue <= rd_padding;
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_rd_en  <= 4'd0;
-      valid_out   <= 1'b0;
-      valid_legs  <= 1'b0;
-      rotate_read <= 2'd0;
+      bank_rd_en   <= 4'd0;
+      valid_out    <= 1'b0;
+      valid_legs   <= 1'b0;
+      rotate_read  <= 2'd0;
+      padding_read <= 1'b0;
     end else begin
-      bank_rd_en  <= {4{rd_valid}};
-      valid_out   <= bank_rd_en[0];
-      valid_legs  <= valid_out;
-      rotate_read <= rotate_issue;
+      bank_rd_en   <= bank_read;
+      valid_out    <= |bank_rd_en;
+      valid_legs   <= valid_out;
+      rotate_read  <= rotate_issue;
+      padding_read <= padding_issue;
     end
   end
 
@@ -97,8 +117,9 @@ module bank_xbar (
   );
 
   always_ff @(posedge out_clk) begin
-    bank_out   <= bank_rd_data;
-    rotate_out <= rotate_read;
+    bank_out    <= bank_rd_data;
+    rotate_out  <= rotate_read;
+    padding_out <= padding_read;
   end
 
   // ---------------------------------------------------------------------------
@@ -114,9 +135,14 @@ module bank_xbar (
     .gclk    (legs_clk)
   );
 
+  // The padding legs' banks were not read, so the legs are loaded with zero.
   always_ff @(posedge legs_clk) begin
     for (int leg = 0; leg < 4; leg++) begin
-      legs[leg] <= bank_out[2'(leg) + rotate_out];
+      if (padding_out && leg >= 2) begin
+        legs[leg] <= '0;
+      end else begin
+        legs[leg] <= bank_out[2'(leg) + rotate_out];
+      end
     end
   end
 
@@ -124,7 +150,8 @@ module bank_xbar (
   // Write crossbar
   // ---------------------------------------------------------------------------
 
-  // A load writes point 4i + m as leg m at word i of every bank.
+  // A load writes point 4i + m as leg m at word i of every bank. The zero
+  // half of the code block is never read, so it is not written.
   logic [1:0]       load_rotate;
   logic [1:0]       write_rotate;
   logic [3:0][7:0]  write_words;
@@ -136,7 +163,7 @@ module bank_xbar (
   assign write_rotate = load_valid ? load_rotate : wr_rotate;
   assign write_words  = load_valid ? {4{load_index}} : wr_words;
   assign write_points = load_valid ? load_points : wr_points;
-  assign write_valid  = load_valid | wr_valid;
+  assign write_valid  = (load_valid & ~load_padding) | wr_valid;
 
   clock_gate u_write_gate (
     .clk     (clk),

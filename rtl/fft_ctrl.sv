@@ -17,6 +17,7 @@ module fft_ctrl (
 
   // bank reads, registered by the crossbar
   output logic            rd_valid,
+  output logic            rd_padding,
   output logic [1:0]      rd_rotate,
   output logic [3:0][7:0] rd_words,
 
@@ -151,6 +152,10 @@ module fft_ctrl (
   assign read_position = pass_digit(pass, inverse);
   assign rd_valid      = issue;
   assign rd_rotate     = digit_sum(count[7:0]);
+
+  // Legs 2 and 3 of the code transform's first pass are points 512 to 1,023,
+  // the zero half of the code block, so they are not read.
+  assign rd_padding    = (held_kind == KIND_CODE) & (pass == 3'd0);
 
   always_comb begin
     for (int leg = 0; leg < 4; leg++) begin

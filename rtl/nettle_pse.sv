@@ -231,6 +231,7 @@ module nettle_pse #(
   // ---------------------------------------------------------------------------
 
   logic             load_valid;
+  logic             load_padding;
   logic [7:0]       load_index;
   logic [3:0][31:0] load_points;
   logic             fft_start;
@@ -293,6 +294,7 @@ module nettle_pse #(
     .chip_i_neg       (chip_i_neg),
     .chip_q_neg       (chip_q_neg),
     .load_valid       (load_valid),
+    .load_padding     (load_padding),
     .load_index       (load_index),
     .load_points      (load_points),
     .fft_start        (fft_start),
@@ -359,6 +361,7 @@ module nettle_pse #(
   );
 
   logic             rd_valid;
+  logic             rd_padding;
   logic [1:0]       rd_rotate;
   logic [3:0][7:0]  rd_words;
   logic             bfly_valid;
@@ -386,6 +389,7 @@ module nettle_pse #(
     .done             (fft_done),
     .active           (engine_active),
     .rd_valid         (rd_valid),
+    .rd_padding       (rd_padding),
     .rd_rotate        (rd_rotate),
     .rd_words         (rd_words),
     .bfly_valid       (bfly_valid),
@@ -421,6 +425,7 @@ module nettle_pse #(
     .rst_n        (crst_n),
     .scan_en      (scan_en),
     .rd_valid     (rd_valid),
+    .rd_padding   (rd_padding),
     .rd_rotate    (rd_rotate),
     .rd_words     (rd_words),
     .bank_rd_en   (bank_rd_en),
@@ -432,6 +437,7 @@ module nettle_pse #(
     .wr_words     (wr_words),
     .wr_points    (out_points),
     .load_valid   (load_valid),
+    .load_padding (load_padding),
     .load_index   (load_index),
     .load_points  (load_points),
     .bank_wr_en   (bank_wr_en),

@@ -37,6 +37,7 @@ module seg_sched (
 
   // loads
   output logic             load_valid,
+  output logic             load_padding,
   output logic [7:0]       load_index,
   output logic [3:0][31:0] load_points,
 
@@ -467,8 +468,9 @@ module seg_sched (
   );
 
   always_ff @(posedge load_clk) begin
-    load_index  <= point_index;
-    load_points <= code_point ? code_points : sample_points;
+    load_padding <= code_point & code_count[7];
+    load_index   <= point_index;
+    load_points  <= code_point ? code_points : sample_points;
   end
 
   // ---------------------------------------------------------------------------
