@@ -50,5 +50,20 @@ Port             Access Ordinary     Last         Needed       Difference Energy
 (1) 512 in the first coherent period of a search, whose old noncoherent sums
 are not read. (2) None in the first segment of a period.
 
-The estimate of the one change below is 0.456 mW at both grades, 30,413 pJ
-a segment.
+Outside a search the sample writer still writes both ring words of every
+group of eight beats, 128 writes a quarter, although a search reads only
+quarters whose first beat arrives after it was accepted. In the idle window
+(one quarter) these are 10,240 pJ, 0.154 mW at both grades, since the beats
+are fixed in time, and none fall in the sustained window.
+
+The estimates of the two changes are listed below.
+
+===================================== ============= ============= ==========
+Change                                Sustained,    Sustained,    Idle, both
+                                      117.5 MHz     138.24 MHz    grades
+===================================== ============= ============= ==========
+Code block's zero half neither        0.456 mW      0.456 mW      0
+written nor read
+Ring writes only while a search is    0             0             0.154 mW
+accepted
+===================================== ============= ============= ==========
