@@ -172,6 +172,7 @@ module nettle_pse #(
   logic [8:0]  smp_mem_addr;
   logic [63:0] smp_mem_wdata;
   logic [63:0] smp_mem_rdata;
+  logic        search_accepted;
 
   smp_writer u_smp_writer (
     .clk          (clk),
@@ -179,6 +180,7 @@ module nettle_pse #(
     .scan_en      (scan_en),
     .smp_tvalid   (smp_tvalid),
     .smp_tdata    (smp_tdata),
+    .accepted     (search_accepted),
     .rd_en        (smp_rd_en),
     .rd_addr      (smp_rd_addr),
     .rd_data      (smp_rd_data),
@@ -275,6 +277,7 @@ module nettle_pse #(
     .coh_len_m1       (coh_len_m1),
     .ncoh_len_m1      (ncoh_len_m1),
     .pilot            (pilot),
+    .accepted         (search_accepted),
     .search_end       (search_end),
     .search_ok        (search_ok),
     .overrun          (overrun),

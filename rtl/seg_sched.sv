@@ -12,6 +12,7 @@ module seg_sched (
   input  logic [2:0]       coh_len_m1,
   input  logic [3:0]       ncoh_len_m1,
   input  logic [7:0]       pilot,
+  output logic             accepted,
   output logic             search_end,
   output logic             search_ok,
   output logic             overrun,
@@ -323,6 +324,7 @@ module seg_sched (
     end
   end
 
+  assign accepted    = state != IDLE;
   assign code_seed   = search_start & (state == IDLE);
   assign code_target = {next_quarter, 8'd0};
 

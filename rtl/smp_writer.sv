@@ -9,6 +9,7 @@ module smp_writer (
 
   input  logic        smp_tvalid,
   input  logic [15:0] smp_tdata,
+  input  logic        accepted,
 
   input  logic        rd_en,
   input  logic [8:0]  rd_addr,
@@ -108,7 +109,10 @@ module smp_writer (
   // ---------------------------------------------------------------------------
 
   // Reads take the port whenever they ask. The staged words wait for the
-  // next free cycles, which come at least every second cycle.
+  // next free cycles, which come at least every second cycle. A search reads
+  // only quarters that begin after it was accepted, so the words are written
+  // only while a search is accepted. Their turns still pass, so that the
+  // quarter count keeps its timing.
   logic pending0;
   logic pending1;
   logic write0;
@@ -134,8 +138,8 @@ module smp_writer (
     end
   end
 
-  assign mem_en    = rd_en | pending0 | pending1;
-  assign mem_we    = write0 | write1;
+  assign mem_en    = rd_en | (accepted & (pending0 | pending1));
+  assign mem_we    = accepted & (write0 | write1);
   assign mem_addr  = rd_en ? rd_addr : {stage_slot, ~pending0, stage_group};
   assign mem_wdata = pending0 ? stage_antenna0 : stage_antenna1;
 
