@@ -25,10 +25,16 @@ cases-current: model
 # -----------------------------------------------------------------------------
 
 # The check of the memory ports reads the wrappers' pins inside the design,
-# which the sign-off bench does not allow, so it is built on its own with
-# MEMORY_PORT_CHECK, with the kit's SRAM models.
+# which the sign-off bench does not allow, so tb/port_check.sv is bound into
+# the bench and built on its own, with the kit's SRAM models. The bench's own
+# MEMORY_PORT_CHECK rules predate the skipped zero half of the code block and
+# the ring writes kept to the time a search is accepted, so they are not
+# built. port-check-bad runs the same build on five deliberately wrong
+# designs that keep the results (tb/port_check.sv), and the check must fail
+# on each.
 PORT_CHECK_DIR   = build/port-check
 PORT_CHECK_RUNS  = workload coh8 ncoh16 saturate
+PORT_CHECK_BAD   = read_padding write_padding first_reads port_gate ring_idle
 PORT_CHECK_RTL  := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS      = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
@@ -36,19 +42,34 @@ SRAM_MODELS      = $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/RM_IHPSG13_1P_512x6
                    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: port-check
-port-check:
+.PHONY: port-check port-check-build port-check-bad
+port-check-build:
 	rm -rf $(PORT_CHECK_DIR) && mkdir -p $(PORT_CHECK_DIR)
 	verilator --binary -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
-	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DMEMORY_PORT_CHECK \
+	    -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
 	    --x-initial unique --x-assign unique --top-module nettle_pse_tb --Mdir $(PORT_CHECK_DIR)/obj \
-	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv \
+	    -o bench -Itb -Irtl $(SRAM_MODELS) tb/clock_gate_model.sv $(PORT_CHECK_RTL) tb/nettle_pse_tb.sv tb/port_check.sv \
 	    > $(PORT_CHECK_DIR)/build.log 2>&1 || { tail -30 $(PORT_CHECK_DIR)/build.log; exit 1; }
+
+port-check: port-check-build
 	for run in $(PORT_CHECK_RUNS); do \
 	    $(PORT_CHECK_DIR)/obj/bench +test=$$run > $(PORT_CHECK_DIR)/$$run.log 2>&1; \
-	    grep -q "BENCH PASS" $(PORT_CHECK_DIR)/$$run.log || { tail -20 $(PORT_CHECK_DIR)/$$run.log; \
-	        echo "FAIL port_check $$run"; exit 1; }; \
-	    grep -h -i "port" $(PORT_CHECK_DIR)/$$run.log | tail -n 3; \
+	    grep -h "^port_check:\|^PORT FAIL" $(PORT_CHECK_DIR)/$$run.log | head -n 6; \
+	    grep -q "BENCH PASS" $(PORT_CHECK_DIR)/$$run.log && grep -q "^PASS port_check" $(PORT_CHECK_DIR)/$$run.log \
+	        || { tail -5 $(PORT_CHECK_DIR)/$$run.log; echo "FAIL port_check $$run"; exit 1; }; \
+	    echo "port_check $$run passed"; \
+	done
+
+# on the build of port-check, which must exist
+port-check-bad:
+	test -x $(PORT_CHECK_DIR)/obj/bench || { echo "FAIL port_check_bad no build in $(PORT_CHECK_DIR)"; exit 1; }
+	for bad in $(PORT_CHECK_BAD); do \
+	    log=$(PORT_CHECK_DIR)/workload-$$bad.log; \
+	    $(PORT_CHECK_DIR)/obj/bench +test=workload +port_check_bad=$$bad > $$log 2>&1; \
+	    grep -h "^PORT FAIL" $$log | head -n 2; \
+	    grep -q "BENCH PASS" $$log && grep -q "^FAIL port_check" $$log \
+	        || { tail -5 $$log; echo "FAIL port_check_bad $$bad was not caught"; exit 1; }; \
+	    echo "port_check_bad $$bad caught"; \
 	done
 
 # -----------------------------------------------------------------------------

@@ -634,10 +634,12 @@ module gate_check_tb;
               128'(u_coh_accum_reference.partial_read));
       compare("u_smp_writer.rd_data", 1'b1, 128'(bench.dut.u_smp_writer.rd_data),
               128'(u_smp_writer_reference.rd_data));
+      // The ring is no longer written while no search is accepted, so the
+      // copy's writes count only while one is.
       compare("u_smp_writer.mem_en", 1'b1, 128'(bench.dut.u_smp_writer.mem_en),
-              128'(u_smp_writer_reference.mem_en));
+              128'(u_smp_writer_reference.mem_en & (bench.dut.u_smp_writer.rd_en | bench.dut.u_smp_writer.accepted)));
       compare("u_smp_writer.mem_we", 1'b1, 128'(bench.dut.u_smp_writer.mem_we),
-              128'(u_smp_writer_reference.mem_we));
+              128'(u_smp_writer_reference.mem_we & bench.dut.u_smp_writer.accepted));
       compare("u_smp_writer.mem_addr", 1'b1, 128'(bench.dut.u_smp_writer.mem_addr),
               128'(u_smp_writer_reference.mem_addr));
       compare("u_smp_writer.mem_wdata", 1'b1, 128'(bench.dut.u_smp_writer.mem_wdata),
