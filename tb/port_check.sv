@@ -49,24 +49,35 @@ module port_check;
   // period too, port_gate loads the u_spec_ncoh address and data in every
   // cycle, and ring_idle writes the sample ring while no search is accepted.
   string      bad = "";
+  logic [3:0] every_bank;
   logic [1:0] first_reads;
+
+  assign every_bank = {4{nettle_pse_tb.dut.u_bank_xbar.rd_valid}};
 
   always @(posedge nettle_pse_tb.clk)
     first_reads <= {2{nettle_pse_tb.dut.u_coh_accum.coh_read}};
 
+  // A force of a changing value is taken again at each change, so that the
+  // forced signal follows it in the same cycle.
   initial begin
     void'($value$plusargs("port_check_bad=%s", bad));
-    case (bad)
-      "":            ;
-      "read_padding":  force nettle_pse_tb.dut.u_bank_xbar.bank_read = {4{nettle_pse_tb.dut.u_bank_xbar.rd_valid}};
-      "write_padding": force nettle_pse_tb.dut.u_bank_xbar.load_padding = 1'b0;
-      "first_reads":   force nettle_pse_tb.dut.u_coh_accum.a_en = first_reads;
-      "port_gate":     force nettle_pse_tb.dut.u_seg_sched.u_port_gate.en = 1'b1;
-      "ring_idle":     force nettle_pse_tb.dut.u_smp_writer.accepted = 1'b1;
-      default:       $fatal(1, "port_check: unknown +port_check_bad=%s", bad);
-    endcase
     if (bad != "")
       $display("port_check: deliberately wrong design %s", bad);
+    case (bad)
+      "":              ;
+      "read_padding":  forever begin
+                         force nettle_pse_tb.dut.u_bank_xbar.bank_read = every_bank;
+                         @(every_bank);
+                       end
+      "write_padding": force nettle_pse_tb.dut.u_bank_xbar.load_padding = 1'b0;
+      "first_reads":   forever begin
+                         force nettle_pse_tb.dut.u_coh_accum.a_en = first_reads;
+                         @(first_reads);
+                       end
+      "port_gate":     force nettle_pse_tb.dut.u_seg_sched.u_port_gate.en = 1'b1;
+      "ring_idle":     force nettle_pse_tb.dut.u_smp_writer.accepted = 1'b1;
+      default:         $fatal(1, "port_check: unknown +port_check_bad=%s", bad);
+    endcase
   end
 
   // ---------------------------------------------------------------------------
