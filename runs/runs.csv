@@ -54,3 +54,4 @@ release-1.5,2026-12-25,b655b01,clean clone: make signoff of both grades (SIGNOFF
 release-1.5-138,2026-12-25,b655b01,the same run: 138.24 MHz grade (SIGNOFF PASS; 42.42 mW; idle 2.473 mW),0.221,0.000,0.210,0,0,689700
 antenna-6,2026-12-25,b655b01,stricter antenna deck on both grades of release 1.5 (0 markers in 31 rules on each),n/a,n/a,n/a,0,0,n/a
 density-5,2026-12-25,b655b01,kit density deck on both grades of release 1.5 (the same 11 minimum rules fail without fill; 71 markers each),n/a,n/a,n/a,n/a,n/a,n/a
+access-1,2026-12-25,8a005c6,RTL access count: code block's zero half neither written nor read and ring writes only while a search is accepted (probe: sustained SRAM access 25.252 to 24.796 mW; idle 0.154 to 0 mW),n/a,n/a,n/a,n/a,n/a,n/a

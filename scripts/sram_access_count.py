@@ -65,6 +65,7 @@ def main():
     paths = {}
     counts = {}
     lines = 0
+    last_ps = 0
     try:
         with open(arguments.access) as probe:
             for line in probe:
@@ -79,6 +80,7 @@ def main():
                 if port not in counts:
                     sys.exit(f"FAIL access line of unknown port {port}")
                 lines += 1
+                last_ps = max(last_ps, time)
                 if state == "000":
                     continue
                 if state not in STATES:
@@ -91,24 +93,28 @@ def main():
     if not counts or lines == 0:
         sys.exit(f"FAIL access {arguments.access} holds no ports or no edges")
 
-    window_s = (to_ps - from_ps) * 1e-12
+    # power over the sustained and idle windows and the whole run
+    spans = {"sustained": to_ps - from_ps, "idle": windows["idle"][1] - windows["idle"][0], "run": last_ps}
     print(f"sustained window {figures['sustained_from_ns']} to {figures['sustained_to_ns']} ns, "
-          f"segments split at {split_ps / 1000:.0f} ns")
-    print(f"{'port':44} {'access':6} {'run':>7} {'sustained':>9} {'segment0':>8} {'segment1':>8} {'idle':>5} "
-          f"{'mW':>7}")
-    total_mw = 0.0
+          f"segments split at {split_ps / 1000:.0f} ns, run to {last_ps / 1000:.0f} ns")
+    print(f"{'port':28} {'access':6} {'run':>7} {'sustained':>9} {'segment0':>8} {'segment1':>8} {'idle':>5} "
+          f"{'mW sust.':>8} {'mW idle':>8} {'mW run':>8}")
+    totals = {span: 0.0 for span in spans}
     for port in sorted(counts):
         name = paths[port].split(".", 1)[1].replace(".u_mem.u_access_", ".")
         for access in ("read", "write"):
             row = counts[port]
             if row["run"][access] == 0:
                 continue
-            power = row["sustained"][access] * energy_of(name, access) * 1e-12 / window_s * 1e3
-            total_mw += power
-            print(f"{name:44} {access:6} {row['run'][access]:7d} {row['sustained'][access]:9d} "
+            powers = {}
+            for span, length_ps in spans.items():
+                powers[span] = row[span][access] * energy_of(name, access) / length_ps * 1e3
+                totals[span] += powers[span]
+            print(f"{name:28} {access:6} {row['run'][access]:7d} {row['sustained'][access]:9d} "
                   f"{row['segment0'][access]:8d} {row['segment1'][access]:8d} {row['idle'][access]:5d} "
-                  f"{power:7.3f}")
-    print(f"SRAM access power, sustained window: {total_mw:.3f} mW")
+                  f"{powers['sustained']:8.3f} {powers['idle']:8.3f} {powers['run']:8.3f}")
+    print(f"SRAM access power: sustained {totals['sustained']:.3f} mW, idle {totals['idle']:.3f} mW, "
+          f"whole run {totals['run']:.3f} mW")
 
 
 if __name__ == "__main__":
