@@ -12,6 +12,7 @@ module seg_sched (
   input  logic [2:0]       coh_len_m1,
   input  logic [3:0]       ncoh_len_m1,
   input  logic [7:0]       pilot,
+  output logic             accepted,
   output logic             search_end,
   output logic             search_ok,
   output logic             overrun,
@@ -37,6 +38,7 @@ module seg_sched (
 
   // loads
   output logic             load_valid,
+  output logic             load_padding,
   output logic [7:0]       load_index,
   output logic [3:0][31:0] load_points,
 
@@ -322,6 +324,7 @@ module seg_sched (
     end
   end
 
+  assign accepted    = state != IDLE;
   assign code_seed   = search_start & (state == IDLE);
   assign code_target = {next_quarter, 8'd0};
 
@@ -467,8 +470,9 @@ module seg_sched (
   );
 
   always_ff @(posedge load_clk) begin
-    load_index  <= point_index;
-    load_points <= code_point ? code_points : sample_points;
+    load_padding <= code_point & code_count[7];
+    load_index   <= point_index;
+    load_points  <= code_point ? code_points : sample_points;
   end
 
   // ---------------------------------------------------------------------------
