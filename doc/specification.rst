@@ -376,7 +376,8 @@ cycle through the write crossbar.
 ==== ========================================================== ===========
 Step Work                                                       Cycles
 ==== ========================================================== ===========
-1    load the code block: 512 code points, then 512 zeros       256
+1    load the code block: 512 code points (the zero half is     256
+     not written, section 8.3)
 2    code transform; the last pass writes the spectrum          1,350 max
 3    load antenna 0 (1,024 samples of the segment)              256
 4    forward transform of antenna 0; last pass through the      1,350 max
@@ -447,8 +448,8 @@ hand-overs of section 6.2 fill most of the rest. A search of 128 segments
 its scan and report, about 530 cycles, and each copy of the block on the
 chip can stay in it as long as searches follow each other. In the idle state
 no search runs, both clocks run and samples keep arriving, so only the
-sample writer, the clock trees and the registers without a clock gate draw
-power. The transition states, the sample fill before a search's first
+sample writer's counters, the clock trees and the registers without a clock
+gate draw power. The sample ring is not written in this state. The transition states, the sample fill before a search's first
 segment and the scan and report after its last, are short against a search
 of useful length.
 
@@ -567,13 +568,15 @@ Memory          Port Access Enabled cycles                                   Per
 =============== ==== ====== ================================================ ===========
 ``u_smp_buf``   A    write  the first two cycles without a read after the    (2 per group
                             eighth beat of a group, antenna 0's word first,  of 8 beats)
-                            whether or not a search runs
+                            while a search is accepted
 ``u_smp_buf``   A    read   every second cycle of steps 3 and 6              256
-``u_bank0..3``  A    read   every issue cycle of the passes of steps 2, 4,   6,400
-                            5, 7 and 8
-``u_bank0..3``  B    write  every cycle of the loads of steps 1, 3 and 6,    6,400
-                            and the writes of every pass except the last
-                            passes of steps 2, 5 and 8
+``u_bank0..3``  A    read   every issue cycle of the passes of steps 2, 4,   6,272 each
+                            5, 7 and 8, except the banks of legs 2 and 3 in
+                            the first pass of step 2
+``u_bank0..3``  B    write  the first 128 cycles of step 1, every cycle of   6,272 each
+                            the loads of steps 3 and 6, and the writes of
+                            every pass except the last passes of steps 2,
+                            5 and 8
 ``u_spec_ncoh`` A    write  the writes of the last pass of step 2            256
 ``u_spec_ncoh`` A    read   the last passes of steps 4 and 7                 512
 ``u_coh_lo/hi`` A    read   the last passes of steps 5 and 8, except in the  512
@@ -596,12 +599,19 @@ Memory          Port Access Enabled cycles                                   Per
 ``u_coh_lo/hi`` B    read   the write cycles of the last pass of step 8      256
 =============== ==== ====== ================================================ ===========
 
-The four banks are enabled in the same cycles, and so are ``u_coh_lo`` and
-``u_coh_hi``. Apart from the sample ring and the scan, every run of enabled
-cycles at a port is one load or one pass of 256 cycles. No port but the
-sample ring's write is enabled while the compute domain is in reset, or from
+The four banks write in the same cycles. They read in the same cycles
+except in the first pass of step 2, where only the two banks of legs 0 and 1
+read in each cycle. Legs 2 and 3 of that pass are the zero half of the code
+block, so they are neither written in step 1 nor read, and the crossbar
+loads them as zero. ``u_coh_lo`` and ``u_coh_hi`` are enabled in the same
+cycles. Apart from the sample ring and the scan, every run of enabled cycles
+at a port is one load or one pass of 256 cycles, or the 128 cycles of the
+code load. The sample ring is written only while a search is accepted,
+because a search reads only quarters that begin after its acceptance
+(section 6.1). No port is enabled while the compute domain is in reset. From
 the last report beat of a search until the first segment of the next search
-is ready.
+is ready, only the sample ring's write is enabled, once that search is
+accepted.
 
 The address and write data of the bank ports, of ``u_spec_ncoh`` and of
 port B of the coherent memories come from registers that are loaded only for
@@ -1758,3 +1768,42 @@ the 138.24 MHz target needs 3,846 pF. The decap target of both grades is
 therefore 4,000 pF, which the free rows hold (105,538 cells in a trial on
 release 1.5's placement, routed with no violation). The grid was sized for
 121 mA on each net (section 12.2), about twice the highest in-pass current.
+
+20.4 Access recovery
+--------------------
+
+Every SRAM port's accesses in a segment of the workload were counted
+against the accesses that the schedule of sections 6 and 8.3 needs. Two
+kinds carried data that is never used, and are no longer made:
+
+* The code load wrote the zero half of the code block (points 512 to 1,023),
+  and the first pass of the code transform read it back as legs 2 and 3 of
+  every butterfly. That pass rewrites all 1,024 points, so the crossbar
+  loads those legs with zero, and neither the 512 writes nor the 512 reads a
+  segment are made.
+* The sample ring was written while no search was accepted, and a search
+  reads only the quarters that begin after its acceptance.
+
+The other places where an access could go unused are already free of it.
+The inverse transforms' last pass writes no bank, and the coherent sums take
+legs 0 and 1 only. The coherent memories are not read in the first segment
+of a period, nor the noncoherent sums in the first period. The banks are
+read only in issue cycles, never in the butterfly's drain, and every write
+carries a new value. Each change's estimate was set before it was made, and
+its saving was measured with the access count (record access-1), as listed
+below.
+
+============================================ ================ ======================== ================
+Change                                       Accesses removed Estimate                 Measured
+============================================ ================ ======================== ================
+Code block's zero half neither written nor   512 bank reads   0.456 mW sustained, both 0.456 mW and
+read                                         and 512 bank     grades                   0.457 mW
+                                             writes a segment
+Sample ring written only while a search is   128 writes a     0.154 mW idle            0.154 mW idle
+accepted                                     quarter in idle
+============================================ ================ ======================== ================
+
+The results stay bit-exact and the segment keeps 7,436 cycles, because the
+code load keeps its 256 cycles and the ring's writer keeps its turns and its
+quarter count. The gated enables keep more than 1.3 ns of setup slack at
+placement in both grades (record access-1).

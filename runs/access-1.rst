@@ -243,13 +243,53 @@ Mutant   Change                                               Fate
 The survivors 0 and 111 are killed by the port check's rules as before, so
 the coherent read count that kills mutant 0 is kept unchanged.
 
-6 Not run
+6 Timing of the gated enables
+=============================
+
+The new terms sit ahead of the bank enables and addresses (``bank_read``
+in the read crossbar, ``load_padding`` in the write crossbar) and ahead of
+the ring's enable. Both grades were synthesized and placed from the changed
+RTL (commit 0734dac's sources with the decap target of commit 3ad283a, 4
+flow threads each), and the placed slack of each group of paths at the slow
+corner with ideal clocks (``make place-report``) was read against the same
+report on release 1.5's placements. The setup slack of each group is listed
+below in ns.
+
+============== ====================== ================== ======================= ===================
+Group          117.5 MHz, release 1.5 117.5 MHz, changed 138.24 MHz, release 1.5 138.24 MHz, changed
+============== ====================== ================== ======================= ===================
+``sram_input`` +2.877                 +4.433             +2.075                  +3.268
+``xbar_read``  +3.588                 +3.848             +2.635                  +2.213
+``xbar_write`` +2.142                 +3.026             +1.770                  +1.753
+``sram_read``  +0.096                 +0.242             -0.381                  -0.346
+``product``    +0.235                 +0.149             +0.155                  -0.533
+``butterfly``  +0.434                 +0.471             +0.149                  +0.111
+All            +0.096                 +0.149             -0.381                  -0.533
+============== ====================== ================== ======================= ===================
+
+The groups that the gated enables feed (``sram_input`` for the SRAM pins,
+``xbar_read`` and ``xbar_write`` for the crossbars) keep more than 1.3 ns.
+The SRAM reads into the accumulators at 138.24 MHz fail at placement by the
+same 0.35 to 0.38 ns as in release 1.5, which only the tree's SRAM branch
+gives (record grade-1). The spectral product's worst path at 138.24 MHz
+(``valid_spectrum`` to ``imag_by_imag[3]``, 10 endpoints) runs through logic
+that the change does not touch, and is a difference of synthesis and
+placement. Both layouts were then taken to GDS, and the final group report
+on the extracted parasitics gave the figures below.
+
+==================================================== ========================= =========================
+Figure                                               117.5 MHz                 138.24 MHz
+==================================================== ========================= =========================
+Setup, all groups                                    +0.921 ns                 +0.360 ns
+Setup, ``sram_input``, ``xbar_read``, ``xbar_write`` +1.912, +3.594, +2.106 ns +2.665, +1.951, +1.388 ns
+Hold, all groups                                     +0.148 ns                 +0.184 ns
+==================================================== ========================= =========================
+
+7 Not run
 =========
 
-Neither change was synthesized or laid out, and the sign-off power check
-was not run on them, so the saving in the power check's figure (which counts
-p squared of each port's accesses), the timing of the extra gate in the read
-crossbar and in the ring's enable, and the equivalence of a netlist were
-not checked. The wrong designs of the gate check and the isolation check
-were not run again, and the bench's own ``MEMORY_PORT_CHECK`` build, which
-fails on the new schedule by design, was not run.
+The sign-off power check and the equivalence of a netlist were not run on
+the placed trial of section 6, which the release run covers. The wrong
+designs of the gate check and the isolation check were not run again, and
+the bench's own ``MEMORY_PORT_CHECK`` build, which fails on the new schedule
+by design, was not run.
