@@ -76,3 +76,8 @@ ECO_SETUP_MARGIN ?= 0.92
 # mode. Sign-off read up to 0.10 ns less than the flow after such a recovery,
 # against the 0.80 ns that it must read.
 ECO_RECOVER_MARGIN ?= 0.95
+
+# Routed clock nets are held under this slew at the slow corner. The repair's
+# extraction read 0.147 ns on a clock gate's net where the final parasitics
+# read 0.154 ns, against the constraints' clock-path limit of 0.150 ns.
+ECO_CLOCK_SLEW_AIM ?= 0.140

@@ -65,6 +65,65 @@ report_eco_slack before
 # functional paths. Hold repair then keeps the larger of the two margins.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 global_route -start_incremental
+
+# The tree builder sees a clock net only on placement estimates, and the net
+# from a clock gate to its first buffers can pass the constraints' clock-path
+# limit once routed. Such a net gets a strong buffer beside its clock gate,
+# or its buffer or inverter the next larger size, before timing is repaired.
+proc larger_master {name} {
+    if {![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} $name -> family size]} {
+        return ""
+    }
+    set sizes {1 2 4 8 16}
+    set next [lindex $sizes [expr {[lsearch $sizes $size] + 1}]]
+    if {$next eq "" || [[ord::get_db] findMaster ${family}_$next] eq "NULL"} {
+        return ""
+    }
+    return ${family}_$next
+}
+
+if {$mode eq "func"} {
+    set slew_aim $::env(ECO_CLOCK_SLEW_AIM)
+    set clock_repairs 0
+    set drivers [concat [get_cells -quiet clkbuf_*] [get_cells -quiet clkload*] \
+        [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *]]
+    foreach cell $drivers {
+        set master [get_property $cell ref_name]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net eq ""} {
+                continue
+            }
+            set slew 0.0
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set slew [expr {max($slew, [get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+            }
+            if {$slew <= $slew_aim} {
+                continue
+            }
+            if {[string match sg13g2_*lgcp_* $master]} {
+                set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+                set dbu  [[ord::get_db_tech] getDbUnitsPerMicron]
+                lassign [$inst getLocation] x y
+                insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_clock_buffer \
+                    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                set action "a buffer after its gate"
+            } else {
+                set larger [larger_master $master]
+                if {$larger eq ""} {
+                    utl::error FLW 882 "Clock net [get_full_name $net] reaches $slew ns, and [get_full_name $cell] ($master) has no larger size."
+                }
+                replace_cell $cell $larger
+                set action "its driver from $master to $larger"
+            }
+            puts [format "ECO: clock net %s at %.3f ns over the aim of %.3f ns, %s" \
+                [get_full_name $net] $slew $slew_aim $action]
+            incr clock_repairs
+        }
+    }
+    puts "ECO: $clock_repairs clock nets repaired for slew"
+}
+
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin $setup_margin -verbose
     repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)

@@ -49,7 +49,7 @@ CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARG
                    $(CTS_SLEW_AIM),flow/closure.mk $(GRADE_FILE) flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
 GRT_KEY       := $(call key,$(CTS_KEY),flow/fastroute.tcl flow/input_diodes.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk $(GRADE_FILE) flow/decap.tcl)
-ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN), \
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN) $(ECO_CLOCK_SLEW_AIM), \
                    flow/eco_timing.tcl $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc)
 FINAL_KEY     := $(call key,$(ECO_KEY),flow/closure.mk $(GRADE_FILE))
 
@@ -70,7 +70,8 @@ LATER_STAMPS = $(addprefix $(STAMPS)/,$(addsuffix .*,$(1)))
 # database, with the mode's constraints.
 routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_eco_$(1) \
     ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=5_2_eco_$(1).sdc \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN)
+    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
+    ECO_CLOCK_SLEW_AIM=$(ECO_CLOCK_SLEW_AIM)
 
 # -----------------------------------------------------------------------------
 # Stages
