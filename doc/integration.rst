@@ -250,9 +250,9 @@ Both drops are static, at the typical corner and the bounded load. With
 the straps in place the block uses about an eighth of its 2%, so the top
 keeps more than its own 1%. The top's straps and bumps were not modelled.
 Every segment and via of both rails carries at most 29.7% of the kit's DC
-current limit with either feed at the same bound, the worst being a Metal1
-segment of ``VSS`` with the stripe-end feed (current-density check of run
-release-1.6).
+current limit with either feed at the same bound, the worst being a short
+Metal1 segment of ``VSS`` with the stripe-end feed (current-density check of
+run release-1.6).
 
 The power of each instance is listed below for the three load states of the
 specification, section 6.6, at the typical corner, with ``clk`` at 117.5 MHz
@@ -559,14 +559,16 @@ and the windowed rules MnFil.h and MnFil.k for Metal1 to Metal5, the rules
 TM1.c, TM1.d, TM2.c and TM2.d for the two top metals, and the rules LBE.i
 and Slt.i. The deck was run on the layouts of release 1.1 (run density-2),
 release 1.3 (run density-3), release 1.4 (run density-4) and both grades of
-release 1.5 (``make density-report``, run release-1.5). Each time the same
-eleven rules, all of them minimum densities, failed on the block without
-fill, with 71 markers on each grade of release 1.5, and the others had no
-marker. The eleven are listed below with the block's own density in the
+releases 1.5 and 1.6 (``make density-report``, runs release-1.5 and
+release-1.6). Up to release 1.5 the same eleven rules, all of them minimum
+densities, failed on the block without fill, with 71 markers on each grade
+of release 1.5. On both grades of release 1.6 ten of them failed, with 70
+markers on each, and M1.j had no marker. The other rules had no marker in
+any run. The eleven are listed below with the block's own density in the
 layout of release 1.3, over the whole die or, for the windowed rules, in the
 lowest of the 16 windows of 800 x 800 um, all of which miss. The densities
-themselves were not read again on the release 1.5 layouts. Every rule of the
-deck must pass on the filled chip.
+themselves were not read again on the layouts of releases 1.5 and 1.6.
+Every rule of the deck must pass on the filled chip.
 
 ============== ==================================== ========= =====================
 Rule           Measure                              Minimum   Block, release 1.3
