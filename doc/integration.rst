@@ -530,9 +530,8 @@ A change reaches a spare over an unbuffered Metal3 wire of up to 440 um
 and 3 rows over the band between the SRAM rows, and every row site of the
 band lies within about 260 um of a cluster. The map below gives each
 cluster's position, in um from the lower-left corner of the die in R0. It is
-written from the final DEF of release 1.5's 117.5 MHz grade (``make
-spare-table``). In the final layout of run release-1.6 no spare or tie cell
-lies more than 29 um from its place in that map.
+written from the final DEF of the 117.5 MHz grade of run release-1.6
+(``make spare-table``).
 
 .. include:: spares.rst
 
@@ -734,7 +733,7 @@ Figure                                   117.5 MHz grade      138.24 MHz grade
 Sustained power                          50.53 mW, 42.1 mA    51.41 mW, 42.8 mA
 Whole-run power                          31.33 mW, 26.1 mA    32.50 mW, 27.1 mA
 Idle power                               1.89 mW, 1.6 mA      2.40 mW, 2.0 mA
-Power in a pass                          61.4 mW, 51.2 mA     73.0 mW, 60.8 mA
+Power in a pass                          61.4 mW, 51.2 mA     73.0 mW, 60.9 mA
 Decap cells, 4,000 pF                    105,603              105,538
 Droop of a pass cycle                    109 mV               110 mV
 Static drop, strap crossings             0.237% (2.84 mV)     0.171% (2.05 mV)

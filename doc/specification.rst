@@ -1642,7 +1642,9 @@ grades keep the same decap. The grid was sized for 121 mA on each net
 corner is 1.44 times its average of 35.4 mA. The static drop at the grade's
 sustained load is 0.221% fed at the straps and 0.505% fed at the stripe ends,
 and the worst segment or via carries 32.4% of its current limit (run
-release-1.5).
+release-1.5). Section 20.3 restates the decoupling on the counted load, and
+section 20.7 gives release 1.6's drop and current density at the bound of
+section 20.6.
 
 19.6 Results
 ------------
@@ -1673,9 +1675,9 @@ Utilization                   49.0%              49.5%
 
 The SRAMs draw 16.71 mW in the 138.24 MHz grade's sustained window against
 19.52 mW at 117.5 MHz, 14% less for the same accesses, close to the inverse
-of the clock ratio. The cause in the power check's model was not traced, so
-the grade's sustained figure may be low by up to that 2.8 mW, which would
-still leave it under its target. The logic outside the clock trees draws 20.7
+of the clock ratio. Section 20 traces the difference to the power check's
+charge for each SRAM access, the square of the port's enable duty, and
+restates both grades' power on the count. The logic outside the clock trees draws 20.7
 against 20.3 mW, and the clock trees 5.00 against 4.83 mW.
 
 20 SRAM access energy of release 1.6
@@ -1807,3 +1809,72 @@ The results stay bit-exact and the segment keeps 7,436 cycles, because the
 code load keeps its 256 cycles and the ring's writer keeps its turns and its
 quarter count. The gated enables keep more than 1.3 ns of setup slack at
 placement in both grades (record access-1).
+
+20.5 Power by part
+------------------
+
+The counted power at the sustained load of each grade, in run release-1.6,
+is listed below by part. The SRAMs are counted as section 20.1 describes,
+and every other part is the power check's. The SRAMs draw the same in both
+grades, because they make the same accesses in each second, and the logic
+of the 138.24 MHz grade switches as often but is sized for the shorter
+period.
+
+================================ ============== ===============
+Part                             117.5 MHz (mW) 138.24 MHz (mW)
+================================ ============== ===============
+``u_bank0`` to ``u_bank3``, each 5.72 to 5.73   5.72 to 5.73
+``u_coh_lo``, ``u_coh_hi``, each 0.46           0.46
+``u_spec_ncoh``                  1.15           1.15
+``u_smp_buf``                    0.43           0.43
+SRAMs                            25.40          25.39
+Clock trees                      4.89           5.20
+Registers and clock gates        13.20          13.38
+Logic                            7.03           7.44
+Block                            50.53          51.41
+Leakage, in the parts above      0.09           0.09
+================================ ============== ===============
+
+20.6 Bound for the drop
+-----------------------
+
+The sign-off's drop analysis takes its currents from its own power check,
+which can add one value to every instance of a macro. Each instance of a
+macro carries on top the whole counted access power of that macro's
+busiest instance at the sustained load, from release 1.5's count (5.71 mW
+for the banks, 0.46 mW for the coherent memories and 1.13 mW for the
+single-port memories). The eight SRAMs then draw 26.02 mW more than the
+check reports, and the block's drop and current density are judged at a load
+19.41 mW over the counted 50.53 mW at 117.5 MHz, and 16.73 mW over the
+counted 51.41 mW at 138.24 MHz. The excess is the check's own charge for the
+SRAM accesses, plus the share of the busiest instance's access that the
+other instances do not make (the sample ring carries the spectrum memory's
+1.13 mW against its own 0.42 mW, and each bank 0.12 mW over its own after
+the access recovery). The own power checks confirm at each run that every
+value covers its macro's busiest instance.
+
+20.7 Results
+------------
+
+Both grades were built from the same commit and signed off in run
+release-1.6, with the results listed below.
+
+======================================= =============== =============== ====================
+Figure                                  117.5 MHz       138.24 MHz      Target
+======================================= =============== =============== ====================
+Sustained power, counted                50.53 mW        51.41 mW        <= 51.4 / <= 54.0 mW
+Sustained power, reported               43.92 mW        42.12 mW        none
+Whole-run power, counted                31.33 mW        32.50 mW        recorded
+Idle power, counted                     1.89 mW         2.40 mW         <= 2.5 / <= 2.84 mW
+Setup slack, slow, ``func``             +0.818 ns       +0.311 ns       >= +0.8 / >= +0.2 ns
+Hold slack, fast                        +0.121 ns       +0.206 ns       >= +0.1 ns
+Static drop at the bound, straps / ends 0.237% / 0.463% 0.171% / 0.497% <= 3%
+Current density at the bound, worst     29.7%           28.8%           <= 100%
+Droop of a pass cycle on 4,000 pF       109 mV          110 mV          <= 120 mV
+Decap cells                             105,603         105,538         4,000 pF
+Decap leakage, typical                  81.1 uW         81.1 uW         recorded
+======================================= =============== =============== ====================
+
+The decoupling holds the droop from one pass cycle at 109 and 110 mV, with
+the release's counted load (61.4 mW in a pass cycle at 117.5 MHz, 73.0 mW at
+138.24 MHz), under the 120 mV of section 12.6.

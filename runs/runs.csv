@@ -56,3 +56,8 @@ antenna-6,2026-12-25,b655b01,stricter antenna deck on both grades of release 1.5
 density-5,2026-12-25,b655b01,kit density deck on both grades of release 1.5 (the same 11 minimum rules fail without fill; 71 markers each),n/a,n/a,n/a,n/a,n/a,n/a
 count-1,2026-12-25,b655b01,SRAM accesses counted on both grades of release 1.5 (sustained 50.958 and 51.546 mW counted against 44.624 and 42.422 reported; release 1.2 counted 54.68 mW),n/a,n/a,n/a,n/a,n/a,n/a
 access-1,2026-12-25,8a005c6,RTL access count: code block's zero half neither written nor read and ring writes only while a search is accepted (probe: sustained SRAM access 25.252 to 24.796 mW; idle 0.154 to 0 mW),n/a,n/a,n/a,n/a,n/a,n/a
+release-1.6-try,2026-12-25,d6e9e83,clean clone: make signoff of both grades; 117.5 MHz SIGNOFF PASS; 138.24 MHz own clock-slew check 0.154 ns against 0.150 ns (SIGNOFF FAIL on its fault),0.317,0.000,0.198,0,0,692453
+release-1.6,2026-12-25,e58f28d,clean clone: make signoff of both grades (SIGNOFF PASS on both); views 26 of 26 each; --release SIGNOFF PASS on both; 117.5 MHz 50.53 mW counted (43.92 reported),0.818,0.000,0.121,0,0,674652
+release-1.6-138,2026-12-25,e58f28d,the same run: 138.24 MHz grade (SIGNOFF PASS; 51.41 mW counted; idle 2.40 mW counted),0.311,0.000,0.206,0,0,692473
+antenna-7,2026-12-25,e58f28d,stricter antenna deck on both grades of release 1.6 (0 markers in 31 rules on each),n/a,n/a,n/a,0,0,n/a
+density-6,2026-12-25,e58f28d,kit density deck on both grades of release 1.6 (10 minimum rules fail without fill; 70 markers each),n/a,n/a,n/a,n/a,n/a,n/a

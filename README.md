@@ -17,7 +17,7 @@ compute domain from its system clock).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout above (117.5 MHz grade, run release-1.5; the 138.24 MHz
+The routed layout above (117.5 MHz grade, run release-1.6; the 138.24 MHz
 grade's is `doc/layout_138.png`) is 3,273.81 x 1,091.27 um. The north row
 holds the sample ring, banks 0 and 1 and the spectrum memory; the south row
 holds the coherent memories and banks 2 and 3, mirrored, with the pins of
@@ -25,129 +25,172 @@ both rows facing the logic band between them.
 
 ## Release
 
-Release 1.5 is commit b655b01. It builds the design in two speed grades
-from one RTL: the 117.5 MHz grade, with the mission's targets, and the
-138.24 MHz grade (specification, section 19). Release 1.4's BUSY level
-`active`, drawn there in spare cells, is now part of the RTL, and both grades
-are new layouts from RTL with the pins of release 1.4 at the same positions
-(`flow/pins.csv`). The trial at 7.234 ns called for no change to the RTL, so
-the grade is closed by its own flow settings: a larger SRAM clock advance,
-repair margins for its shorter period, and a routed setup repair
-(record grade-1, grade-2).
+Release 1.6 is commit e58f28d. It counts every SRAM access in the block's
+power figures, restates the figures and targets on that count, and removes
+two kinds of SRAM access whose data was never used. Both grades are rebuilt
+from RTL with the same outline, pins and supply stripes as release 1.5.
+
+The power figures and targets of releases 1.0 to 1.5 left out part of the
+SRAMs' access energy. The sign-off's power check charges each access by the
+product of the duties of the memory's enables, so a port that is enabled in
+a fraction p of the cycles is charged p squared of its accesses (record
+count-1). Release 1.5 counts 50.96 mW at the sustained load of the 117.5 MHz
+grade against the 44.62 mW reported, 6.33 mW more, and 51.55 against 42.42 mW
+at 138.24 MHz, 9.12 mW more. The whole-run figures were low by 8.3 and
+9.4 mW and the idle figures by 0.15 mW. The timing and layout results of those
+releases do not depend on the power figures and are not affected, but the
+supply figures derived from their power (drop, current density, decoupling
+and the views' power) are restated here.
 
 From a clean clone of that commit, `make signoff` built both grades side by
 side and signed off each with its own configuration: `signoff/nettle_pse.toml`
-gave **SIGNOFF PASS** (30 checks, goals 6 of 6, faults 7 of 7) and
-`signoff/nettle_pse_138.toml` gave **SIGNOFF PASS** (30 checks, goals 6 of
-6, faults 7 of 7). The project's own checks passed on both layouts. The
-hand-off views of each grade passed all 26 of their checks, and the two
-grades' LEF pin blocks are equal in direction, layer and shape (167 pins,
-218 rectangles), as are release 1.4's. `signoff run --release` gave
-**SIGNOFF PASS** on both configurations (31 checks each, record 21 of 21).
-No item is pending (there is no `signoff/pending` list). Both grades are signed off at these
-figures (`runs/release-1.5.rst`).
+gave **SIGNOFF PASS** (30 checks, goals 5 of 5, faults 9 of 9) and
+`signoff/nettle_pse_138.toml` gave **SIGNOFF PASS** (30 checks, goals 5 of 5,
+faults 9 of 9). The project's own checks passed on both layouts, the new
+counted-power checks among them. The hand-off views of each grade passed all
+26 of their checks, and the two grades' LEF pin blocks are equal to each other
+and to release 1.5's (167 pins, 218 rectangles). `signoff run --release` gave
+**SIGNOFF PASS** on both configurations (31 checks each, record 21 of 21; the
+project row of `signoff/pending` has a key of the project's own, which the
+sign-off leaves to the own checks) (run release-1.6).
 
-Release 1.4 (commit 883f16c, views from commit aa33e06) stays buildable at
-its commit: a checkout of 883f16c rebuilds release 1.3 and the metal-only
-change with `make signoff`, and `make eco-metal-views` at aa33e06 writes its
-views. Releases 1.3 (commit 8f74629), 1.2 (a3c9715), 1.1 (ed15043) and 1.0
-(5b6e933) stay at their commits. The main bench of each of these checkouts,
-release 1.4's included, predates the bench that the sign-off now compares, so
-`signoff lock` fails on them.
+The sign-off's own power figure is open as a `tool:` row of `signoff/pending`
+(`nettle_pse*:sram_access_energy`). Its power check charges p squared of
+each SRAM access, and its `[power] macro_mw` adds one value to every instance
+of a macro, while the sample ring and the spectrum memory are the same macro
+with 0.42 and 1.12 mW of access. The power goals (sustained and idle) are
+therefore judged by the own checks `sustained_power` and `idle_power` on
+the counted figure (`scripts/sram_energy.py`, which counts a netlist run of
+the workload with a probe on every SRAM port), and the configurations that
+judge the drop and current density carry an upper bound of the counted load
+(`signoff/sram_bound.toml`, specification, section 20.6).
+
+Release 1.5 (commit b655b01) and the earlier releases stay at their commits.
+The main bench of releases 1.0 to 1.4 predates the bench that the sign-off
+now compares, so `signoff lock` fails on those checkouts.
+
+### Power on the count
+
+The power of each grade at the typical corner is listed below, as release
+1.5 reported it, as it counts, and in release 1.6 (counted).
+
+| Figure | Release 1.5 reported | Release 1.5 counted | Release 1.6 | Target (specification, section 20.2) |
+|---|---|---|---|---|
+| Sustained, 117.5 MHz | 44.62 mW | 50.96 mW | 50.53 mW | <= 51.4 mW |
+| Sustained, 138.24 MHz | 42.42 mW | 51.55 mW | 51.41 mW | <= 54.0 mW |
+| Whole run, 117.5 MHz | 23.32 mW | 31.64 mW | 31.33 mW | recorded |
+| Whole run, 138.24 MHz | 23.25 mW | 32.63 mW | 32.50 mW | recorded |
+| Idle, 117.5 MHz | 1.97 mW | 2.12 mW | 1.89 mW | <= 2.5 mW |
+| Idle, 138.24 MHz | 2.47 mW | 2.62 mW | 2.40 mW | <= 2.84 mW |
+
+The targets keep their derivations on the count. Release 1.2 counted alike
+draws 54.68 mW, since its RTL makes the same SRAM accesses as release 1.5's,
+and 6% under it is 51.4 mW. The 138.24 MHz target adds the same 2.61 mW as
+before. The earlier targets of 45.4 and 48.0 mW stay in the records as what
+they were. Release 1.6 recovers 0.46 mW at the sustained load and 0.15 mW in
+idle (specification, section 20.4).
 
 ## Targets and results
 
-The figures below come from run release-1.5 (`make signoff` on a clean
-clone of commit b655b01), except where another run is named.
+The figures below come from run release-1.6 (`make signoff` on a clean
+clone of commit e58f28d), except where another run is named.
 
 | Target | 117.5 MHz grade: limit | 117.5 MHz grade: result | 138.24 MHz grade: limit | 138.24 MHz grade: result | Source |
 |---|---|---|---|---|---|
-| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.8 ns | +0.877 ns (`func`), +27.16 ns (`shift`) | 7.234 ns, met, closure goal +0.2 ns | +0.221 ns (`func`), +27.07 ns (`shift`) | sign-off slack and goals |
-| Hold at the fast corner | slack >= +0.1 ns | +0.133 ns | slack >= +0.1 ns | +0.210 ns | sign-off slack and goals |
-| Power, sustained load | <= 45.4 mW | 44.62 mW | <= 48.0 mW | 42.42 mW | sign-off power and goals |
-| Power, idle | <= 2.5 mW | 1.97 mW | <= 2.84 mW | 2.47 mW | own idle-power check on each grade's idle run |
-| Power, whole workload run | recorded | 23.32 mW | recorded | 23.25 mW | side power run |
+| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.8 ns | +0.818 ns (`func`), +25.86 ns (`shift`) | 7.234 ns, met, closure goal +0.2 ns | +0.311 ns (`func`), +26.14 ns (`shift`) | sign-off slack and goals |
+| Hold at the fast corner | slack >= +0.1 ns | +0.121 ns | slack >= +0.1 ns | +0.206 ns | sign-off slack and goals |
+| Power, sustained load, counted | <= 51.4 mW | 50.53 mW | <= 54.0 mW | 51.41 mW | own check `sustained_power` on the sustained power run |
+| Power, idle, counted | <= 2.5 mW | 1.89 mW | <= 2.84 mW | 2.40 mW | own check `idle_power` on the idle power run |
+| Power, whole workload run, counted | recorded | 31.33 mW | recorded | 32.50 mW | own check `whole_power` on the whole-run power run |
 | Segment work time | <= 7,800 cycles | 7,436 (segment 7,833) | <= 7,800 cycles | 7,436 (segment 9,216) | bench `test=workload` at each grade's clock |
 | Transform time | <= 1,350 cycles | 1,335 | <= 1,350 cycles | 1,335 | bench `test=workload` |
 | Fabric and shift clocks (`func`, `shift`) | 20 ns, 40 ns | met | 20 ns, 40 ns | met | sign-off slack |
-| Clock-tree transition, every pin, both modes | <= 0.150 ns | 0.138 ns slow, 0.064 ns fast | <= 0.150 ns | 0.141 ns slow, 0.070 ns fast | own clock-slew check |
-| SRAM clock advance, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.507 to 0.540 / 0.183 to 0.201 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.748 to 0.780 / 0.292 to 0.329 ns | own clock-tree check |
-| `clk` register skew, slow | recorded | 0.206 ns | recorded | 0.167 ns | own clock-tree check |
-| Port budgets (samples 3.4 ns, report 3.8 ns, AHB 10 ns) | met | worst port slack +1.804 ns (`smp_tvalid`) | met | worst port slack +0.595 ns (`smp_tvalid`) | sign-off slack, `make port-report` |
-| Setup with 10% more wire capacitance | recorded | +0.697 ns | recorded | +0.087 ns | `make fill-report` |
-| Standard cells | about 34,000 | 36,040 synthesized, 45,680 placed | about 34,000 | 36,431 synthesized, 47,470 placed | sign-off size and placement |
-| Outline and pins | 3:1, die area <= 3,572,611 um2; pins of release 1.4 | die 3,273.81 x 1,091.27 um, 49.0% placed; pins unchanged | the same | the same die, 49.5% placed; pin blocks equal to the other grade's | sign-off goals, own utilization check, `make views-pins` |
-| Static IR drop at the sustained load | <= 3% (2% at the block) | 0.164% at the straps, 0.428% at the stripe ends | <= 3% | 0.221%, 0.505% | sign-off ir |
-| Supply current density | <= the kit's DC limit | 25.4% of the limit | <= the kit's DC limit | 32.4% of the limit | own current-density check |
+| Clock-tree transition, every pin, both modes | <= 0.150 ns | 0.136 ns slow, 0.066 ns fast | <= 0.150 ns | 0.134 ns slow, 0.074 ns fast | own clock-slew check |
+| SRAM clock advance, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.500 to 0.536 / 0.185 to 0.198 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.885 to 0.937 / 0.344 to 0.368 ns | own clock-tree check |
+| `clk` register skew, slow | recorded | 0.219 ns | recorded | 0.204 ns | own clock-tree check |
+| Port budgets (samples 3.4 ns, report 3.8 ns, AHB 10 ns) | met | worst port slack +1.653 ns (`smp_tvalid`) | met | worst port slack +0.461 ns (`smp_tvalid`) | sign-off slack, `make port-report` |
+| Setup with 10% more wire capacitance | recorded | +0.606 ns | recorded | +0.143 ns | `make fill-report` |
+| Standard cells | about 34,000 | 36,296 synthesized, 45,899 placed | about 34,000 | 36,513 synthesized, 47,414 placed | sign-off size and placement |
+| Outline and pins | 3:1, die area <= 3,572,611 um2; pins of release 1.5 | die 3,273.81 x 1,091.27 um, 49.1% placed; LEF pin blocks equal to release 1.5's | the same | the same die, 49.6% placed; pin blocks equal to the other grade's and to release 1.5's | sign-off goals, own utilization check, `make views-pins` |
+| Static IR drop at the bound of the counted sustained load | <= 3% (2% at the block) | 0.237% at the straps, 0.463% at the stripe ends | <= 3% | 0.171%, 0.497% | sign-off ir |
+| Supply current density at the bound | <= the kit's DC limit | 29.7% of the limit | <= the kit's DC limit | 28.8% of the limit | own current-density check |
+| Droop of one pass cycle, counted load | <= 120 mV | 109 mV on 4,000 pF | <= 120 mV | 110 mV | specification, section 20.7 |
 | Routing layers | Metal2 to Metal5, supply TopMetal1 | met | the same | met | sign-off routing |
-| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean | clean, no waiver | 0 markers, LVS clean | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | clean, no waiver | 0 markers, LVS clean; stricter antenna deck 0 markers | clean, no waiver | 0 markers, LVS clean; stricter antenna deck 0 markers | sign-off drc, lvs, antenna; `make antenna-strict` |
 | Coverage, lines and branches | >= 90% | 99.4%, 97.2% | the same RTL | 99.4%, 97.2% | sign-off coverage |
 | Mutants, all and control | >= 85%, >= 70% | 93.3%, 90% | the same RTL | 93.3%, 90% | sign-off mutants |
 
 ## What is closed and what is open
 
-Changed from release 1.4:
+Changed from release 1.5:
 
-- The RTL, bench, proofs and constraints hold release 1.4's change: BUSY
-  includes the compute side's level `active`, whose crossing is timed and
-  listed under its RTL names, so synthesis no longer reports it as a missed
-  synchronous path. The metal-only stage, its spare map, patches and
-  configurations left `make signoff`; no spare is in use.
-- A second grade at 138.24 MHz (`constraints/func_138.sdc`,
-  `flow/grade_138.mk`, `design_138.json`, `signoff/nettle_pse_138*.toml`,
-  `make ... GRADE=138`), specified in section 19 of the specification with
-  its margins, trial, power targets and supply. Its plan was reviewed before
-  it was built (DR-46 to DR-58) beside the work order's four findings
-  (DR-42 to DR-45).
-- Pins are placed from a position table written from release 1.4's layout,
-  so both grades and every rebuild have the same pins; `make views-pins`
-  compares the two grades' LEF pin blocks.
-- The routed stage now repairs setup to its margin and extracts with the
-  technology LEF's cut resistances, which sign-off uses; the platform's
-  values, a tenth of those, had hidden 0.14 ns on one net (record grade-2).
-- Where the register tree comes out shallow, buffers ahead of its root make
-  up the SRAM clock advance (specification, section 13).
-- The own clock-tree check holds each grade's SRAM advance window at both
-  corners, and the idle check takes each grade's limit.
-- Mutant survivor 105 (`u_fft_butterfly.product_layer` never reset) is
-  proved unobservable (`make proofs`, tasks `product_unreset` and
-  `product_stuck`).
-- CI runs the 138.24 MHz grade's flow to placement with its early sign-off
-  and floorplan check beside the rest. `.ci/run` passed in 894 s on a clean clone of commit 4a3862c with an empty HOME, beside the release run's antenna and density decks.
+- Every power figure counts each SRAM access at the kit's energy for its
+  enable state, at the power check's corner and at each view corner
+  (`tb/sram_access_probe.sv`, `scripts/sram_energy.py`, specification,
+  section 20.1). The count checks its duties and clock rises against the
+  power run's activity, refuses a power run with added macro power, and is
+  seen to fail on a record without the busiest port's accesses (fault
+  `sram_accesses_cut`). A power-only run of the sustained window without the
+  bound (`signoff/nettle_pse*_sustained.toml`) gives the figure that is
+  counted.
+- The sustained and idle goals moved from the sign-off configurations to the
+  own checks, each with a fault (`sustained_power_raised`,
+  `idle_power_raised`), and the whole-run power is counted beside them.
+- The drop and current density are judged at an upper bound of the counted
+  load, each SRAM carrying its macro's busiest counted access
+  (specification, section 20.6).
+- The decap target is 4,000 pF in both grades, since one pass cycle at the
+  counted 138.24 MHz target would droop 132 mV on the 3,500 pF placed
+  (specification, section 20.3).
+- The code transform's first pass no longer reads the code block's zero half,
+  nor does the code load write it, and the sample ring is written only while
+  a search is accepted (record access-1). The port check of the memory
+  enables moved beside the bench (`tb/port_check.sv`), since the bench's own
+  counts expect the old schedule, and `make port-check-bad` shows it failing
+  on five wrong designs that keep the results.
+- The views' Liberty power carries each corner's counted correction, and
+  their check compares the typical model with the counted power.
+- The routed repair holds every clock net under 0.140 ns at the slow corner,
+  with a buffer beside a clock gate whose net is over it. The first release
+  run of the 138.24 MHz grade read 0.154 ns on the coherent energy gate's net
+  against the 0.150 ns clock-path limit.
+- The order's review findings are rows DR-59 to DR-63 of the design review.
+- `.ci/run` passed on a clean clone of commit e58f28d with an empty HOME in
+  985 s, beside the release run.
 
 Open items and known weaknesses:
 
-- The 138.24 MHz grade closes with +0.221 ns at the slow corner, against a
-  closure goal of +0.2 ns that the order's target ("met") does not ask for.
-  Metal fill at 10% more wire capacitance would leave it +0.087 ns, and its
-  worst port path (`smp_tvalid`) keeps +0.595 ns for the top's clock offset
-  at the ports. The routed setup repair reached 0.254 ns in the flow
-  against its margin of 0.36 ns, on the multipliers of the spectral product
-  and the butterfly.
-- In the 138.24 MHz grade's sustained window the SRAMs draw 16.71 mW against
-  19.52 mW at 117.5 MHz for the same accesses, 14% less, near the inverse of
-  the clock ratio. The cause in the power check's model was not traced;
-  2.8 mW more would still leave the grade under its target.
-- Both grades are the cell `nettle_pse`; the views' folder and its
-  `nettle_pse.grade` file tell them apart.
-- The sign-off's mutant draw lists 0, 7, 91 and 105 as survivors. 0 is
-  killed by `make port-check` (checked again on this RTL: the coherent reads
-  double), 7 and 91 are proved unobservable (tasks `tag` and `kind`) and 105
-  by task `product_unreset`. That proof merges the registers ahead of the
-  flag into one copy, an argument written in the harness, not proved, and
-  holds `scan_en` at 0.
+- The sign-off's own power figure is not the block's power, and stands open as
+  a `tool:` row, with the own checks in its place (see above).
+- The drop and current density are judged at an upper bound 19.4 and 16.7 mW
+  over the counted sustained load. The bound per macro is release 1.5's
+  busiest count, 0.12 mW a bank over release 1.6's.
+- The 117.5 MHz grade keeps 0.87 mW under its restated sustained target, and
+  its setup slack is +0.818 ns against the 0.8 ns goal.
+- The count leaves glitches out, as the power check does, and takes pin and
+  leakage power of the SRAMs from the power check. Release 1.2's count comes
+  from its RTL, since its netlists no longer exist.
+- `make eco-views` (the functional ECO's views, `eco/eco.mk`) has no
+  sustained power run or count of its own and fails as it stands.
+- The sign-off's mutant draw lists 0, 7, 91 and 111 as survivors. 0 and 111
+  are killed by `make port-check` (coherent reads 3,072 against 1,536, and a
+  spectrum port's pins moving while disabled), 7 and 91 are proved
+  unobservable (`make proofs`).
 - A capture that a fabric reset withdraws holds BUSY with nothing running
   for at most four `clk` plus three `hclk` cycles after `hresetn` falls; a
   transfer in that window gets ERROR. The bounds DR-18, DR-20 and DR-21
   remain (specification, section 10.4).
 - Power recovery after the tree recovered nothing in release 1.3, and the
   leaf floor was not reached (specification, section 17.7).
-- `make gate-check` and `make isolation-check` run outside CI.
-- The decoupling is derived for a busy cycle without credit for the grid's
+- `make gate-check`, `make isolation-check` and `make port-check-bad` run
+  outside CI.
+- The decoupling is derived for a pass cycle without credit for the grid's
   resupply or the SRAMs' own capacitance; the droop was not simulated. The
   views' SPEF is one nominal extraction per corner session. The block
-  carries no metal fill, so 11 minimum density rules fail on the block
-  alone. On both grades' GDS the stricter antenna deck found no marker in 31 rules, and the kit's density deck the same 11 minimum rules with 71 markers each (run release-1.5).
+  carries no metal fill, so ten minimum-density rules fail on the block
+  alone (70 markers on each grade's GDS, run release-1.6), which the top's
+  fill must clear. The stricter antenna deck found no marker in its 31 rules
+  on either grade.
 
 The block is flat, with no hardened partition inside it, so there is no
 hierarchy to time flat: the sign-off timing above is already the whole
@@ -166,7 +209,7 @@ equivalence tools that `tools/README.rst` names with their versions.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of CI: model cases, bench with coverage and mutants, the 117.5 MHz grade's flow through global placement with equivalence, early sign-off, floorplan check and memory port check, and beside it the 138.24 MHz grade's flow with its early sign-off and floorplan check |
-| `make signoff` | both grades to GDS side by side; for each, the drop with the stripes fed at their ends, the idle power, the whole sign-off with the whole-run power beside it, and the project's own checks |
+| `make signoff` | both grades to GDS side by side; for each, the drop with the stripes fed at their ends, the idle and sustained power, the netlist run that records every SRAM access, the whole sign-off with the whole-run power beside it, and the project's own checks with the counted power |
 | `make model` | reference model self-test and regeneration of `tests/cases/` |
 | `make bench` | the testbench on the RTL under the sign-off command |
 | `make place`, `make gds` | the layout to detailed placement, or to GDS |
@@ -180,7 +223,7 @@ equivalence tools that `tools/README.rst` names with their versions.
 | `make antenna-strict`, `make density-report` | the stricter antenna deck and the kit's density rules on the final GDS |
 | `make proofs` | formal runs of the start crossing at fixed and free clock ratios, and of the unobservable mutants (SymbiYosys) |
 | `make gate-check`, `make isolation-check` | checks of the clock gate enables and of the held operands and engine clock, built beside the bench |
-| `make port-check` | the bench's check of the memory port enables, built on its own |
+| `make port-check`, `make port-check-bad` | the check of the memory port enables beside the bench, and the same on five wrong designs that must fail |
 | `make spare-table` | the spare map of the integration notes |
 | `make eco-gds ECO_PATCHES=...` | a functional ECO of the final database from patches of the sources (`eco/eco.mk`) |
 
