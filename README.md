@@ -170,6 +170,8 @@ Open items and known weaknesses:
 - The count leaves glitches out, as the power check does, and takes pin and
   leakage power of the SRAMs from the power check. Release 1.2's count comes
   from its RTL, since its netlists no longer exist.
+- Both grades are the cell `nettle_pse`; the views' folder and its
+  `nettle_pse.grade` file tell them apart.
 - `make eco-views` (the functional ECO's views, `eco/eco.mk`) has no
   sustained power run or count of its own and fails as it stands.
 - The sign-off's mutant draw lists 0, 7, 91 and 111 as survivors. 0 and 111
