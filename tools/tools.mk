@@ -34,7 +34,8 @@ endef
 # aims at 0.77 of the clock-path limit. CTS_ARGS replaces the flow's options,
 # so the cluster size is repeated.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $(CTS_CLUSTER_SIZE) \
-                  $(if $(CTS_SLEW_AIM),-max_slew $(CTS_SLEW_AIM))
+                  $(if $(CTS_SLEW_AIM),-max_slew $(CTS_SLEW_AIM)) \
+                  $(if $(CTS_BUF_DISTANCE),-distance_between_buffers $(CTS_BUF_DISTANCE))
 
 # -----------------------------------------------------------------------------
 # Layout sessions outside the stock flow
