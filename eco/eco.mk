@@ -27,7 +27,7 @@ ECO_SRC_KEY    := $(call key,eco-src,$(RTL_FILES) $(ECO_TB_FILES) $(ECO_SDC_FILE
 ECO_SYNTH_KEY  := $(call key,$(ECO_SRC_KEY),tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc)
 ECO_PATCH_KEY  := $(call key,$(ECO_SYNTH_KEY) $(FINAL_KEY),scripts/eco_patch.py)
 ECO_LAYOUT_KEY := $(call key,$(ECO_PATCH_KEY) $(ECO_REPAIR_HOLD_MARGIN),flow/eco_functional.tcl flow/closure.mk)
-ECO_FINAL_KEY  := $(call key,$(ECO_LAYOUT_KEY),flow/closure.mk)
+ECO_FINAL_KEY  := $(call key,$(ECO_LAYOUT_KEY) $(FILL_SETTINGS),flow/closure.mk $(FILL_FILES) flow/fill_stage.tcl)
 
 ECO_SRC_STAMP    := $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 ECO_SYNTH_STAMP  := $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
@@ -74,12 +74,13 @@ $(ECO_SYNTH_STAMP): $(ECO_SRC_STAMP)
 	$(call synthesize,$(ECO_FLOW)/synth,$(abspath $(ECO_RTL_FILES)))
 	touch $@
 
-# The start is a saved copy of the final database, filled and repaired, with
-# the constraints that it was closed with.
+# The start is a saved copy of the repaired database before its metal fill,
+# with the constraints that it was closed with. The fill is drawn again once
+# the ECO's wires stand.
 $(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(ECO_BASE_STAMP)
 	rm -f $(ECO_STAMPS)/patch.* $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
 	rm -rf $(ECO_DIR)/start $(ECO_DIR)/patch && mkdir -p $(ECO_DIR)/start $(ECO_DIR)/patch
-	cp $(addprefix $(ECO_BASE_RESULTS)/,6_final.odb 6_final.def 6_final.v 5_route.sdc) $(ECO_DIR)/start/
+	cp $(addprefix $(ECO_BASE_RESULTS)/,5_route.odb 6_final.def 6_final.v 5_route.sdc) $(ECO_DIR)/start/
 	$(PYTHON) scripts/eco_patch.py $(foreach lib,$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBS),--liberty $(lib)) \
 	    --old $(FLOW_OUT)/synth/nettle_pse.v --new $(ECO_FLOW)/synth/nettle_pse.v \
 	    --tcl $(ECO_DIR)/patch/patch.tcl --summary $(ECO_DIR)/patch/summary.json | tee $(ECO_DIR)/patch/patch.log
@@ -90,7 +91,7 @@ $(ECO_PATCH_STAMP): $(ECO_SYNTH_STAMP) $(ECO_BASE_STAMP)
 $(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
 	rm -f $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
 	rm -rf $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports && mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports
-	cp $(ECO_DIR)/start/6_final.odb $(ECO_RESULTS)/7_eco_start.odb
+	cp $(ECO_DIR)/start/5_route.odb $(ECO_RESULTS)/7_eco_start.odb
 	cp $(ECO_SDC_DIR)/func.sdc $(ECO_RESULTS)/7_eco_func.sdc
 	cp $(ECO_SDC_DIR)/shift.sdc $(ECO_RESULTS)/7_eco_shift.sdc
 	$(call eco_session,func,7_eco_start.odb,7_eco_func.odb,$(abspath $(ECO_DIR)/patch/patch.tcl),0)
@@ -99,33 +100,39 @@ $(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
 	cp $(ECO_DIR)/start/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	touch $@
 
+# The ECO's database takes the metal fill as the flow's fill stage draws it,
+# and its parasitics with and without fill are extracted as in the flow.
 $(ECO_FINAL_STAMP): $(ECO_LAYOUT_STAMP)
 	rm -f $(ECO_STAMPS)/final.*
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(PYTHON) scripts/fill_rules.py $(PLATFORM_DIR)/fill.json --output $(ECO_RESULTS)/fill_rules.json \
+	    --table $(ECO_RESULTS)/fill_rules.txt --fill-space $(FILL_SPACE) --metal-space $(FILL_METAL_SPACE) \
+	    --shapes $(FILL_SHAPES)
+	$(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/fill_stage.tcl) RUN_LOG_NAME_STEM=6_1_fill \
+	    $(subst $(RESULTS)/,$(ECO_RESULTS)/,$(fill_settings))
+	$(ECO_ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(ECO_ORFS) do-gds
+	$(PYTHON) scripts/fill_ground_def.py $(ECO_RESULTS)/6_final.def --output $(ECO_RESULTS)/6_final_fill.ground.def
+	$(call extract_copy,$(ECO_RESULTS)/6_final_fill.ground.def,$(ECO_RESULTS)/6_final_fill,$(ECO_FLOW)/logs/6_final_fill_extract.log)
+	$(PYTHON) scripts/fill_ground_def.py $(ECO_RESULTS)/6_final.def --drop --output $(ECO_RESULTS)/6_final_nofill.def
+	$(call extract_copy,$(ECO_RESULTS)/6_final_nofill.def,$(ECO_RESULTS)/6_final_nofill,$(ECO_FLOW)/logs/6_final_nofill_extract.log)
 	touch $@
 
 # -----------------------------------------------------------------------------
-# Frozen table and hand-off views
+# Frozen table and own checks
 # -----------------------------------------------------------------------------
 
 # The frozen table of the ECO's sign-off configuration is written from the
 # stage's change log.
 ECO_FROZEN ?= build/eco/frozen.toml
 
-.PHONY: eco-frozen eco-views eco-own-checks
+.PHONY: eco-frozen eco-own-checks
 
 eco-frozen: $(ECO_FINAL_STAMP)
 	$(PYTHON) scripts/eco_frozen.py $(ECO_FLOW)/reports/7_eco_changes.tsv --start $(ECO_DIR)/start/6_final.def \
 	    --output $(ECO_FROZEN)
 
-# The views of the ECO's layout are timed with the patched constraints and
-# powered from the ECO's sign-off run.
+# The ECO's sign-off runs, whose drop currents the own checks read
 ECO_SIGNOFF ?= build/signoff-eco
-
-eco-views: $(ECO_FINAL_STAMP)
-	$(MAKE) --no-print-directory views RESULTS=$(ECO_RESULTS) FINAL_STAMP=$(ECO_FINAL_STAMP) \
-	    VIEWS_SIGNOFF=$(ECO_SIGNOFF) VIEWS_SDC_DIR=$(ECO_SDC_DIR)
 
 # The own checks of the ECO's layout, with the base's placed DEF for the
 # clock-tree fault and the ECO's drop runs for the current density.

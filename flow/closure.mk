@@ -19,11 +19,18 @@ export CTS_CLUSTER_SIZE = 8
 # to 0.9 of that limit, so this reaches the leaves as 0.135 ns.
 export CTS_SLEW_AIM ?= 0.140
 
+# Longest wire between two cells of the tree, in um. Unbounded, the upper
+# levels ran 1.0 to 1.7 mm from one buffer, and reached 0.147 to 0.153 ns of
+# slew at the slow corner once routed, against the 0.150 ns clock-path limit,
+# with no larger driver left for the routed repair.
+export CTS_BUF_DISTANCE ?= 500
+
 # SRAM clock pins ahead of the mean register arrival at the slow corner, in ns.
 # Routing adds 0.04 to 0.09 ns to the advance that the tree shows, so a target
-# of 0.50 ns puts the routed advance near the middle of the 0.3 to 0.8 ns
-# window, with room at both ends for a rebuild's shift.
-export SRAM_CLOCK_ADVANCE ?= 0.50
+# of 0.55 ns puts the routed advance near the middle of the 0.3 to 0.8 ns
+# window. With the tree's wires cut at 500 um, 0.50 ns left the fast corner's
+# advance at 0.107 ns against its window's 0.1 ns.
+export SRAM_CLOCK_ADVANCE ?= 0.55
 
 # -----------------------------------------------------------------------------
 # Timing repair after the tree and at global route
@@ -58,26 +65,3 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export DECAP_TARGET_PF     ?= 4000
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-
-# -----------------------------------------------------------------------------
-# Routed-database repair
-# -----------------------------------------------------------------------------
-
-# Hold is repaired on extracted parasitics with a margin over the 0.1 ns that
-# sign-off must read at the fast corner. Sign-off read 0.03 ns less than the
-# repair on the scan paths out of the engine's clock, which arrives two gates
-# late. Setup is repaired to 0.92 ns, because the rebuild of release 1.5 left
-# 0.864 ns after routing, which sign-off read as 0.773 ns against its goal of
-# 0.8 ns, on multiplier paths behind a chain of small buffers.
-ECO_HOLD_MARGIN  ?= 0.16
-ECO_SETUP_MARGIN ?= 0.92
-
-# Recovery on the extracted database keeps this setup slack in the functional
-# mode. Sign-off read up to 0.10 ns less than the flow after such a recovery,
-# against the 0.80 ns that it must read.
-ECO_RECOVER_MARGIN ?= 0.95
-
-# Routed clock nets are held under this slew at the slow corner. The repair's
-# extraction read 0.147 ns on a clock gate's net where the final parasitics
-# read 0.154 ns, against the constraints' clock-path limit of 0.150 ns.
-ECO_CLOCK_SLEW_AIM ?= 0.140

@@ -3,8 +3,11 @@
 # =============================================================================
 
 # Repair on estimated wires leaves the SRAM data inputs short of the hold
-# margin at the fast corner, so the routed database is extracted and repaired
-# once for each mode, one session each, and routed again around the changes.
+# margin at the fast corner, so the routed database is extracted, repaired
+# and routed again around the changes, in one session for each step: setup in
+# the functional mode (ECO_REPAIR=setup), then hold in each mode
+# (ECO_REPAIR=hold), and last the clock nets' slew (ECO_REPAIR=clock), since
+# the hold cells can push a clock net's wire aside.
 set ::clock_tree_built 1
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) $::env(ECO_SDC)
@@ -12,28 +15,17 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 source $::env(FASTROUTE_TCL)
 
-set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
-set mode  $::env(ECO_MODE)
+set mode   $::env(ECO_MODE)
+set repair $::env(ECO_REPAIR)
 
-# The platform's RC script sets every cut to a tenth of the resistance that
-# the technology LEF gives, with which sign-off extracts. On a net of many
-# vias that hid 0.14 ns of setup, so the LEF's values are put back before
-# any extraction here.
-set tech_lef [open $::env(TECH_LEF)]
-set cut_layer ""
-foreach line [split [read $tech_lef] "\n"] {
-    if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-        set layer_name $name
-        set cut_layer ""
-    } elseif {[regexp {^\s+TYPE\s+CUT\s*;} $line]} {
-        set cut_layer $layer_name
-    } elseif {$cut_layer ne "" && [regexp {^\s+RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-        [[ord::get_db_tech] findLayer $cut_layer] setResistance $ohms
-        puts "ECO: cut $cut_layer at $ohms ohm"
-        set cut_layer ""
-    }
-}
-close $tech_lef
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_root [file dirname $flow_dir]
+source [file join $flow_dir lef_cuts.tcl]
+source [file join $flow_dir metal_fill.tcl]
+
+# The LEF's cut resistances, with which sign-off extracts, in place of the
+# platform's tenth of them, for the estimates of the changed nets.
+lef_cut_resistances $::env(TECH_LEF)
 
 # -----------------------------------------------------------------------------
 # Slack on extracted parasitics
@@ -48,13 +40,56 @@ proc worst_slack {delay corner} {
     return $worst
 }
 
-proc report_eco_slack {label} {
-    extract_parasitics -ext_model_file $::rules -for_timing
-    puts [format "ECO: %s %s, setup %.3f ns slow, hold %.3f ns fast, hold %.3f ns slow" $::mode $label \
+# Setup is repaired on the parasitics that the layout will have with its
+# metal fill, and hold on those without it, which give the shorter delays and
+# are the sign-off's own. Both are extracted as sign-off extracts: the layout
+# is written out, with the fill that the fill stage would draw, which is taken
+# off again before any wire changes, or without it. OpenROAD's extractor, with
+# the sign-off's rules and cut resistances, extracts the copy, whose fill is
+# drawn as ground shapes, and each corner reads the nominal result scaled as
+# sign-off scales it.
+proc eco_parasitics {label variant} {
+    set dir  [file join $::env(RESULTS_DIR) eco_extract]
+    file mkdir $dir
+    set base [file join $dir $::mode.$::repair.$label.$variant]
+    if {$variant eq "fill"} {
+        metal_fill::fill
+        write_def $base.def
+        puts "ECO: [metal_fill::remove] fill shapes taken off again"
+        exec $::env(FLOW_PYTHON) [file join $::project_root scripts fill_ground_def.py] $base.def \
+            --output $base.ground.def >@ stdout
+        file delete $base.def
+        file rename $base.ground.def $base.def
+    } else {
+        write_def $base.def
+    }
+    set ::env(EXTRACT_DEF)  $base.def
+    set ::env(EXTRACT_SPEF) $base.spef
+    if {[catch {exec $::env(EXTRACT_EXE) -no_splash -exit [file join $::flow_dir extract_fill.tcl] > $base.extract.log 2>@1} message]
+        || ![file exists $base.spef]} {
+        utl::error FLW 883 "The extraction of the $variant layout failed ($message); see $base.extract.log."
+    }
+    exec $::env(FLOW_PYTHON) [file join $::project_root scripts spef_corners.py] $base.spef \
+        --scales {*}$::env(EXTRACT_CORNER_SCALES) --prefix $base >@ stdout
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${base}_$corner.spef
+    }
+    foreach {corner scale} $::env(EXTRACT_CORNER_SCALES) {
+        file delete ${base}_$corner.spef
+    }
+    file delete $base.def
+}
+
+proc report_eco_slack {label variant} {
+    eco_parasitics $label $variant
+    puts [format "ECO: %s %s, %s, setup %.3f ns slow, hold %.3f ns fast, hold %.3f ns slow" $::mode $label \
+        [expr {$variant eq "fill" ? "with fill" : "without fill"}] \
         [worst_slack max slow] [worst_slack min fast] [worst_slack min slow]]
 }
 
-report_eco_slack before
+# Setup and clock slew read the parasitics with fill, hold those without.
+set variant [expr {$repair eq "hold" ? "nofill" : "fill"}]
+report_eco_slack before $variant
 
 # -----------------------------------------------------------------------------
 # Repair and legalization
@@ -62,8 +97,8 @@ report_eco_slack before
 
 # Setup is repaired to its margin and power is recovered in the functional
 # mode alone, because the shift mode's slack would let recovery slow the
-# functional paths. Hold repair then keeps the larger of the two margins.
-set setup_margin $::env(ECO_SETUP_MARGIN)
+# functional paths. Hold repair keeps the larger of the two margins.
+set setup_margin [expr {max($::env(ECO_SETUP_MARGIN), $::env(ECO_RECOVER_MARGIN))}]
 global_route -start_incremental
 
 # The tree builder sees a clock net only on placement estimates, and the net
@@ -82,7 +117,7 @@ proc larger_master {name} {
     return ${family}_$next
 }
 
-if {$mode eq "func"} {
+if {$repair in {setup clock}} {
     set slew_aim $::env(ECO_CLOCK_SLEW_AIM)
     set clock_repairs 0
     set drivers [concat [get_cells -quiet clkbuf_*] [get_cells -quiet clkload*] \
@@ -110,6 +145,11 @@ if {$mode eq "func"} {
                 set action "a buffer after its gate"
             } else {
                 set larger [larger_master $master]
+                if {$larger eq "" && $slew <= $::env(ECO_CLOCK_SLEW_LIMIT)} {
+                    puts [format "ECO: clock net %s at %.3f ns over the aim and under the limit of %.3f ns, kept: %s has no larger size" \
+                        [get_full_name $net] $slew $::env(ECO_CLOCK_SLEW_LIMIT) $master]
+                    continue
+                }
                 if {$larger eq ""} {
                     utl::error FLW 882 "Clock net [get_full_name $net] reaches $slew ns, and [get_full_name $cell] ($master) has no larger size."
                 }
@@ -124,12 +164,12 @@ if {$mode eq "func"} {
     puts "ECO: $clock_repairs clock nets repaired for slew"
 }
 
-if {$mode eq "func"} {
-    repair_timing -setup -setup_margin $setup_margin -verbose
+if {$repair eq "setup"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
     repair_timing -recover_power 100 -setup_margin $::env(ECO_RECOVER_MARGIN)
-    set setup_margin [expr {max($setup_margin, $::env(ECO_RECOVER_MARGIN))}]
+} elseif {$repair eq "hold"} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -138,7 +178,7 @@ global_route -end_incremental
 # Incremental detailed routing
 # -----------------------------------------------------------------------------
 
-set drc_report [file join $::env(REPORTS_DIR) 5_2_eco_${mode}_drc.rpt]
+set drc_report [file join $::env(REPORTS_DIR) 5_2_eco_${mode}_${repair}_drc.rpt]
 detailed_route -output_drc $drc_report -verbose 1
 
 # Rerouted nets can break the antenna rules again.
@@ -148,10 +188,11 @@ while {[check_antennas] > 0 && $rounds < 3} {
     detailed_route -output_drc $drc_report -verbose 1
     incr rounds
 }
-set antenna_violations [check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_eco_${mode}_antennas.log]]
+set antenna_violations [check_antennas -report_file [file join $::env(REPORTS_DIR) 5_2_eco_${mode}_${repair}_antennas.log]]
 if {$antenna_violations > 0} {
     utl::error FLW 881 "$antenna_violations antenna violations remain after the repair of the $mode mode."
 }
-report_eco_slack after
+report_eco_slack after nofill
+report_eco_slack after fill
 
 write_db [file join $::env(RESULTS_DIR) $::env(ECO_OUTPUT)]

@@ -3,6 +3,7 @@
 # =============================================================================
 
 include flow/config.mk
+include flow/routed.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 FLOW_CORES   ?= 8
@@ -49,9 +50,13 @@ CTS_KEY       := $(call key,$(PLACE_KEY) $(SRAM_CLOCK_ADVANCE) $(HOLD_SLACK_MARG
                    $(CTS_SLEW_AIM),flow/closure.mk $(GRADE_FILE) flow/sram_clock_detach.tcl flow/cts_repair.tcl flow/port_buffers.tcl)
 GRT_KEY       := $(call key,$(CTS_KEY),flow/fastroute.tcl flow/input_diodes.tcl)
 ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk $(GRADE_FILE) flow/decap.tcl)
-ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN) $(ECO_CLOCK_SLEW_AIM), \
-                   flow/eco_timing.tcl $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc)
-FINAL_KEY     := $(call key,$(ECO_KEY),flow/closure.mk $(GRADE_FILE))
+FILL_FILES    := flow/routed.mk flow/metal_fill.tcl flow/extract_fill.tcl flow/lef_cuts.tcl scripts/fill_rules.py \
+                   scripts/fill_ground_def.py scripts/spef_corners.py $(PLATFORM_DIR)/fill.json
+FILL_SETTINGS  = $(FILL_SPACE) $(FILL_METAL_SPACE) $(FILL_SHAPES) $(FILL_CLOCK_SPACE) $(FILL_CLOCK_OVERLAP) $(FILL_PIN_SPACE) $(EXTRACT_CORNER_SCALES)
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN) $(ECO_CLOCK_SLEW_AIM) \
+                   $(ECO_CLOCK_SLEW_LIMIT) $(FILL_SETTINGS),flow/eco_timing.tcl $(FILL_FILES) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc)
+FILL_KEY      := $(call key,$(ECO_KEY) $(FILL_SETTINGS),flow/fill_stage.tcl $(FILL_FILES))
+FINAL_KEY     := $(call key,$(FILL_KEY),flow/closure.mk $(GRADE_FILE))
 
 SYNTH_STAMP     := $(STAMPS)/synth.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -61,23 +66,37 @@ CTS_STAMP       := $(STAMPS)/cts.$(CTS_KEY)
 GRT_STAMP       := $(STAMPS)/grt.$(GRT_KEY)
 ROUTE_STAMP     := $(STAMPS)/route.$(ROUTE_KEY)
 ECO_STAMP       := $(STAMPS)/eco.$(ECO_KEY)
+FILL_STAMP      := $(STAMPS)/fill.$(FILL_KEY)
 FINAL_STAMP     := $(STAMPS)/final.$(FINAL_KEY)
 
 # A stage removes its own stamps and those of every later stage.
 LATER_STAMPS = $(addprefix $(STAMPS)/,$(addsuffix .*,$(1)))
 
-# $(call routed_repair,MODE,INPUT,OUTPUT): one repair session on the routed
-# database, with the mode's constraints.
-routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_eco_$(1) \
-    ECO_MODE=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) ECO_SDC=5_2_eco_$(1).sdc \
+# The fill rules and their table of spacings, made from the kit's at build time
+FILL_RULES_FILE = $(RESULTS)/fill_rules.json
+FILL_TABLE_FILE = $(RESULTS)/fill_rules.txt
+fill_rules = $(PYTHON) scripts/fill_rules.py $(PLATFORM_DIR)/fill.json --output $(FILL_RULES_FILE) \
+    --table $(FILL_TABLE_FILE) --fill-space $(FILL_SPACE) --metal-space $(FILL_METAL_SPACE) --shapes $(FILL_SHAPES)
+
+# Settings of the fill step and of the extraction with fill. The extraction
+# runs in OpenROAD, whose extractor the sign-off uses.
+EXTRACT_EXE ?= $(shell command -v openroad)
+fill_settings = FILL_RULES=$(FILL_RULES_FILE) FILL_TABLE=$(FILL_TABLE_FILE) FILL_CLOCK_SPACE=$(FILL_CLOCK_SPACE) \
+    FILL_CLOCK_OVERLAP=$(FILL_CLOCK_OVERLAP) FILL_PIN_SPACE=$(FILL_PIN_SPACE) \
+    EXTRACT_EXE=$(EXTRACT_EXE) EXTRACT_CORNER_SCALES="$(EXTRACT_CORNER_SCALES)" FLOW_PYTHON=$(PYTHON)
+
+# $(call routed_repair,MODE,REPAIR,INPUT,OUTPUT): one repair session on the
+# routed database, with the mode's constraints.
+routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) \
+    ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SDC=5_2_eco_$(1).sdc \
     ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
-    ECO_CLOCK_SLEW_AIM=$(ECO_CLOCK_SLEW_AIM)
+    ECO_CLOCK_SLEW_AIM=$(ECO_CLOCK_SLEW_AIM) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) $(fill_settings)
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts grt route eco gds place-report cts-report final-report port-report fill-report ci-flow equiv early check-floorplan
+.PHONY: synth floorplan place cts grt route eco fill gds place-report cts-report final-report port-report fill-report ci-flow equiv early check-floorplan
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -86,6 +105,7 @@ cts: $(CTS_STAMP)
 grt: $(GRT_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
+fill: $(FILL_STAMP)
 gds: $(FINAL_STAMP)
 
 $(SYNTH_STAMP):
@@ -97,58 +117,92 @@ $(SYNTH_STAMP):
 	touch $@
 
 $(FLOORPLAN_STAMP): $(SYNTH_STAMP)
-	rm -f $(call LATER_STAMPS,floorplan gplace place cts grt route eco final)
+	rm -f $(call LATER_STAMPS,floorplan gplace place cts grt route eco fill final)
 	$(ORFS) do-floorplan
 	touch $@
 
 $(GPLACE_STAMP): $(FLOORPLAN_STAMP)
-	rm -f $(call LATER_STAMPS,gplace place cts grt route eco final)
+	rm -f $(call LATER_STAMPS,gplace place cts grt route eco fill final)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
 $(PLACE_STAMP): $(GPLACE_STAMP)
-	rm -f $(call LATER_STAMPS,place cts grt route eco final)
+	rm -f $(call LATER_STAMPS,place cts grt route eco fill final)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	VIEW_DB=$(RESULTS)/3_place.odb VIEW_DEF=$(RESULTS)/3_place.def \
 	    $(call layout_script,flow/write_def.tcl,$(FLOW_OUT)/logs/3_place_def.log)
 	touch $@
 
 $(CTS_STAMP): $(PLACE_STAMP)
-	rm -f $(call LATER_STAMPS,cts grt route eco final)
+	rm -f $(call LATER_STAMPS,cts grt route eco fill final)
 	$(ORFS) do-4_1_cts do-4_cts
 	touch $@
 
 # Global routing is where changes are judged, before the long detailed route.
 $(GRT_STAMP): $(CTS_STAMP)
-	rm -f $(call LATER_STAMPS,grt route eco final)
+	rm -f $(call LATER_STAMPS,grt route eco fill final)
 	$(ORFS) do-5_1_grt
 	touch $@
 
 # The routed database is kept as it left the router, before its repair.
 $(ROUTE_STAMP): $(GRT_STAMP)
-	rm -f $(call LATER_STAMPS,route eco final)
+	rm -f $(call LATER_STAMPS,route eco fill final)
 	$(ORFS) do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route_unrepaired.odb
 	touch $@
 
-# Hold and setup are repaired on extracted parasitics, in one session for
-# each mode, before the rows are filled.
+# Setup and hold are repaired on extracted parasitics, setup with the metal
+# fill and hold without it, before the rows are filled.
 $(ECO_STAMP): $(ROUTE_STAMP)
-	rm -f $(call LATER_STAMPS,eco final)
+	rm -f $(call LATER_STAMPS,eco fill final)
+	$(fill_rules)
 	cp $(SDC_FILE) $(RESULTS)/5_2_eco_func.sdc
 	cp constraints/shift.sdc $(RESULTS)/5_2_eco_shift.sdc
-	$(call routed_repair,func,5_2_route_unrepaired.odb,5_2_eco_func.odb)
-	$(call routed_repair,shift,5_2_eco_func.odb,5_2_eco_shift.odb)
-	cp $(RESULTS)/5_2_eco_shift.odb $(RESULTS)/5_2_route.odb
+	$(call routed_repair,func,setup,5_2_route_unrepaired.odb,5_2_eco_func_setup.odb)
+	$(call routed_repair,func,hold,5_2_eco_func_setup.odb,5_2_eco_func.odb)
+	$(call routed_repair,shift,hold,5_2_eco_func.odb,5_2_eco_shift.odb)
+	$(call routed_repair,func,clock,5_2_eco_shift.odb,5_2_eco_clock.odb)
+	cp $(RESULTS)/5_2_eco_clock.odb $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The metal fill is a stage of its own. The database before it, 5_route.odb,
+# is kept, so that a later change restarts from it and the fill reruns with
+# the same result.
+$(FILL_STAMP): $(ECO_STAMP)
+	rm -f $(call LATER_STAMPS,fill final)
+	$(fill_rules)
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/fill_stage.tcl) RUN_LOG_NAME_STEM=6_1_fill $(fill_settings)
+	$(ORFS) do-6_1_fill.sdc
+	touch $@
+
 # The final stage writes the DEF that sign-off reads, and the GDS is streamed
-# from it with the kit's cell and SRAM layouts merged in.
-$(FINAL_STAMP): $(ECO_STAMP)
+# from it with the kit's cell and SRAM layouts merged in and the fill on the
+# kit's filler datatype. The parasitics with fill are extracted from a copy
+# of the final DEF whose fill is drawn as ground shapes, and those without
+# fill, as sign-off reads them, from a copy without it.
+FILL_SPEF   = $(RESULTS)/6_final_fill
+NOFILL_SPEF = $(RESULTS)/6_final_nofill
+
+# $(call extract_copy,DEF,SPEF_STEM,LOG): a DEF copy extracted as sign-off
+# extracts, and scaled to each corner.
+define extract_copy
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2).spef TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	    SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)" \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules $(EXTRACT_EXE) -no_splash -exit flow/extract_fill.tcl \
+	    > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	$(PYTHON) scripts/spef_corners.py $(2).spef --scales $(EXTRACT_CORNER_SCALES) --prefix $(2)
+	rm -f $(1)
+endef
+
+$(FINAL_STAMP): $(FILL_STAMP)
 	rm -f $(call LATER_STAMPS,final)
-	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-6_final.sdc do-6_report
 	$(ORFS) do-gds
+	$(PYTHON) scripts/fill_ground_def.py $(RESULTS)/6_final.def --output $(FILL_SPEF).ground.def
+	$(call extract_copy,$(FILL_SPEF).ground.def,$(FILL_SPEF),$(FLOW_OUT)/logs/6_final_fill_extract.log)
+	$(PYTHON) scripts/fill_ground_def.py $(RESULTS)/6_final.def --drop --output $(NOFILL_SPEF).def
+	$(call extract_copy,$(NOFILL_SPEF).def,$(NOFILL_SPEF),$(FLOW_OUT)/logs/6_final_nofill_extract.log)
 	touch $@
 
 # Setup slack at the slow corner and hold slack at the fast one, by group.
@@ -171,24 +225,21 @@ final-report: $(FINAL_STAMP)
 	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_groups.log)
 	cat $(FLOW_OUT)/reports/6_final_groups.rpt
 
-# The port and fill reports read the parasitics of the grade's sign-off run,
-# whose cut resistances are the technology LEF's.
-SIGNOFF_SPEF ?= build/signoff$(if $(GRADE),-$(GRADE))/parasitics/slow_1p08V_125C.spef
-
-# Slack by group with every wire capacitance raised by FILL_FACTOR, as an
-# estimate of what the top's metal fill takes from the block
-FILL_FACTOR ?= 1.10
+# Slack by group on the parasitics without and with the metal fill, both
+# extracted as sign-off extracts, at each corner
+FILL_REPORT_VARIANTS = nofill fill
 
 fill-report: $(FINAL_STAMP)
-	$(PYTHON) scripts/scale_spef.py $(SIGNOFF_SPEF) --factor $(FILL_FACTOR) --output $(FLOW_OUT)/reports/6_final_fill.spef
-	REPORT_DB=$(RESULTS)/6_final.odb REPORT_TREE=1 REPORT_SPEF=$(FLOW_OUT)/reports/6_final_fill.spef \
-	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_fill_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_fill_groups.log)
-	cat $(FLOW_OUT)/reports/6_final_fill_groups.rpt
+	$(foreach variant,$(FILL_REPORT_VARIANTS),REPORT_DB=$(RESULTS)/6_final.odb REPORT_TREE=1 \
+	    REPORT_SPEF_SLOW=$(RESULTS)/6_final_$(variant)_slow.spef REPORT_SPEF_FAST=$(RESULTS)/6_final_$(variant)_fast.spef \
+	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_$(variant)_groups.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(call layout_script,flow/report_groups.tcl,$(FLOW_OUT)/logs/6_final_$(variant)_groups.log) &&) true
+	$(foreach variant,$(FILL_REPORT_VARIANTS),echo "$(variant):" && cat $(FLOW_OUT)/reports/6_final_$(variant)_groups.rpt &&) true
 
-# Worst path of each port group on the final layout, against its budget
+# Worst path of each port group on the final layout with its fill, against
+# its budget
 port-report: $(FINAL_STAMP)
-	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(SIGNOFF_SPEF) \
+	REPORT_DB=$(RESULTS)/6_final.odb REPORT_SPEF=$(RESULTS)/6_final_fill_slow.spef \
 	    REPORT_FILE=$(FLOW_OUT)/reports/6_final_ports.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(call layout_script,flow/report_ports.tcl,$(FLOW_OUT)/logs/6_final_ports.log)
 	cat $(FLOW_OUT)/reports/6_final_ports.rpt

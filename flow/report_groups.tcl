@@ -19,8 +19,12 @@ if {[info exists ::env(REPORT_TREE)]} {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A routed design is timed on its extracted parasitics, read for each corner.
-if {[info exists ::env(REPORT_SPEF)]} {
+# A routed design is timed on its extracted parasitics, read for each corner:
+# REPORT_SPEF for both, or REPORT_SPEF_SLOW and REPORT_SPEF_FAST.
+if {[info exists ::env(REPORT_SPEF_SLOW)]} {
+    read_spef -corner slow $::env(REPORT_SPEF_SLOW)
+    read_spef -corner fast $::env(REPORT_SPEF_FAST)
+} elseif {[info exists ::env(REPORT_SPEF)]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(REPORT_SPEF)
     }
