@@ -265,6 +265,29 @@ early: $(PLACE_STAMP)
 	signoff run signoff/nettle_pse$(GRADE_SUFFIX).toml --early $(RESULTS)/3_place.def \
 	    --out build/signoff-early$(if $(GRADE),-$(GRADE)) -j $(FLOW_CORES)
 
+# The fill scripts on small inputs: each good input passes, and each bad one
+# (a fill count that the section does not hold, a DEF without fill, a SPEF
+# with two capacitance units, a rules file without a named layer) fails.
+FILL_TESTS = tests/fill
+
+.PHONY: fill-scripts-check
+fill-scripts-check:
+	mkdir -p $(FLOW_OUT)/fill-tests
+	$(PYTHON) scripts/fill_ground_def.py $(FILL_TESTS)/small.def --output $(FLOW_OUT)/fill-tests/ground.def
+	test "$$(grep -c '+ RECT' $(FLOW_OUT)/fill-tests/ground.def)" = 3
+	$(PYTHON) scripts/fill_ground_def.py $(FILL_TESTS)/small.def --drop --output $(FLOW_OUT)/fill-tests/drop.def
+	! grep -q FILLS $(FLOW_OUT)/fill-tests/drop.def
+	! $(PYTHON) scripts/fill_ground_def.py $(FILL_TESTS)/bad_count.def --output $(FLOW_OUT)/fill-tests/bad.def
+	! $(PYTHON) scripts/fill_ground_def.py $(FILL_TESTS)/no_fills.def --output $(FLOW_OUT)/fill-tests/bad.def
+	$(PYTHON) scripts/spef_corners.py $(FILL_TESTS)/small.spef --scales slow 1.12 fast 0.88 --prefix $(FLOW_OUT)/fill-tests/small
+	grep -q '^\*C_UNIT 1.12 PF$$' $(FLOW_OUT)/fill-tests/small_slow.spef
+	! $(PYTHON) scripts/spef_corners.py $(FILL_TESTS)/two_units.spef --scales slow 1.12 --prefix $(FLOW_OUT)/fill-tests/bad
+	$(fill_rules)
+	! grep -q TopMetal2 $(FILL_TABLE_FILE)
+	! $(PYTHON) scripts/fill_rules.py $(PLATFORM_DIR)/fill.json --output $(FLOW_OUT)/fill-tests/bad.json \
+	    --table $(FLOW_OUT)/fill-tests/bad.txt --drop Metal9
+	@echo "PASS fill scripts on good and bad inputs"
+
 # The placed design against the floorplan and scan targets. FLOORPLAN_TARGETS
 # replaces targets by name and value, for trials with other settings.
 check-floorplan: $(PLACE_STAMP)

@@ -155,7 +155,8 @@ ci: cases-current
 	      && $(MAKE) --no-print-directory equiv \
 	      && $(MAKE) --no-print-directory early \
 	      && $(MAKE) --no-print-directory check-floorplan \
-	      && $(MAKE) --no-print-directory port-check; echo $$? > build/ci-main.status; }; wait
+	      && $(MAKE) --no-print-directory port-check \
+	      && $(MAKE) --no-print-directory fill-scripts-check; echo $$? > build/ci-main.status; }; wait
 	grep -E "^(Check|FAIL|PASS|SIGNOFF)" build/ci-138.log
 	exit $$(( $$(cat build/ci-main.status) | $$(cat build/ci-138.status) ))
 
