@@ -23,6 +23,11 @@ OWN_RESULTS ?= $(FLOW_BUILD)/results
 OWN_STAGE   ?= 6_final
 OWN_DEF     ?= $(OWN_RESULTS)/$(OWN_STAGE).def
 OWN_SPEF    ?= $(OWN_RESULTS)/$(OWN_STAGE).spef
+
+# Parasitics with and without the metal fill, one file a corner
+# (STEM_CORNER.spef), extracted by the flow as sign-off extracts
+OWN_FILL_SPEF   ?= $(OWN_RESULTS)/$(OWN_STAGE)_fill
+OWN_NOFILL_SPEF ?= $(OWN_RESULTS)/$(OWN_STAGE)_nofill
 OWN_NETLIST ?= $(or $(wildcard $(OWN_RESULTS)/$(OWN_STAGE).v),$(OWN_BUILD)/netlist/$(OWN_STAGE).v)
 
 OWN_LEFS       = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -64,11 +69,13 @@ SRAM_CORNERS   = --corner typ $(ADDITIONAL_TYP_LIBS) \
 ifeq ($(GRADE),138)
 IDLE_LIMIT_MW       = 2.84
 SUSTAINED_TARGET_MW = 54.0
+FILL_SETUP_GOAL     = 0.2
 SRAM_PERIOD_NS      = 7.234
 SRAM_ADVANCE_WINDOW = slow 0.7 1.1 fast 0.28 0.5
 else
 IDLE_LIMIT_MW       = 2.5
 SUSTAINED_TARGET_MW = 51.4
+FILL_SETUP_GOAL     = 0.8
 SRAM_PERIOD_NS      = 8.51
 SRAM_ADVANCE_WINDOW = slow 0.3 0.8 fast 0.1 0.5
 endif
@@ -79,6 +86,7 @@ RESET_CYCLES = 0
 OUTLINE_DEF  = $(OWN_BAD_DIR)/narrow_die.def
 TREE_DEF     = $(PLACED_DEF)
 TREE_SPEF    =
+TIMING_SPEF  = $(OWN_BAD_DIR)/fill_doubled
 SLEW_SDC     = $(OWN_BAD_DIR)/clock_slew_limit.sdc
 DENSITY_DEF  = $(OWN_BAD_DIR)/thin_stripes.def
 IDLE_JUDGED  = $(OWN_BAD_DIR)/idle
@@ -90,7 +98,8 @@ SCAN_NETLIST = $(OWN_NETLIST)
 RESET_CYCLES = 4
 OUTLINE_DEF  = $(OWN_DEF)
 TREE_DEF     = $(OWN_DEF)
-TREE_SPEF    = $(OWN_SPEF)
+TREE_SPEF    = $(OWN_FILL_SPEF)
+TIMING_SPEF  = $(OWN_FILL_SPEF)
 SLEW_SDC     =
 DENSITY_DEF  = $(OWN_DEF)
 IDLE_JUDGED  = $(IDLE_RUN)
@@ -177,11 +186,12 @@ else
 own_netlist = true
 endif
 
-OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew \
-                    own-current-density own-sustained-power own-idle-power own-whole-power
+OWN_CHECK_TARGETS = own-scan-shift own-reset-x own-utilization own-clock-tree own-clock-slew own-fill-timing \
+                    own-density own-current-density own-sustained-power own-idle-power own-whole-power
 
 OWN_FAULT_TARGETS = own-fault-scan-enable-cut own-fault-resets-tied-off own-fault-narrow-die \
-                    own-fault-no-clock-tree own-fault-current-density own-fault-idle-power \
+                    own-fault-no-clock-tree own-fault-fill-timing own-fault-density-unfilled \
+                    own-fault-current-density own-fault-idle-power \
                     own-fault-sustained-power own-fault-sram-access-cut
 
 .PHONY: own-checks own-checks-bad own-sram-access $(OWN_CHECK_TARGETS) $(OWN_FAULT_TARGETS)
@@ -246,8 +256,8 @@ own-clock-tree:
 	@$(call own_input,clock_tree,$(TREE_DEF))
 	@failed=0; for corner in slow fast; do \
 	    log=$(OWN_BUILD)/clock/tree_$$corner.log; \
-	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(TREE_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=func \
-	        LAYOUT_ADVANCE_WINDOW="$(SRAM_ADVANCE_WINDOW)" $(call layout_check,scripts/check_clock_tree.tcl,$$log); \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(TREE_DEF) LAYOUT_SPEF=$(if $(TREE_SPEF),$(TREE_SPEF)_$$corner.spef) \
+	        LAYOUT_CORNER=$$corner LAYOUT_MODE=func LAYOUT_ADVANCE_WINDOW="$(SRAM_ADVANCE_WINDOW)" $(call layout_check,scripts/check_clock_tree.tcl,$$log); \
 	    status=$$?; ( $(call own_verdict,clock_tree_$$corner,$$log,$$status) ) || failed=1; \
 	done; exit $$failed
 
@@ -260,8 +270,8 @@ sram-window:
 	@$(call own_input,sram_window,$(OWN_DEF))
 	@failed=0; for corner in slow fast; do \
 	    log=$(OWN_BUILD)/clock/sram_window_$$corner.log; \
-	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=func \
-	        $(call layout_check,scripts/sram_window.tcl,$$log); \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_FILL_SPEF)_$$corner.spef LAYOUT_CORNER=$$corner \
+	        LAYOUT_MODE=func $(call layout_check,scripts/sram_window.tcl,$$log); \
 	    status=$$?; ( $(call own_verdict,sram_window,$$log,$$status) ) || failed=1; \
 	done; exit $$failed
 
@@ -275,9 +285,32 @@ own-clock-slew:
 	@$(if $(SLEW_SDC),echo 'set_max_transition -clock_path 0.050 [all_clocks]' > $(SLEW_SDC),true)
 	@failed=0; for mode in func shift; do for corner in slow fast; do \
 	    log=$(OWN_BUILD)/clock/slew_$${mode}_$$corner.log; \
-	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_SPEF) LAYOUT_CORNER=$$corner LAYOUT_MODE=$$mode \
-	        LAYOUT_EXTRA_SDC="$(SLEW_SDC)" $(call layout_check,scripts/check_clock_slew.tcl,$$log); \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(OWN_FILL_SPEF)_$$corner.spef LAYOUT_CORNER=$$corner \
+	        LAYOUT_MODE=$$mode LAYOUT_EXTRA_SDC="$(SLEW_SDC)" $(call layout_check,scripts/check_clock_slew.tcl,$$log); \
 	    status=$$?; ( $(call own_verdict,clock_slew_$${mode}_$$corner,$$log,$$status) ) || failed=1; \
+	done; done; exit $$failed
+
+# -----------------------------------------------------------------------------
+# Slack with the metal fill
+# -----------------------------------------------------------------------------
+
+# Sign-off times the layout without its fill. Setup at the slow corner in the
+# functional mode must keep the grade's goal, hold at the fast corner 0.1 ns,
+# and every other path of both modes at both corners its constraint.
+own-fill-timing:
+	@mkdir -p $(OWN_BUILD)/fill $(OWN_BAD_DIR)
+	@$(call own_input,fill_timing,$(OWN_DEF))
+	@$(foreach corner,slow fast,$(call own_input,fill_timing,$(OWN_FILL_SPEF)_$(corner).spef) &&) true
+	@$(if $(filter 1,$(OWN_BAD)),$(foreach corner,slow fast,$(PYTHON) scripts/scale_spef.py \
+	    $(OWN_FILL_SPEF)_$(corner).spef --factor 2.0 --output $(TIMING_SPEF)_$(corner).spef > /dev/null &&) true,true)
+	@failed=0; for mode in func shift; do for corner in slow fast; do \
+	    log=$(OWN_BUILD)/fill/timing_$${mode}_$$corner.log; \
+	    setup=0; [ $$mode.$$corner = func.slow ] && setup=$(FILL_SETUP_GOAL); \
+	    hold=0; [ $$corner = fast ] && hold=0.1; \
+	    $(OWN_LAYOUT_ENV) LAYOUT_DEF=$(OWN_DEF) LAYOUT_SPEF=$(TIMING_SPEF)_$$corner.spef LAYOUT_CORNER=$$corner \
+	        LAYOUT_MODE=$$mode FILL_SETUP_MIN=$$setup FILL_HOLD_MIN=$$hold \
+	        $(call layout_check,scripts/check_fill_timing.tcl,$$log); \
+	    status=$$?; ( $(call own_verdict,fill_timing_$${mode}_$$corner,$$log,$$status) ) || failed=1; \
 	done; done; exit $$failed
 
 # -----------------------------------------------------------------------------
@@ -314,11 +347,20 @@ own-sram-access:
 	    else echo "FAIL sram_access the workload run ended with status $$status, see $(SRAM_BENCH_LOG)"; exit 1; fi
 
 # $(call count_power,NAME,WINDOW,RUN,RECORD,OPTIONS): the block's power over
-# a window with every SRAM access counted.
+# a window with every SRAM access counted and the metal fill's capacitance in.
+# The fill's power comes from sessions of the window on the parasitics without
+# and with fill, with the power run's SRAM models.
+TYP_CELL_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
 define count_power
 mkdir -p $(COUNT_DIR); \
+$(PYTHON) scripts/fill_power.py --run $(3) --netlist $(OWN_NETLIST) --libs $(TYP_CELL_LIB) $$(ls $(3)/power/macro*.lib) \
+    --blind $(OWN_NOFILL_SPEF)_typ.spef --fill $(OWN_FILL_SPEF)_typ.spef --work $(COUNT_DIR)/$(1)_fill \
+    --output $(COUNT_DIR)/$(1)_fill.json --threads $(OWN_THREADS) > $(COUNT_DIR)/$(1)_fill.log 2>&1 \
+    || { echo "FAIL $(1) the fill's power was not found: $$(tail -n 1 $(COUNT_DIR)/$(1)_fill.log)"; exit 1; }; \
 $(PYTHON) scripts/sram_energy.py --name $(1) --window $(2) --run $(3) --access $(4) --bench-log $(SRAM_BENCH_LOG) \
-    $(SRAM_CORNERS) $(5) --output $(COUNT_DIR)/$(1).json > $(COUNT_DIR)/$(1).log 2>&1; \
+    $(SRAM_CORNERS) $(5) --fill-delta $(COUNT_DIR)/$(1)_fill.json --output $(COUNT_DIR)/$(1).json \
+    > $(COUNT_DIR)/$(1).log 2>&1; \
     status=$$?; $(call own_verdict,$(1),$(COUNT_DIR)/$(1).log,$$status)
 endef
 
@@ -372,7 +414,15 @@ own-fault-no-clock-tree:
 	@$(own_fault_copy)
 	@$(call own_input,clock_tree,$(PLACED_DEF))
 	@cp $(PLACED_DEF) $(OWN_DEF)
-	@rm -f $(OWN_SPEF)
+	@rm -f $(OWN_SPEF) $(OWN_FILL_SPEF)_*.spef
+
+# Every capacitance of the parasitics with fill doubled
+own-fault-fill-timing:
+	@$(own_fault_copy)
+	@$(foreach corner,slow fast,$(call own_input,fill_timing,$(OWN_FILL_SPEF)_$(corner).spef) && \
+	    $(PYTHON) scripts/scale_spef.py $(OWN_FILL_SPEF)_$(corner).spef --factor 2.0 \
+	        --output $(OWN_FILL_SPEF)_$(corner).spef.fault > /dev/null && \
+	    mv $(OWN_FILL_SPEF)_$(corner).spef.fault $(OWN_FILL_SPEF)_$(corner).spef &&) true
 
 own-fault-current-density:
 	@$(own_fault_copy)
@@ -397,3 +447,9 @@ own-fault-sram-access-cut:
 	@$(call own_input,sustained_power,$(SRAM_ACCESS))
 	@$(call cut_accesses,$(SRAM_ACCESS),$(SRAM_ACCESS).fault)
 	@mv $(SRAM_ACCESS).fault $(SRAM_ACCESS)
+
+# -----------------------------------------------------------------------------
+# Density of the filled layout
+# -----------------------------------------------------------------------------
+
+include scripts/density_checks.mk

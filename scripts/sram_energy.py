@@ -20,6 +20,7 @@ parser.add_argument("--corner", action="append", nargs="+", metavar=("NAME", "LI
 parser.add_argument("--name", required=True, help="name of the check in its verdict")
 parser.add_argument("--max-mw", type=float, help="bound on the counted power of the block")
 parser.add_argument("--bound", help="configuration whose [power] macro_mw must cover the busiest instance")
+parser.add_argument("--fill-delta", help="power that the metal fill adds over this window (scripts/fill_power.py)")
 parser.add_argument("--output", required=True)
 options = parser.parse_args()
 
@@ -332,14 +333,32 @@ if bound:
     print(f"drop bound: {bound['added_mw']:.3f} mW added over the instances, "
           f"{bound['excess_mw']:.3f} mW over the counted load")
 
+# The power run's parasitics leave the metal fill out. Its power is added
+# from a run of the same window on the parasitics with fill, and the limit
+# is judged with it.
+fill = None
+judged_mw = counted_mw
+if options.fill_delta:
+    fill = json.loads(read_text(options.fill_delta, "fill power"))
+    delta = fill.get("delta_mw")
+    if not isinstance(delta, (int, float)):
+        fail(f"{options.fill_delta} gives no delta_mw")
+    if os.path.realpath(fill.get("run", "")) != os.path.realpath(options.run):
+        fail(f"{options.fill_delta} was made from the power run {fill.get('run')}, not {options.run}")
+    judged_mw = counted_mw + delta
+    print(f"metal fill: {delta:+.3f} mW, counted with fill {judged_mw:.3f} mW")
+
 result = {"window": options.window, "from_ns": from_ns, "to_ns": to_ns, "power_corner": power_corner,
-          "reported_mw": reported_mw, "counted_mw": counted_mw, "corners": totals, "instances": table,
+          "reported_mw": reported_mw, "counted_mw": counted_mw,
+          "fill_mw": fill["delta_mw"] if fill else None, "counted_fill_mw": judged_mw if fill else None,
+          "corners": totals, "instances": table,
           "groups_mw": breakdown,
           "bound": bound, "max_mw": options.max_mw}
 with open(options.output, "w") as output:
     json.dump(result, output, indent=2)
 
-if options.max_mw is not None and counted_mw > options.max_mw:
-    fail(f"counted power {counted_mw:.3f} mW against at most {options.max_mw} mW")
-print(f"PASS {options.name} counted power {counted_mw:.3f} mW"
+label = "counted power with fill" if fill else "counted power"
+if options.max_mw is not None and judged_mw > options.max_mw:
+    fail(f"{label} {judged_mw:.3f} mW against at most {options.max_mw} mW")
+print(f"PASS {options.name} {label} {judged_mw:.3f} mW"
       + (f" against at most {options.max_mw} mW" if options.max_mw is not None else ""))

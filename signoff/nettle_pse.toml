@@ -61,14 +61,32 @@ name = "no_clock_tree"
 build = "make -f scripts/own_checks.mk own-fault-no-clock-tree OWN_FAULT_COPY=1"
 command = "make -f scripts/own_checks.mk own-clock-tree OWN_THREADS=2"
 says = "FAIL clock_tree_slow SRAM clock advance"
-needs = ["build/flow/results/3_place.def", "build/flow/results/6_final.def", "build/flow/results/6_final.spef"]
+needs = ["build/flow/results/3_place.def", "build/flow/results/6_final.def", "build/flow/results/6_final_fill_slow.spef",
+         "build/flow/results/6_final_fill_fast.spef"]
 
 # Clock slew: a clock-path slew limit of 0.100 ns on clk in the functional constraints
 [[fault]]
 patch = "tests/faults/clock_slew_limit.patch"
 command = "make -f scripts/own_checks.mk own-clock-slew OWN_THREADS=2"
 says = "pin edges over the clock-path limit"
-needs = ["build/flow/results/6_final.def", "build/flow/results/6_final.spef"]
+needs = ["build/flow/results/6_final.def", "build/flow/results/6_final_fill_slow.spef",
+         "build/flow/results/6_final_fill_fast.spef"]
+
+# Slack with fill: every capacitance of the parasitics with fill doubled
+[[fault]]
+name = "fill_capacitance_doubled"
+build = "make -f scripts/own_checks.mk own-fault-fill-timing OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-fill-timing OWN_THREADS=2"
+says = "FAIL fill_timing_func_slow setup"
+needs = ["build/flow/results/6_final.def", "build/flow/results/6_final_fill_slow.spef", "build/flow/results/6_final_fill_fast.spef"]
+
+# Density: the final GDS with every fill shape taken out
+[[fault]]
+name = "fill_removed"
+build = "make -f scripts/own_checks.mk own-fault-density-unfilled OWN_FAULT_COPY=1"
+command = "make -f scripts/own_checks.mk own-density OWN_THREADS=4"
+says = "markers on the block's layers"
+needs = ["build/flow/results/6_final.gds"]
 
 # Current density: every TopMetal1 stripe drawn at a hundredth of its width
 # in the final DEF, judged with the currents of the end-feed run, which make
@@ -88,8 +106,10 @@ name = "idle_power_raised"
 build = "make -f scripts/own_checks.mk own-fault-idle-power OWN_FAULT_COPY=1"
 command = "make -f scripts/own_checks.mk own-idle-power"
 says = "FAIL idle_power counted power"
-needs = ["build/own/idle/report.json", "build/own/idle/power/instances.tsv", "build/own/idle/activity/activity.tcl",
-         "build/own/sram/access.txt", "build/own/sram/bench.log"]
+needs = ["build/own/idle/report.json", "build/own/idle/power/instances.tsv", "build/own/idle/power/ports.sdc",
+         "build/own/idle/power/macro0.lib", "build/own/idle/power/macro1.lib", "build/own/idle/power/macro2.lib",
+         "build/own/idle/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log",
+         "build/flow/results/6_final.v", "build/flow/results/6_final_fill_typ.spef", "build/flow/results/6_final_nofill_typ.spef"]
 
 # Sustained power, counted: the sustained run's figure set to twice the
 # target, in the copy of that run which make signoff keeps
@@ -98,8 +118,10 @@ name = "sustained_power_raised"
 build = "make -f scripts/own_checks.mk own-fault-sustained-power OWN_FAULT_COPY=1"
 command = "make -f scripts/own_checks.mk own-sustained-power"
 says = "FAIL sustained_power counted power"
-needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv",
-         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log"]
+needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv", "build/own/sustained/power/ports.sdc",
+         "build/own/sustained/power/macro0.lib", "build/own/sustained/power/macro1.lib", "build/own/sustained/power/macro2.lib",
+         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log",
+         "build/flow/results/6_final.v", "build/flow/results/6_final_fill_typ.spef", "build/flow/results/6_final_nofill_typ.spef"]
 
 # SRAM access count: every access of the busiest port left out of the record
 [[fault]]
@@ -107,5 +129,7 @@ name = "sram_accesses_cut"
 build = "make -f scripts/own_checks.mk own-fault-sram-access-cut OWN_FAULT_COPY=1"
 command = "make -f scripts/own_checks.mk own-sustained-power"
 says = "duty of MEN"
-needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv",
-         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log"]
+needs = ["build/own/sustained/report.json", "build/own/sustained/power/instances.tsv", "build/own/sustained/power/ports.sdc",
+         "build/own/sustained/power/macro0.lib", "build/own/sustained/power/macro1.lib", "build/own/sustained/power/macro2.lib",
+         "build/own/sustained/activity/activity.tcl", "build/own/sram/access.txt", "build/own/sram/bench.log",
+         "build/flow/results/6_final.v", "build/flow/results/6_final_fill_typ.spef", "build/flow/results/6_final_nofill_typ.spef"]

@@ -62,3 +62,10 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_n", "hresetn"]
 reason = "each reset asserts asynchronously and is released through the reset_sync of its own domain; shift mode bypasses the synchronizers"
+
+# The kit's density rules are judged by the own check density on the block's
+# own layers, Metal1 to TopMetal1. The deck's TopMetal2 rules cannot pass on
+# the block, whose TopMetal2 belongs to the top: its power straps cross every
+# instance, and the chip fills that layer.
+[decks]
+density = false
