@@ -6,7 +6,9 @@ VIEWS_THREADS ?= 4
 
 include tools/views_tools.mk
 
-# Each grade's views lie in a folder of their own. Their power comes from the
+# Each grade's views lie in a folder of their own. Their parasitics are the
+# flow's extraction with the metal fill at each corner, which the own checks
+# time, and the GDS carries the fill. Their power comes from the
 # grade's power-only run of the sustained window, because the main sign-off
 # run carries a bound per SRAM for the drop analysis. The SRAM access energy
 # comes from the count of the same window, which the own checks write. The
@@ -18,7 +20,6 @@ VIEWS_COUNT        ?= build/own$(if $(GRADE),-$(GRADE))/power/sustained_power.js
 VIEWS_SDC_DIR      ?= constraints
 VIEWS_LOGS          = $(VIEWS_DIR)/logs
 VIEWS_DB            = $(RESULTS)/6_final.odb
-VIEWS_RULES         = $(PLATFORM_DIR)/rcx_patterns.rules
 VIEWS_CELL_LEF      = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 
 # -----------------------------------------------------------------------------
@@ -98,11 +99,10 @@ define model_sdc
 	! grep -n set_driving_cell $(VIEWS_LOGS)/$(1)_model.sdc $(VIEWS_LOGS)/common_model.sdc
 endef
 
-# $(call view_timing,MODE,CORNER,EXTRACT): timing model of one mode at one
-# corner. The functional session extracts the corner's parasitics and the
-# shift session reads them.
-view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_EXTRACT=$(3) VIEW_LIBS="$(strip $(VIEW_LIBS_$(2)))" \
-    VIEW_DB=$(VIEWS_DB) VIEW_SDC=$(VIEWS_LOGS)/$(1)_model.sdc VIEW_RULES=$(VIEWS_RULES) \
+# $(call view_timing,MODE,CORNER): timing model of one mode at one corner, on
+# the corner's parasitics with the metal fill.
+view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(strip $(VIEW_LIBS_$(2)))" \
+    VIEW_DB=$(VIEWS_DB) VIEW_SDC=$(VIEWS_LOGS)/$(1)_model.sdc \
     VIEW_SPEF=$(VIEWS_DIR)/nettle_pse_$(2).spef VIEW_LIB=$(VIEWS_LOGS)/timing_$(1)_$(2).lib \
     VIEW_PORTS=$(VIEWS_LOGS)/ports_$(1)_$(2).txt \
     $(call views_session,flow/views_timing.tcl,$(VIEWS_LOGS)/timing_$(1)_$(2).log)
@@ -186,12 +186,13 @@ $(VIEWS_STAMP): $(FINAL_STAMP) $(VIEWS_SIGNOFF_FILES) $(VIEWS_MAIN_FILES) $(VIEW
 	sed '/^set_driving_cell/d' $(VIEWS_SDC_DIR)/common.sdc > $(VIEWS_LOGS)/common_model.sdc
 	$(call model_sdc,func)
 	$(call model_sdc,shift)
-	$(call view_timing,func,slow,1)
-	$(call view_timing,shift,slow,0)
-	$(call view_timing,func,typ,1)
-	$(call view_timing,shift,typ,0)
-	$(call view_timing,func,fast,1)
-	$(call view_timing,shift,fast,0)
+	$(foreach corner,$(VIEWS_CORNERS),cp $(RESULTS)/6_final_fill_$(corner).spef $(VIEWS_DIR)/nettle_pse_$(corner).spef &&) true
+	$(call view_timing,func,slow)
+	$(call view_timing,shift,slow)
+	$(call view_timing,func,typ)
+	$(call view_timing,shift,typ)
+	$(call view_timing,func,fast)
+	$(call view_timing,shift,fast)
 
 # Power
 	$(call view_power,slow)

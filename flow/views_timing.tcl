@@ -16,13 +16,7 @@ read_sdc $::env(VIEW_SDC)
 # Parasitics
 # -----------------------------------------------------------------------------
 
-# The kit's extraction rules hold one nominal model, so every corner gets the
-# same resistance and capacitance. The second mode reads the first's file.
-if {$::env(VIEW_EXTRACT)} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(VIEW_RULES)
-    write_spef $::env(VIEW_SPEF)
-}
+# The corner's parasitics with the metal fill, from the flow
 read_spef $::env(VIEW_SPEF)
 
 # -----------------------------------------------------------------------------

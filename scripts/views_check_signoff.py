@@ -110,6 +110,7 @@ if power_report is not None:
 # The sign-off's figures take the SRAM accesses from the pins' duties, so the
 # views are held against them with the count's correction of that corner.
 correction = counted = None
+fill_mw = 0.0
 if power is not None and count is not None:
     corner = power.get("corner")
     if count.get("window") != "sustained":
@@ -119,6 +120,9 @@ if power is not None and count is not None:
     corners = count.get("corners")
     correction = corners.get(corner, {}).get("correction_mw") if isinstance(corners, dict) else None
     counted = count.get("counted_mw")
+    fill_mw = count.get("fill_mw") or 0.0
+    if isinstance(count.get("counted_fill_mw"), (int, float)):
+        counted = count["counted_fill_mw"]
     if not isinstance(correction, (int, float)) or not isinstance(counted, (int, float)):
         problems.append(f"{options.count} gives no counted_mw and {corner} correction_mw")
         correction = counted = None
@@ -136,7 +140,7 @@ if power is not None and count is not None:
 lines = []
 if power is not None and figures and correction is not None:
     for name, ours, added in (("internal_power_mw", power["internal_w"] * 1e3, correction),
-                              ("switching_power_mw", power["switching_w"] * 1e3, 0.0),
+                              ("switching_power_mw", power["switching_w"] * 1e3, fill_mw),
                               ("leakage_power_mw", power["leakage_w"] * 1e3, 0.0)):
         theirs = figures.get(name, {}).get("value")
         if not isinstance(theirs, (int, float)) or theirs <= 0:
@@ -153,7 +157,7 @@ if power is not None and figures and correction is not None:
 verdict("power_signoff", problems,
         f"typical workload power of the views within {POWER_TOLERANCE:.0%} of the power run's in {options.power_run}"
         f" with the SRAM accesses counted ({correction if correction is not None else 0.0:+.3f} mW on internal"
-        " power), mW: "
+        f" power) and the metal fill's power ({fill_mw:+.3f} mW on switching power), mW: "
         + ", ".join(lines))
 
 sys.exit(1 if failed else 0)
