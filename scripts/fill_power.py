@@ -79,7 +79,10 @@ def main():
                                               ("fill", options.fill)]:
         if not os.path.isfile(path):
             fail(f"no {name} file {path}")
-    # The run's own figure is the sum of its instance table.
+    # The run's own figure is the sum of its instance table, less the cells
+    # that the netlist leaves out: decaps, fillers and antenna diodes, whose
+    # only power is the decaps' leakage.
+    physical = re.compile(r"^sg13g2_(decap|fill|antennanp)")
     table = os.path.join(options.run, "power", "instances.tsv")
     if not os.path.isfile(table):
         fail(f"no instance table {table}")
@@ -91,7 +94,8 @@ def main():
         for line in handle:
             fields = line.rstrip("\n").split("\t")
             try:
-                reported_mw += float(fields[5]) * 1e3
+                if not physical.match(fields[1]):
+                    reported_mw += float(fields[5]) * 1e3
             except (IndexError, ValueError):
                 fail(f"unparsed instance row '{line.strip()}'")
     if reported_mw <= 0:
@@ -137,7 +141,7 @@ def main():
               "delta_mw": delta["total"], "delta_by_group_mw": delta}
     with open(options.output, "w") as handle:
         json.dump(result, handle, indent=2)
-    print(f"fill_power: power run {reported_mw:.3f} mW, session without fill {blind['Total']:.3f} mW, "
+    print(f"fill_power: power run {reported_mw:.3f} mW without physical cells, session without fill {blind['Total']:.3f} mW, "
           f"with fill {fill['Total']:.3f} mW")
     print("fill_power: added by the fill, mW: " + ", ".join(f"{group} {value:+.3f}" for group, value in delta.items()))
     print(f"PASS fill_power {delta['total']:+.3f} mW with fill")
