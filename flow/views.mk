@@ -30,6 +30,16 @@ VIEW_LIBS_slow = $(SLOW_LIB_FILES)
 VIEW_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_TYP_LIBS)
 VIEW_LIBS_fast = $(FAST_LIB_FILES)
 
+# The typical power session reads the power run's own copies of the SRAM
+# models, whose read ports the power check times as combinational so that
+# the workload activity passes them, as the power check reads it. With the
+# kit's models 0.9% of the pins kept no activity and the switching power read
+# 3.3% under the power run's.
+VIEW_POWER_LIBS_slow = $(VIEW_LIBS_slow)
+VIEW_POWER_LIBS_typ  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(VIEWS_SIGNOFF)/power/macro0.lib \
+                       $(VIEWS_SIGNOFF)/power/macro1.lib $(VIEWS_SIGNOFF)/power/macro2.lib
+VIEW_POWER_LIBS_fast = $(VIEW_LIBS_fast)
+
 VIEWS_CORNERS = slow typ fast
 VIEWS_MODES   = func shift
 
@@ -109,7 +119,7 @@ view_timing = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(strip $(VIEW_LIBS_$(2
 
 # $(call view_power,CORNER): workload power of the netlist at one corner, in sta.
 define view_power
-	$(PYTHON) scripts/views_power.py --corner $(1) --libs $(VIEW_LIBS_$(1)) \
+	$(PYTHON) scripts/views_power.py --corner $(1) --libs $(VIEW_POWER_LIBS_$(1)) \
 	    --netlist $(VIEWS_DIR)/nettle_pse.v --spef $(VIEWS_DIR)/nettle_pse_$(1).spef \
 	    --sdc $(VIEWS_DIR)/nettle_pse_func.sdc --signoff $(VIEWS_SIGNOFF) --def $(RESULTS)/6_final.def \
 	    --count $(VIEWS_COUNT) --work $(VIEWS_LOGS)/power_$(1) --output $(VIEWS_LOGS)/power_$(1).json --threads $(VIEWS_THREADS)
