@@ -933,3 +933,99 @@ findings are listed below with the run or test that covers each.
      - low
      - Idle is counted like the other windows and restated.
      - The own ``idle_power`` check on the counted figure.
+
+9 Findings on the metal fill of release 1.7
+===========================================
+
+The order that fills the block on its own layers and closes both grades with
+the fill in their parasitics (specification, section 21) was reviewed
+against the statement of work, release 1.6's integration notes, records,
+flow scripts and sign-off configurations, the kit's fill rules and fill
+scripts, the SRAMs' abstracts and layouts, and the sign-off command's notes
+on decks and timing before it was issued. Its five findings are listed below
+with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-64
+     - The kit's KLayout filler fills only inside a seal ring and switches
+       TopMetal1 and TopMetal2 together, so it adds nothing to this block.
+       The stock flow's fill with the kit's rules fills TopMetal2 up to the
+       die edge, where the top's 10 um straps cross every instance, and the
+       abstract, which leaves TopMetal2 free, does not show that fill.
+     - high
+     - The fill step is the router's fill command with a rules file that
+       ``scripts/fill_rules.py`` derives at build time from the kit's, with
+       TopMetal2 left out and a band at the outline. The filled GDS holds
+       no TopMetal2 shape, and the own density check fails on one.
+     - Own check ``density``, seen to fail on the unfilled GDS (fault
+       ``fill_removed``) and on a GDS with one TopMetal2 shape
+       (``OWN_BAD=1``), run release-1.7.
+   * - DR-65
+     - The SRAMs cover 27.6% of the die and take no fill on Metal1 to
+       Metal4, so the 35% global minimum needs fill over most of the area
+       outside them. The 117.5 MHz grade closed at +0.818 ns against its
+       +0.8 ns goal, about 1% of wire capacitance, and had 0.87 mW of power
+       headroom, while the fill adds several percent.
+     - high
+     - The 117.5 MHz grade is the binding case. The fill's cost was
+       measured on a trial of release 1.6's layouts first, and the routed
+       repair now reads the parasitics with fill, so its margins hold on
+       the filled layout. Keep-outs are limited to clock nets and pins, and
+       no layer is filled below the deck's minima.
+     - Records fill-1 (trial) and fill-2 (closure), and the own checks
+       ``fill_timing``, ``sustained_power`` and ``idle_power`` on the filled
+       layouts of run release-1.7.
+   * - DR-66
+     - A repair that judged the sign-off's parasitics with fill would read
+       a SPEF that a sign-off run writes after the fill, from an earlier
+       run's folder. That file keys no stage and a clean checkout does not
+       have it, so ``make signoff`` would build a layout other than the one
+       that was closed.
+     - medium
+     - The routed repair extracts inside its keyed stage, with the
+       sign-off's extractor, rules, cut resistances and corner scaling, on
+       the layout with the fill that the fill stage would draw, and reads
+       no file of an earlier run.
+     - The release run from a clean checkout (run release-1.7) and the
+       extraction comparison of record fill-1.
+   * - DR-67
+     - If the extraction leaves the fill out, views built on it describe an
+       unfilled block while the filled GDS is placed four times, so the
+       chip times insertion delay, clock-to-output and port setup and hold
+       on the optimistic side. The counted power comes from the same
+       fill-blind run.
+     - medium
+     - The views, the counted power and the own timing checks take the
+       parasitics with fill, extracted by the stated method of section
+       21.4. The sign-off's fill-blind figures stand beside them.
+     - The views' checks on the filled layouts, and the own power checks
+       with the fill's power added (run release-1.7).
+   * - DR-68
+     - A ``--release`` of over 10,000 cells leaves out the kit's extra DRC
+       rules, and the sign-off's density deck fails TM2.c on a block whose
+       TopMetal2 belongs to the top, with no waiver.
+     - medium
+     - The extra rules run in ``make signoff``'s plain sign-off of both
+       grades. The configurations keep the density deck off, with the
+       reason written in ``signoff/nettle_pse_common.toml`` and the README,
+       and the own check covers the block's layers.
+     - The sign-off DRC of both grades and the own density check in run
+       release-1.7.
+
+Lesser notes taken into the order: ``doc/spares.rst`` is generated, so the
+procedure for a change on a filled database is given in the specification,
+section 21.6. The kit's Metal1 fill shape does not fit in the full rows, so
+section 21.2 states what Metal1 reaches. A keep-out around a clock net on its
+own layer alone would leave fill right above and below it, so the keep-out
+takes the layers above and below too. The block's own deck sees only windows
+inside its outline, so the band is shown on a GDS of two abutted instances.
+The capacitance figures in the order are parallel-plate estimates and were
+read as such.

@@ -1878,3 +1878,186 @@ Decap leakage, typical                  81.1 uW         81.1 uW         recorded
 The decoupling holds the droop from one pass cycle at 109 and 110 mV, with
 the release's counted load (61.4 mW in a pass cycle at 117.5 MHz, 73.0 mW at
 138.24 MHz), under the 120 mV of section 12.6.
+
+21 Metal fill of release 1.7
+============================
+
+21.1 Density rules and targets
+------------------------------
+
+The block is delivered with metal fill on its own layers, Metal1 to Metal5
+and TopMetal1, and its timing, power and views are those of the filled
+layout. TopMetal2 belongs to the chip, whose power straps cross every
+instance, so the block draws nothing on it and the chip fills it. Activ and
+GatPoly take no fill, because the cells alone meet their rules (37% and 26%
+of the die). The kit's density deck sets the limits listed below, over the
+whole die and over every window of 800 x 800 um at a step of 400 um. The
+targets keep a margin over each minimum and under each maximum.
+
+================= ================ ================ ================ ================
+Layers            Die, min / max   Window, min/max  Target, die      Target, window
+================= ================ ================ ================ ================
+Metal1 to Metal5  35% / 60%        25% / 75%        38% to 55%       at least 27%
+TopMetal1         25% / 70%        none             28% to 60%       none
+TopMetal2         25% / 70%        none             left to the chip left to the chip
+Activ             35% / 55%        25% / 65%        cells only       cells only
+GatPoly           at least 15%     none             cells only       none
+================= ================ ================ ================ ================
+
+Without fill, release 1.6 held Metal2 to Metal5 at 9 to 17% of the die, their
+lowest windows at 5 to 11%, and TopMetal1 at 2.9%. The SRAMs cover 27.6% of
+the die and take no fill on Metal1 to Metal4, where their own layouts draw 37
+to 48%. Fill must therefore cover most of the logic band on those layers.
+
+21.2 Fill shapes
+----------------
+
+The fill step is the router's fill command with a rules file that
+``scripts/fill_rules.py`` derives at build time from the kit's fill rules
+of the layout flow. The derived file keeps the kit's shapes and spacings on
+Metal1 and TopMetal1 and drops TopMetal2. On Metal2 to Metal5 the kit's
+pattern, 5 x 2 um shapes 1.2 um apart and 1.0 um from other metal, reached
+about 32 to 36% of the die in a trial, under the 35% minimum on three layers.
+With the shapes 0.6 um apart the layers reached 37 to 39%, but the lowest
+windows stayed at 21 to 24% beside banks 2 and 3, where the routing is
+densest. The shapes there keep 0.6 um from each other and from other metal,
+and 4 x 1 and 2 x 2 um shapes fill the gaps where the 5 x 2 um shape does not
+fit. The shapes of each layer are listed
+below with the deck's limits for fill.
+
+=========== ======================== =========== =========== =========== ===========================
+Layer       Shapes (um)              To fill     To metal    Band        Deck's limits
+=========== ======================== =========== =========== =========== ===========================
+Metal1      5 x 2                    1.2 um      1.0 um      1.0 um      width 1 to 5 um, 0.42 um
+Metal2 to   5 x 2, 4 x 1, 2 x 2      0.6 um      0.6 um      1.0 um      width 1 to 5 um, 0.42 um
+Metal5      (long side along the
+            kit's shape)
+TopMetal1   10 x 5                   3.0 um      4.9 um      4.9 um      width 5 to 10 um, 3.0 um
+=========== ======================== =========== =========== =========== ===========================
+
+Metal1 is full of cell rows, and the 5 x 2 um shape fits only in the die's
+margins and in the halos beside the SRAMs, where it covers 2.97% of the die.
+With the cells' own Metal1 the layer reaches 39%.
+
+21.3 Keep-outs
+--------------
+
+The fill keeps its distance from every shape of the layout. Four kinds of
+keep-out are added, each for its own reason:
+
+* A band at the outline as wide as the layer's fill-to-metal spacing in the
+  kit's rules (1.0 um on Metal1 to Metal5, 4.9 um on TopMetal1). The sample
+  distributor and the rake finger allocator abut the long edges, and their
+  shapes at the edge see the block's fill no nearer than the kit's spacing.
+* The pins: fill keeps 2.0 um from each pin shape on its own layer and on
+  the layers above and below, where the chip's wires and vias land.
+* The clock nets: fill on a clock net's own layer keeps 2.0 um from the wire,
+  and none lies on the layers above and below within 1.0 um of the wire's
+  edges. The clock-path slew, the skew and the SRAM clock advance have the
+  smallest margins of the block, and a keep-out on the wire's own layer alone
+  would leave fill right above and below it. The clock nets gain 2.0% of
+  capacitance from the fill, against 9.2% for all nets.
+* The SRAMs' obstructions keep fill out of Metal1 to Metal4 over the
+  memories. Metal5 and TopMetal1 are filled over them.
+
+The keep-outs are drawn as the wires of a temporary special net, which is
+removed once the layout is filled (``flow/metal_fill.tcl``).
+
+21.4 Parasitics with fill
+-------------------------
+
+The sign-off's extraction leaves a DEF's fill out: the same layout with and
+without 325,861 fill shapes gave the same SPEF (record fill-1). The router's
+own extraction counts fill, but it reads 3.3% more capacitance than the
+sign-off's on the same layout without fill.
+
+The parasitics with fill are therefore extracted by the sign-off's own
+extractor, rules file, technology LEF cut resistances and corner scaling
+(capacitance times 1.12 at the slow corner and 0.88 at the fast one), on a
+copy of the final DEF in which every fill shape is drawn as a shape of
+``VSS`` (``scripts/fill_ground_def.py``). Grounded fill gives each wire at
+least the capacitance that floating fill gives it, so the method errs on the
+slow side for setup and power. The same extraction without the fill equals
+the sign-off's. On the final layouts the fill adds 9.2% to the total wire
+capacitance at 117.5 MHz and 8.4% at 138.24 MHz, with a median of 4.3% and
+3.6% per net.
+
+These parasitics give the own checks of timing with fill (``fill_timing``),
+clock slew, clock tree and SRAM advance, the counted power and the views. The
+sign-off's own figures are those without fill and stand beside them.
+
+21.5 Closure with fill
+----------------------
+
+A trial filled release 1.6's layouts with the fill of sections 21.2 and 21.3
+and timed them by the method of section 21.4 (record fill-1). Setup slack at
+the slow corner fell from +0.817 to +0.775 ns at 117.5 MHz, under its
++0.8 ns goal, and from +0.311 to +0.256 ns at 138.24 MHz. Hold slack rose,
+because the fill slows the short paths too.
+
+The routed repair now reads the parasitics with fill, so its margins hold on
+the filled layout and need no allowance for it. It runs in four sessions,
+each extracting its database as section 21.4 describes, inside the stage
+that is keyed on its inputs:
+
+================================ ======================== =========================
+Session                          Parasitics               Repair
+================================ ======================== =========================
+``func``, setup                  with fill                setup to 0.92 / 0.36 ns,
+                                                          power recovered to 0.95 /
+                                                          0.40 ns, clock slew
+``func``, hold                   without fill             hold to 0.16 / 0.22 ns
+``shift``, hold                  without fill             hold to 0.16 / 0.22 ns
+``func``, clock                  with fill                clock slew to 0.145 ns
+================================ ======================== =========================
+
+Hold is repaired without fill, whose shorter delays are the sign-off's own,
+and setup with it. The last session holds each clock net at most 0.145 ns at
+the slow corner, under the 0.150 ns clock-path limit, since the hold cells can
+push a clock net's wire aside. Each session's database is filled as the fill
+stage fills it, written out and extracted, and the fill is taken off again
+before any wire changes. The fill stage then fills the repaired layout
+afresh, so its fill differs from the repair's only where wires changed, and
+the repair's last reading equals the final layout's.
+
+The clock tree's wires between two cells are cut at 500 um. The upper levels
+had run 1.0 to 1.7 mm from one buffer and reached 0.147 to 0.153 ns of slew
+at the slow corner, on drivers of the largest size. The SRAM clock advance
+aim is 0.55 ns (section 19.2 gives the windows).
+
+21.6 Changes on the filled layout
+---------------------------------
+
+The database before fill (``5_route.odb``) is kept. A later change, a
+metal-only change on the spare cells or a functional ECO, starts from it and
+never from the filled database, and the fill stage then fills the changed
+layout again with the same rules. The fill is a product of the flow, so the
+same database always takes the same fill, and no fill shape is edited by
+hand. ``make eco-gds`` follows this order. The spare map of the integration
+notes is generated from the final DEF and holds the map only.
+
+21.7 Results
+------------
+
+Both grades were built from the same commit and signed off in run
+release-1.7, with the results listed below.
+
+======================================= ================ ================ ====================
+Figure                                  117.5 MHz        138.24 MHz       Target
+======================================= ================ ================ ====================
+Setup slack, slow, ``func``, with fill  +0.916 ns        +0.344 ns        >= +0.8 / >= +0.2 ns
+Setup slack, without fill (sign-off)    +0.941 ns        +0.388 ns        >= +0.8 / >= +0.2 ns
+Hold slack, fast, with fill             +0.158 ns        +0.212 ns        >= +0.1 ns
+Hold slack, without fill (sign-off)     +0.160 ns        +0.212 ns        >= +0.1 ns
+Clock-path slew, worst pin, with fill   0.144 ns         0.140 ns         <= 0.150 ns
+SRAM advance with fill, slow            0.626 to 0.657   0.803 to 0.831   section 19.2
+SRAM advance with fill, fast            0.165 to 0.196   0.300 to 0.342   section 19.2
+Sustained power, counted with fill      50.55 mW         51.35 mW         <= 51.4 / <= 54.0 mW
+Idle power, counted with fill           1.90 mW          2.36 mW          <= 2.5 / <= 2.84 mW
+Power that the fill adds, sustained     0.33 mW          0.31 mW          recorded
+Metal2 to Metal5, whole die             42.9 to 46.5%    42.3 to 46.0%    38% to 55%
+Metal2 to Metal5, lowest window         28.9%            in record        at least 27%
+                                                         release-1.7
+TopMetal1, whole die                    32.7%            32.4%            28% to 60%
+Metal1, whole die                       39.0%            39.2%            35% to 60%
+======================================= ================ ================ ====================
