@@ -311,6 +311,17 @@ layout-image: $(FINAL_STAMP)
 	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_image.tcl \
 	    > $(FLOW_OUT)/logs/6_layout_image.log 2>&1 || { tail -30 $(FLOW_OUT)/logs/6_layout_image.log; exit 1; }
 
+# The metal fill beside banks 2 and 3, drawn from the GDS
+.PHONY: fill-image
+FILL_IMAGE_FILE ?= doc/layout_fill$(GRADE_SUFFIX).png
+FILL_IMAGE_BOX  ?= 1500 100 1740 220
+
+fill-image: $(FINAL_STAMP)
+	klayout -zz -r scripts/fill_image.py -rd gds=$(RESULTS)/6_final.gds -rd image=$(FILL_IMAGE_FILE) \
+	    -rd box="$(FILL_IMAGE_BOX)" > $(FLOW_OUT)/logs/6_fill_image.log 2>&1 \
+	    || { tail -20 $(FLOW_OUT)/logs/6_fill_image.log; exit 1; }
+	test -s $(FILL_IMAGE_FILE)
+
 # Spare cell map of the integration notes
 .PHONY: spare-table
 spare-table: $(FINAL_STAMP)
