@@ -2056,8 +2056,7 @@ Sustained power, counted with fill      50.55 mW         51.35 mW         <= 51.
 Idle power, counted with fill           1.90 mW          2.36 mW          <= 2.5 / <= 2.84 mW
 Power that the fill adds, sustained     0.33 mW          0.31 mW          recorded
 Metal2 to Metal5, whole die             42.9 to 46.5%    42.3 to 46.0%    38% to 55%
-Metal2 to Metal5, lowest window         28.9%            in record        at least 27%
-                                                         release-1.7
+Metal2 to Metal5, lowest window         28.9%            28.3%            at least 27%
 TopMetal1, whole die                    32.7%            32.4%            28% to 60%
 Metal1, whole die                       39.0%            39.2%            35% to 60%
 ======================================= ================ ================ ====================

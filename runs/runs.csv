@@ -61,3 +61,7 @@ release-1.6,2026-12-25,e58f28d,clean clone: make signoff of both grades (SIGNOFF
 release-1.6-138,2026-12-25,e58f28d,the same run: 138.24 MHz grade (SIGNOFF PASS; 51.41 mW counted; idle 2.40 mW counted),0.311,0.000,0.206,0,0,692473
 antenna-7,2026-12-25,e58f28d,stricter antenna deck on both grades of release 1.6 (0 markers in 31 rules on each),n/a,n/a,n/a,0,0,n/a
 density-6,2026-12-25,e58f28d,kit density deck on both grades of release 1.6 (10 minimum rules fail without fill; 70 markers each),n/a,n/a,n/a,n/a,n/a,n/a
+fill-1,2026-12-25,e58f28d,metal fill trial on release 1.6's final layouts (sign-off's extraction leaves fill out; with fill setup +0.775 / +0.256 ns),0.775,0.000,0.139,n/a,n/a,n/a
+fill-2,2026-12-25,c93dcc8,both grades rebuilt with the fill stage and the repair on parasitics with fill (117.5 MHz shown; with fill setup +0.916 ns),0.941,0.000,0.160,0,0,670136
+release-1.7,2026-12-25,f9fc370,clean clone: make signoff of both grades with metal fill (SIGNOFF PASS on both; own checks passed with fill); 117.5 MHz 50.55 mW counted with fill,0.941,0.000,0.160,0,0,670136
+release-1.7-138,2026-12-25,f9fc370,the same run: 138.24 MHz grade (SIGNOFF PASS; with fill setup +0.344 ns; 51.35 mW counted with fill),0.388,0.000,0.212,0,0,692709
