@@ -13,16 +13,17 @@ Release 1.7 was cloned afresh at commit f9fc370 into an empty folder, the
 locked limits and bench were copied in, its ``build/`` was linked to an empty
 cache folder, and ``make signoff SIGNOFF_ARGS=--record`` ran from 21:19:45 to
 22:57:14 (3,449 s). It built both grades from RTL side by side (8 flow threads
-each), filled them, ran the idle and sustained power, the end-fed drop and
-the netlist run that records every SRAM access first, signed off each grade
-with its own configuration (6 threads each) beside the stricter antenna deck,
-and ran the own checks of both layouts, the density deck among them. The
-views of both grades followed side by side, then the comparison of their pin
-blocks with each other and with release 1.6's, and then both configurations
-with ``--release`` side by side, beside the density deck on two instances of
-the 117.5 MHz grade at the chip's pitch. The same deck on two instances of
-the 138.24 MHz grade followed, and the whole procedure took 9,701 s. Continuous integration passed on a clean clone
-of the same commit with an empty HOME in 873 s, beside the release run.
+each), filled them, ran the idle and sustained power, the end-fed drop and the
+netlist run that records every SRAM access first, signed off each grade with
+its own configuration (6 threads each) beside the stricter antenna deck, and
+ran the own checks of both layouts, the density deck among them. The views of
+both grades followed side by side, then the comparison of their pin blocks
+with each other and with release 1.6's, and then both configurations with
+``--release`` side by side, beside the density deck on two instances of the
+117.5 MHz grade at the chip's pitch. The same deck on two instances of the
+138.24 MHz grade followed, and the whole procedure took 9,701 s. Continuous
+integration passed on a clean clone of the same commit with an empty HOME in
+873 s, beside the release run.
 
 The steps and their results are listed below.
 
