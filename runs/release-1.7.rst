@@ -12,7 +12,7 @@ Run release-1.7: both grades filled, signed off and handed off
 Release 1.7 was cloned afresh at commit f9fc370 into an empty folder, the
 locked limits and bench were copied in, its ``build/`` was linked to an empty
 cache folder, and ``make signoff SIGNOFF_ARGS=--record`` ran from 21:19:45 to
-22:57:14 (3,449 s). It built both grades from RTL side by side (8 flow threads
+22:57:14 (5,849 s). It built both grades from RTL side by side (8 flow threads
 each), filled them, ran the idle and sustained power, the end-fed drop and the
 netlist run that records every SRAM access first, signed off each grade with
 its own configuration (6 threads each) beside the stricter antenna deck, and
