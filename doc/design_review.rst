@@ -966,8 +966,8 @@ with the run or test that covers each.
        TopMetal2 left out and a band at the outline. The filled GDS holds
        no TopMetal2 shape, and the own density check fails on one.
      - Own check ``density``, seen to fail on the unfilled GDS (fault
-       ``fill_removed``) and on a GDS with one TopMetal2 shape
-       (``OWN_BAD=1``), run release-1.7.
+       ``fill_removed``, run release-1.7) and on a GDS with one TopMetal2
+       box (``OWN_BAD=1``, on the filled trial layout of record fill-1).
    * - DR-65
      - The SRAMs cover 27.6% of the die and take no fill on Metal1 to
        Metal4, so the 35% global minimum needs fill over most of the area
