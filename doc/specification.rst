@@ -315,7 +315,7 @@ Sequence        Recursion                                    Initial state
 =============== ============================================ ==================================
 ``x``           ``x(i+25) = x(i+3) xor x(i)``                ``x(0..23)`` = bits 0..23 of ``n``,
                                                              ``x(24) = 1``
-``y``           ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1)     ``y(0..23) = 1``, ``y(24) = 0``
+``y``           ``y(i+25) = y(i+3) xor y(i+2) xor y(i+1)     ``y(0..24) = 1``
                 xor y(i)``
 =============== ============================================ ==================================
 

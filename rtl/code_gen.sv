@@ -61,7 +61,7 @@ module code_gen (
   assign x_fast    = advance_x(x_state, 6'(FAST_STEP));
   assign y_fast    = advance_y(y_state, 6'(FAST_STEP));
   assign x_initial = {1'b1, code_number};
-  assign y_initial = {1'b0, {24{1'b1}}};
+  assign y_initial = {DEGREE{1'b1}};
 
   // ---------------------------------------------------------------------------
   // Position
