@@ -174,8 +174,9 @@ Read of any register at any time                  OKAY, current value
 DONE cleared by a write in the cycle in which     DONE stays set; the new event is not lost
 a search ends
 STATUS read in the cycle in which a search ends   either the old or the new value; the order is free
-Overrun during an active search                   the search ends with no report, OVERRUN and DONE set, OK
-                                                  clear
+Overrun: the search's next quarter completes      the search ends with no report, OVERRUN and DONE set, OK
+while a segment, the last one included, is        clear
+worked (specification section 6.5)
 Quarter completes while no search is active       nothing
 Samples while ``rst_n`` is low, or in the two     dropped; beat 0 is the first beat after the compute reset
 cycles after it rises

@@ -429,12 +429,17 @@ when the previous one has ended.
 6.5 Overrun
 -----------
 
-An overrun occurs when a segment of an active search becomes ready while the
-work of the previous segment is still running. It can happen only when samples
+An overrun occurs when the next quarter of an active search completes while a
+segment is worked, in any cycle but the one in which that work ends. The last
+segment of a search is no exception, and its wait for the code generator
+counts as work. For a segment before the last, that quarter makes the next
+segment ready too early. For the last, the quarters that follow would
+overwrite ring slots that the segment still reads. It can happen only when samples
 arrive faster than the nominal rate. The overrun ends the search with no
 report and sets the overrun flag, which stays set until the next search is
 accepted or the compute domain is reset. Quarters that complete while no
-search is running, or during the scan and the report, are not overruns.
+search is running, between segments, or during the scan and the report, are
+not overruns.
 
 6.6 Load states
 ---------------

@@ -149,11 +149,13 @@ module seg_sched_reference (
   assign quarter_match = quarter_done & (quarter_slot == expected_slot);
   assign segment_end   = ((state == INV1) & fft_done & ~last_segment) | ((state == TAIL) & (tail_count == 2'd3));
 
-  // A quarter that completes during the last segment of a search, or while
-  // no segment is due, is no overrun.
+  // The next quarter of the search makes the next segment ready. A quarter
+  // that completes while a segment is worked, the last one's wait for the
+  // code generator included, and not at its end, is an overrun: the ring
+  // slot it opens holds samples that the segment still reads.
   assign segment_ready = quarter_match & first_seen & ((state == ARM) | (working & ~final_segment));
   assign segment_start = segment_ready & ((state == ARM) | segment_end);
-  assign overrun_event = segment_ready & working & ~segment_end;
+  assign overrun_event = quarter_match & first_seen & working & ~segment_end;
 
   // ---------------------------------------------------------------------------
   // Search and segment state
