@@ -256,10 +256,10 @@ started twice at ratios of 2.35 and above. The findings are listed below.
        together, and OK reads either value. With OK set, PERF can read the
        compute domain's reset counters (nominal clocks: search ended OK,
        ``rst_n`` 16 ns after ``run`` fell, DONE and OK set, PERF 0). The
-       window is eight ``clk`` cycles and up to three ``hclk`` cycles, about
-       30 ``clk`` cycles at a ratio of 10. Release 1.1 behaves the same.
-       In release 1.4 DONE also waits for ``active``, one ``clk`` cycle
-       after ``run``, so the window is nine ``clk`` cycles.
+       window runs from the edge that accepts the last report beat for
+       eleven ``clk`` cycles (DONE waits for ``active``, one cycle after
+       ``run``) and up to four ``hclk`` edges, about 50 ``clk`` cycles at a
+       ratio of 10.
      - medium
      - Specified, no change: interface section 5 gives the outcome for the
        whole window. A fixed result would need the result and the counters

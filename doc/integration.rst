@@ -424,21 +424,31 @@ The two resets are listed below.
 Item                        ``rst_n`` (compute)              ``hresetn`` (fabric)
 =========================== ================================ ==================================
 Minimum low time            4 ``clk`` cycles (34.04 ns)      4 ``hclk`` cycles (80 ns)
-Domain leaves reset         second rising ``clk`` edge       second rising ``hclk`` edge
-                            after the pin rises              after the pin rises
+Domain leaves reset         second rising ``clk`` edge after second rising ``hclk`` edge after
+                            the pin rises                    the pin rises
 Alone, it                   ends a running search at once,   returns the registers to their
-                            cuts off a report with           reset values, clears DONE and
-                            ``pk_tvalid`` low, sets DONE     abandons a transfer. A running
-                            with OK clear for a search the   search goes on and sends its
-                            fabric requested, clears         report but raises no DONE, and
-                            OVERRUN and restarts the frame   BUSY reads 1 until it ends.
-                            timing
+                            cuts off a report with           reset values but keeps OVERRUN,
+                            ``pk_tvalid`` low, sets DONE     clears DONE and abandons a
+                            with OK clear for a search the   transfer. A running search goes on
+                            fabric requested, clears OVERRUN and sends its report but raises no
+                            and restarts the frame timing    DONE, and BUSY reads 1 until it
+                                                             ends.
 While it is low             samples are dropped, CRESET      ``hreadyout`` is high and
                             reads 1 and a START gets ERROR   ``hresp`` low
-First access after it       the first accepted sample beat   the first transfer is handled
-                            is beat 0, at chip 0 of the      normally, and a START is accepted
-                            frame, and a START is accepted   if the compute domain is idle and
-                            once CRESET reads 0              out of reset
+Ports                       it is the report stream's reset  it is the AHB-Lite bus reset of
+                            and clears ``pk_tvalid``,        the bridge, and sets ``hreadyout``
+                            ``pk_tlast`` and ``pk_tdata``    high and clears ``hresp``,
+                            asynchronously, so the           ``hrdata`` and ``irq_done``
+                            allocator's input for the        asynchronously
+                            instance must be reset with it
+First access after it       beats at the first and second    transfers with their address phase
+                            rising ``clk`` edges after the   at the first or second rising
+                            pin rises are dropped, and beat  ``hclk`` edge after the pin rises
+                            0, at chip 0 of the frame, is    are ignored and must not be made.
+                            accepted at the third edge or    From the third edge on they are
+                            later. A START is accepted once  handled normally, and a START is
+                            CRESET reads 0.                  accepted if the compute domain is
+                                                             idle and out of reset.
 =========================== ================================ ==================================
 
 No order is required between the two resets. At power-up both are asserted

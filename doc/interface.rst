@@ -49,8 +49,8 @@ Port            Dir   Width  Clock     Function
 The sample port is an AXI4-Stream slave with no ready signal. A beat is
 accepted at each rising edge of ``clk`` with ``smp_tvalid`` high while the
 compute domain is out of reset. The compute domain leaves reset at the second
-rising edge of ``clk`` after ``rst_n`` rises, so beats presented before then
-are dropped. The nominal rate is one beat per half chip (7.68 MHz, one beat
+rising edge of ``clk`` after ``rst_n`` rises. Beats at that edge and before it
+are dropped, so beat 0 is accepted at the third edge or later. The nominal rate is one beat per half chip (7.68 MHz, one beat
 every 15.3 cycles on average); faster beats are accepted but can cause an
 overrun during a search.
 
@@ -67,6 +67,12 @@ beats in descending order of energy (section 4.9 of the specification gives
 the order among equal energies), with ``pk_tlast`` on the last. Once
 ``pk_tvalid`` is high, the beat stays unchanged until ``pk_tready`` is high
 at a rising edge, except when the compute domain is reset.
+
+``rst_n`` is the reset of the report stream. It clears ``pk_tvalid``,
+``pk_tlast`` and ``pk_tdata`` asynchronously, at any point of a ``clk``
+cycle, so the allocator's input for the instance must be reset with it.
+``hresetn`` is the AHB-Lite bus reset of the bridge. It sets ``hreadyout``
+high and clears ``hresp``, ``hrdata`` and ``irq_done`` asynchronously.
 
 ============== ===========================================================
 Bits           Field
@@ -95,7 +101,9 @@ decided, and takes effect, at the end of its address phase. ``haddr[1:0]`` and
 4.2 Registers
 -------------
 
-The register map is listed below. Reserved bits read 0 and ignore writes.
+The register map is listed below. The reset values are those after both
+resets, and a fabric reset alone leaves OVERRUN as it is and can leave BUSY
+at 1 (section 5). Reserved bits read 0 and ignore writes.
 Addresses not listed read 0 and ignore writes with OKAY, and so do writes to
 PERF and INFO.
 
@@ -111,7 +119,8 @@ Address   Name      Access Reset     Fields
 0x10      PILOT     R/W    0x0       [7:0] pilot sign of segment 0 to 7 of a coherent
                                      period, 1 negates
 0x14      PERF      R      0x0       [12:0] largest segment work time of the last search,
-                                     [28:16] largest transform time, in ``clk`` cycles
+                                     [28:16] largest transform time, in ``clk`` cycles;
+                                     each field stops at 8,191
 0x18      INFO      R      depth     [5:0] ``PEAK_DEPTH``
 ========= ========= ====== ========= ========================================================
 
@@ -130,7 +139,7 @@ DONE        a requested search has ended. Set in the cycle in which BUSY
             writing 1, by an accepted START and by a fabric reset.
 OK          the last search sent its whole report. Valid while DONE is set.
 OVERRUN     an overrun has occurred since the last search was accepted or the
-            compute domain was reset.
+            compute domain was reset. A fabric reset does not clear it.
 CRESET      the compute domain is in reset, or has left it and not yet
             seen the last request fall. A compute reset shorter than about
             three ``hclk`` cycles may not show here when no request is
@@ -148,11 +157,17 @@ gets ERROR and changes nothing. A write to CODE, SEARCH or PILOT while BUSY
 reads 1 gets ERROR and changes nothing. BUSY reads 1 from the data phase of an
 accepted START on, so a write in the next transfer is already refused.
 
-The search is accepted in the ``clk`` domain within a few cycles. Its first
-segment is made of the first two quarters (512 beats each, counted from beat
-0) that begin after that. The search ends after its report has been accepted,
-or at an overrun with no report. BUSY falls and DONE is raised together,
-nine ``clk`` cycles and two or three ``hclk`` edges later.
+The search is accepted in the ``clk`` cycle that ends at the eighth rising
+``clk`` edge after the START's address phase, or the ninth when the
+synchronizer resolves late (two synchronizer edges, the capture, four cycles
+of watch and the start pulse). Its first segment is made of the first two
+quarters (512 beats each, counted from beat 0) that begin after that, so the
+beats accepted up to the seventh edge (the eighth when late) set its first
+quarter. The search ends after its report has been accepted, or at an
+overrun with no report. Eleven ``clk`` cycles after the edge that accepts the
+last report beat, or the edge that writes the last word of the quarter that
+overruns, BUSY falls and DONE is raised together at the third rising ``hclk``
+edge that follows, or the fourth when a synchronizer resolves late.
 
 5 Outcomes of meeting requests
 ==============================
@@ -178,16 +193,16 @@ Overrun: the search's next quarter completes      the search ends with no report
 while a segment, the last one included, is        clear
 worked (specification section 6.5)
 Quarter completes while no search is active       nothing
-Samples while ``rst_n`` is low, or in the two     dropped; beat 0 is the first beat after the compute reset
-cycles after it rises
+Samples while ``rst_n`` is low, or at the first   dropped; beat 0 is the first beat accepted after the
+and second rising ``clk`` edges after it rises    compute reset, at the third edge or later
 Compute reset during a search, or while its       the search ends at once, or does not start; a report in
 request waits                                     progress is cut off with ``pk_tvalid`` low; DONE set with
                                                   OK clear; never a second search for the same START
 Compute reset while the report waits on           as above: ``pk_tvalid`` falls with the reset; the beat is
 ``pk_tready``                                     not sent again
 Compute reset after the last report beat was      the report was complete; DONE is set and OK may read
-accepted and before DONE is raised (nine ``clk``  either value, and PERF may read the reset counters
-and up to three ``hclk`` cycles)
+accepted and before DONE is raised (eleven        either value, and PERF may read the reset counters
+``clk`` cycles and up to four ``hclk`` edges)
 Fabric reset during a search                      the search continues and sends its report; DONE is not
                                                   raised for it; BUSY reads 1 from the first cycle after
                                                   the reset until it ends, and a START or a CODE, SEARCH
@@ -197,9 +212,13 @@ capture of a START                                starts and BUSY reads 1 with n
                                                   four ``clk`` plus three ``hclk`` cycles after ``hresetn``
                                                   falls; a START or a CODE, SEARCH or PILOT write in that
                                                   window gets ERROR; BUSY then falls without DONE
-Fabric reset during a transfer                    the transfer is abandoned; registers take their reset values
-Access in the first cycle after ``hresetn``       handled normally; a START is accepted if BUSY and CRESET
-rises (after its two synchronizer edges)          read 0
+Fabric reset during a transfer                    the transfer is abandoned; registers take their reset values,
+                                                  except OVERRUN, which is kept
+Transfer with its address phase at the first      ignored, a write is lost with OKAY; such a transfer must
+or second rising ``hclk`` edge after              not be made
+``hresetn`` rises
+Transfer at the third rising ``hclk`` edge after  handled normally; a START is accepted if BUSY and CRESET
+``hresetn`` rises, the first out of reset         read 0
 Both resets together                              every register, flag and search is cleared; the next
                                                   accepted beat is beat 0
 ================================================= ==========================================================
@@ -210,10 +229,14 @@ Both resets together                              every register, flag and searc
 ``rst_n`` must stay low for at least 4 ``clk`` cycles, and ``hresetn`` for at
 least 4 ``hclk`` cycles, with both clocks running. Both lengths are counted at
 the pins. No other relation between the two clocks is required: any ratio of
-their periods is allowed. Releases 1.2 and 1.3 also required ``hresetn`` to
+their periods is allowed. ``hclk`` may stop between transfers while both
+resets are high. A search then runs on, and its DONE is raised once ``hclk``
+runs again. Releases 1.2 and 1.3 also required ``hresetn`` to
 stay low for at least 4 ``clk`` cycles, and release 1.4 removes that term.
 The fabric domain leaves reset at the second rising edge of ``hclk`` after
-``hresetn`` rises, and transfers before then are ignored.
+``hresetn`` rises. A transfer whose address phase is at the first or second
+rising edge after ``hresetn`` rises is ignored (a write is lost with OKAY)
+and must not be made. The first transfer handled is one at the third edge.
 
 A fabric reset that withdraws a request that the compute domain has just
 captured can leave BUSY at 1 with no search running for a short window, in

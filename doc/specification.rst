@@ -337,15 +337,15 @@ beat is half a chip, so beat ``b`` lies at frame chip ``floor(b/2) mod 38,400``.
 Reported lags therefore refer to the frame timing defined by the compute
 reset, whatever quarter a search starts in.
 
-The code number arrives with each search, so the generator cannot run ahead
-of it. When a search is accepted, the generator loads the initial states of
-the new code number and steps eight chips a cycle from chip 0 to the first
-chip of the search's first code block, which takes at most 4,768 cycles and
-so ends within the quarter before that segment is ready. During the search it
-produces two chips a cycle, 256 chips a segment, so the blocks of successive
-segments follow each other. On reaching chip 38,400 it reloads the initial
-states and goes on at chip 0. The code block of the segment that starts at
-beat ``512*Q`` is chips ``256*Q mod 38,400`` to that plus 255.
+The code number arrives with each search, so the generator cannot run ahead of
+it. When a search is accepted, the generator loads the initial states of the
+new code number and steps eight chips a cycle from chip 0 to the first chip of
+the search's first code block, which takes at most 4,768 cycles and so, at the
+nominal rate, ends within the quarter before that segment is ready. During the
+search it produces two chips a cycle, 256 chips a segment, so the blocks of
+successive segments follow each other. On reaching chip 38,400 it reloads the
+initial states and goes on at chip 0. The code block of the segment that
+starts at beat ``512*Q`` is chips ``256*Q mod 38,400`` to that plus 255.
 
 6 Segment schedule
 ==================
@@ -392,7 +392,8 @@ the first read to the last write, so one transform takes 5 x 267 = 1,335
 cycles. The whole segment, with the hand-overs between steps, must finish
 within 7,800 cycles of its start, against a segment period of 7,833 cycles.
 The work time of a segment runs from its first cycle to the cycle of its last
-memory write.
+memory write. With faster beats the first segment's work waits for the
+generator, and the wait is part of its work time.
 
 The order of the spectrum words is the butterfly order of the last forward
 pass, so the product reads the spectrum word of the same address with no
@@ -697,11 +698,14 @@ The ``hclk`` domain leaves its running state at the first ``hclk`` edge at
 which both ``run`` and ``active`` read low, raises DONE at that edge for a
 search that it requested, and takes the performance counters with it. DONE
 therefore rises at the edge at which BUSY falls, at every clock ratio, and
-STATUS never reads DONE and BUSY both set. DONE follows the end of a search by
-nine ``clk`` cycles, or more while the request is still seen high, and two or
-three ``hclk`` edges. ``result_ok`` and the overrun flag change at least eight
-``clk`` cycles before ``run`` falls and nine before ``active`` falls, so the
-fabric sees their new values no later than DONE, at any clock ratio.
+STATUS never reads DONE and BUSY both set. ``run`` falls at the tenth ``clk``
+edge after the edge that accepts the last report beat, or that writes the last
+word of the quarter that overruns, and ``active`` at the eleventh. DONE
+therefore follows that edge by eleven ``clk`` cycles, or more while the
+request is still seen high, and three or four ``hclk`` edges. ``result_ok``
+and the overrun flag change at least eight ``clk`` cycles before ``run`` falls
+and nine before ``active`` falls, so the fabric sees their new values no later
+than DONE, at any clock ratio.
 
 10.4 Resets of one domain
 -------------------------
@@ -766,9 +770,10 @@ Bound                      Value or outcome                                     
 ``hresetn`` low            at least 4 ``hclk`` cycles                              section 3.2
 BUSY with no search        at most 4 ``clk`` plus 3 ``hclk`` cycles after          this section
                            ``hresetn`` falls, transfers refused with ERROR
-Compute reset before DONE  between the last report beat and DONE (9 ``clk`` and    design review,
-                           up to 3 ``hclk`` cycles), OK reads either value, and    DR-18
-                           with OK set PERF may read the reset counters
+Compute reset before DONE  between the last report beat and DONE (11 ``clk``       design review,
+                           cycles and up to 4 ``hclk`` edges), OK reads either     DR-18
+                           value, and with OK set PERF may read the reset
+                           counters
 Short compute reset        with no request pending and under about 3 ``hclk``      design review,
                            cycles, it may not show as CRESET                       DR-20
 Compute reset at DONE      PERF can mix old and cleared bits, and is valid only    design review,
@@ -832,7 +837,7 @@ The four banks form a 2x2 block in the middle, so that the permutation
 network, the butterfly and the product sit in the band between their pin
 edges, about 816 um high. Channels between macros are 40 to 60 um wide and
 are covered by soft placement blockages. The south pins enter through a
-channel of about 330 um at the east end. The scripts find macros and pins by
+channel of about 218 um at the east end. The scripts find macros and pins by
 query and compute these positions from the core size.
 
 11.4 Pins
