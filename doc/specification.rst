@@ -2017,7 +2017,7 @@ Session                          Parasitics               Repair
                                                           power recovered to 0.95 /
                                                           0.40 ns, clock slew
 ``func``, hold                   without fill             hold to 0.16 / 0.22 ns
-``shift``, hold                  without fill             hold to 0.16 / 0.22 ns
+``shift``, hold                  without fill             hold to 0.16 ns
 ``func``, clock                  with fill                clock slew to 0.145 ns
 ================================ ======================== =========================
 

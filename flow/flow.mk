@@ -53,7 +53,7 @@ ROUTE_KEY     := $(call key,$(GRT_KEY) $(DECAP_TARGET_PF),flow/closure.mk $(GRAD
 FILL_FILES    := flow/routed.mk flow/metal_fill.tcl flow/extract_fill.tcl flow/lef_cuts.tcl scripts/fill_rules.py \
                    scripts/fill_ground_def.py scripts/spef_corners.py $(PLATFORM_DIR)/fill.json
 FILL_SETTINGS  = $(FILL_SPACE) $(FILL_METAL_SPACE) $(FILL_SHAPES) $(FILL_CLOCK_SPACE) $(FILL_CLOCK_OVERLAP) $(FILL_PIN_SPACE) $(EXTRACT_CORNER_SCALES)
-ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN) $(ECO_CLOCK_SLEW_AIM) \
+ECO_KEY       := $(call key,$(ROUTE_KEY) $(ECO_HOLD_MARGIN) $(ECO_SHIFT_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_RECOVER_MARGIN) $(ECO_CLOCK_SLEW_AIM) \
                    $(ECO_CLOCK_SLEW_LIMIT) $(FILL_SETTINGS),flow/eco_timing.tcl $(FILL_FILES) $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc)
 FILL_KEY      := $(call key,$(ECO_KEY) $(FILL_SETTINGS),flow/fill_stage.tcl $(FILL_FILES))
 FINAL_KEY     := $(call key,$(FILL_KEY),flow/closure.mk $(GRADE_FILE))
@@ -89,7 +89,7 @@ fill_settings = FILL_RULES=$(FILL_RULES_FILE) FILL_TABLE=$(FILL_TABLE_FILE) FILL
 # routed database, with the mode's constraints.
 routed_repair = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco_timing.tcl) RUN_LOG_NAME_STEM=5_2_eco_$(1)_$(2) \
     ECO_MODE=$(1) ECO_REPAIR=$(2) ECO_INPUT=$(3) ECO_OUTPUT=$(4) ECO_SDC=5_2_eco_$(1).sdc \
-    ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
+    ECO_HOLD_MARGIN=$(if $(filter shift,$(1)),$(ECO_SHIFT_HOLD_MARGIN),$(ECO_HOLD_MARGIN)) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_RECOVER_MARGIN=$(ECO_RECOVER_MARGIN) \
     ECO_CLOCK_SLEW_AIM=$(ECO_CLOCK_SLEW_AIM) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) $(fill_settings)
 
 # -----------------------------------------------------------------------------

@@ -18,6 +18,12 @@
 ECO_HOLD_MARGIN  ?= 0.16
 ECO_SETUP_MARGIN ?= 0.92
 
+# The shift mode's hold session repairs the scan paths to 0.16 ns in both
+# grades. Its hold cells load flop outputs whose functional setup it cannot
+# see, and a larger functional margin is for the SRAM data inputs, which the
+# functional session repairs.
+ECO_SHIFT_HOLD_MARGIN ?= 0.16
+
 # Recovery on the extracted database keeps this setup slack in the functional
 # mode. Sign-off read up to 0.10 ns less than the flow after such a recovery,
 # against the 0.80 ns that it must read.
