@@ -6,16 +6,17 @@
 # applied to a copy in the build folder, the copy is synthesized with the
 # frozen settings, and its changed registers' cones are copied into a saved
 # copy of the final database (specification, section 16). No patch is
-# pending, so the targets stop until one is named.
+# pending, so the targets stop until one is named. Each grade has its own
+# folder and is timed with its own functional constraints.
 ECO_PATCHES  ?=
-ECO_DIR       = build/eco
+ECO_DIR       = build/eco$(if $(GRADE),-$(GRADE))
 ECO_SRC       = $(ECO_DIR)/src
 ECO_FLOW      = $(abspath $(ECO_DIR)/flow)
 ECO_RESULTS   = $(ECO_FLOW)/results
 ECO_STAMPS    = $(ECO_FLOW)/stamps
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 ECO_TB_FILES  = $(wildcard tb/*.sv tb/*.sby)
-ECO_SDC_FILES = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+ECO_SDC_FILES = $(GRADE_SDC) constraints/shift.sdc constraints/common.sdc
 ECO_SDC_DIR   = $(ECO_SRC)/constraints
 
 # Hold is repaired on the new paths only. The margin must stay under the
@@ -23,10 +24,11 @@ ECO_SDC_DIR   = $(ECO_SRC)/constraints
 # left untouched.
 ECO_REPAIR_HOLD_MARGIN ?= 0.09
 
-ECO_SRC_KEY    := $(call key,eco-src,$(RTL_FILES) $(ECO_TB_FILES) $(ECO_SDC_FILES) $(ECO_PATCHES))
-ECO_SYNTH_KEY  := $(call key,$(ECO_SRC_KEY),tools/synth.tcl tools/tools.mk constraints/func.sdc constraints/common.sdc)
+ECO_SRC_KEY    := $(call key,eco-src $(GRADE),$(RTL_FILES) $(ECO_TB_FILES) $(ECO_SDC_FILES) $(ECO_PATCHES))
+ECO_SYNTH_KEY  := $(call key,$(ECO_SRC_KEY),tools/synth.tcl tools/tools.mk $(GRADE_SDC) constraints/common.sdc)
 ECO_PATCH_KEY  := $(call key,$(ECO_SYNTH_KEY) $(FINAL_KEY),scripts/eco_patch.py)
-ECO_LAYOUT_KEY := $(call key,$(ECO_PATCH_KEY) $(ECO_REPAIR_HOLD_MARGIN),flow/eco_functional.tcl flow/closure.mk)
+ECO_LAYOUT_KEY := $(call key,$(ECO_PATCH_KEY) $(ECO_REPAIR_HOLD_MARGIN),flow/eco_functional.tcl flow/closure.mk \
+                    $(GRADE_FILE) $(ECO_SDC_FILES))
 ECO_FINAL_KEY  := $(call key,$(ECO_LAYOUT_KEY) $(FILL_SETTINGS),flow/closure.mk $(FILL_FILES) flow/fill_stage.tcl)
 
 ECO_SRC_STAMP    := $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
@@ -92,7 +94,7 @@ $(ECO_LAYOUT_STAMP): $(ECO_PATCH_STAMP)
 	rm -f $(ECO_STAMPS)/layout.* $(ECO_STAMPS)/final.*
 	rm -rf $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports && mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs $(ECO_FLOW)/reports
 	cp $(ECO_DIR)/start/5_route.odb $(ECO_RESULTS)/7_eco_start.odb
-	cp $(ECO_SDC_DIR)/func.sdc $(ECO_RESULTS)/7_eco_func.sdc
+	cp $(ECO_SDC_DIR)/$(notdir $(SDC_FILE)) $(ECO_RESULTS)/7_eco_func.sdc
 	cp $(ECO_SDC_DIR)/shift.sdc $(ECO_RESULTS)/7_eco_shift.sdc
 	$(call eco_session,func,7_eco_start.odb,7_eco_func.odb,$(abspath $(ECO_DIR)/patch/patch.tcl),0)
 	$(call eco_session,shift,7_eco_func.odb,7_eco_shift.odb,,1)
@@ -123,7 +125,7 @@ $(ECO_FINAL_STAMP): $(ECO_LAYOUT_STAMP)
 
 # The frozen table of the ECO's sign-off configuration is written from the
 # stage's change log.
-ECO_FROZEN ?= build/eco/frozen.toml
+ECO_FROZEN ?= $(ECO_DIR)/frozen.toml
 
 .PHONY: eco-frozen eco-own-checks
 
@@ -132,11 +134,11 @@ eco-frozen: $(ECO_FINAL_STAMP)
 	    --output $(ECO_FROZEN)
 
 # The ECO's sign-off runs, whose drop currents the own checks read
-ECO_SIGNOFF ?= build/signoff-eco
+ECO_SIGNOFF ?= build/signoff-eco$(if $(GRADE),-$(GRADE))
 
 # The own checks of the ECO's layout, with the base's placed DEF for the
 # clock-tree fault and the ECO's drop runs for the current density.
-ECO_OWN_ARGS = OWN_RESULTS=$(ECO_RESULTS) OWN_BUILD=build/own-eco PLACED_DEF=$(ECO_BASE_RESULTS)/3_place.def \
+ECO_OWN_ARGS = OWN_RESULTS=$(ECO_RESULTS) OWN_BUILD=build/own-eco$(if $(GRADE),-$(GRADE)) PLACED_DEF=$(ECO_BASE_RESULTS)/3_place.def \
                OWN_IR_DIRS="$(ECO_SIGNOFF)/ir $(ECO_SIGNOFF)-end-feed/ir"
 
 eco-own-checks:
