@@ -65,3 +65,7 @@ fill-1,2026-12-25,e58f28d,metal fill trial on release 1.6's final layouts (sign-
 fill-2,2026-12-25,c93dcc8,both grades rebuilt with the fill stage and the repair on parasitics with fill (117.5 MHz shown; with fill setup +0.916 ns),0.941,0.000,0.160,0,0,670136
 release-1.7,2026-12-25,f9fc370,clean clone: make signoff of both grades with metal fill (SIGNOFF PASS on both; own checks passed with fill); 117.5 MHz 50.55 mW counted with fill,0.941,0.000,0.160,0,0,670136
 release-1.7-138,2026-12-25,f9fc370,the same run: 138.24 MHz grade (SIGNOFF PASS; with fill setup +0.344 ns; 51.35 mW counted with fill),0.388,0.000,0.212,0,0,692709
+shift-hold-1,2026-12-26,48ddda4,first build of both grades with the standard's code and the last segment's overrun; 138.24 MHz shown (with fill setup +0.196 ns after the shift session's hold cells; under its goal),0.285,0.000,0.219,0,n/a,n/a
+shift-hold-1-order,2026-12-26,uncommitted,the same with the shift session first; 138.24 MHz (setup repair took back every move; with fill +0.125 ns),n/a,n/a,0.221,0,n/a,n/a
+release-1.8,2026-12-26,01b0c32,clean clone: make signoff of both grades with the shift session at 0.16 ns (SIGNOFF PASS on both; own checks passed with fill); 117.5 MHz 50.03 mW counted with fill,0.960,0.000,0.161,0,0,665549
+release-1.8-138,2026-12-26,01b0c32,the same run: 138.24 MHz grade (SIGNOFF PASS; with fill setup +0.335 ns; 51.76 mW counted with fill),0.374,0.000,0.161,0,0,690671
