@@ -17,7 +17,7 @@ compute domain from its system clock).
 
 ![Routed layout](doc/layout.png)
 
-The routed layout above (117.5 MHz grade, run release-1.7; the
+The routed layout above (117.5 MHz grade, run release-1.8; the
 138.24 MHz grade's is `doc/layout_138.png`) is 3,273.81 x 1,091.27 um. The
 north row holds the sample ring, banks 0 and 1 and the spectrum memory; the
 south row holds the coherent memories and banks 2 and 3, mirrored, with the
@@ -25,25 +25,46 @@ pins of both rows facing the logic band between them.
 
 ## Release
 
-Release 1.7 is commit f9fc370. It delivers the block with metal fill on its
-own layers, Metal1 to Metal5 and TopMetal1, and closes, signs off and hands
-off both grades on the filled layout. The function, RTL, bench, outline,
-pins, supply stripes and targets are those of release 1.6.
+Release 1.8 is commit 01b0c32. It mends two defects of the RTL and one of
+the flow, and rebuilds, signs off and hands off both grades:
+
+- The long scrambling code is that of 3GPP TS 25.213, section 4.3.2.2: the y
+  sequence starts at all ones in the RTL, the reference model and the
+  specification (section 5). Release 1.7 and earlier started it with
+  y(24) = 0 and so searched for another code than a terminal sends. Every
+  report changes, and the test cases were written again by the model.
+- A quarter that completes while the last segment of a search is worked,
+  its wait for the code generator included, now ends the search in an
+  overrun, as it does for every other segment (specification, section 6.5).
+  Beats faster than one every five cycles could otherwise overwrite the
+  last segment's samples and give a wrong report with OK set. The bench's
+  overrun run holds both cases.
+- The functional ECO of each grade is timed with that grade's constraints
+  and kept in its own folder (`build/eco`, `build/eco-138`).
+- The routed repair's shift session repairs hold to 0.16 ns in both grades,
+  since its hold cells at the 138.24 MHz grade's functional margin cost that
+  grade's functional setup 0.14 ns (record shift-hold-1).
+
+The outline, pins, supply stripes and feed points, fill rules and targets
+are those of release 1.7. Run release-1.8 (record release-1.8) gives every
+figure below unless another run is named.
 
 From a clean clone of that commit, `make signoff` built both grades from RTL
 side by side, filled them, and signed off each with its own configuration:
-`signoff/nettle_pse.toml` gave **SIGNOFF PASS** (30 checks, goals 5 of 5,
-faults 11 of 11) and `signoff/nettle_pse_138.toml` gave **SIGNOFF PASS** (30
-checks, goals 5 of 5, faults 11 of 11). The sign-off's DRC ran the kit's main
-and extra rules (862 rules) on the filled GDS of each grade with no marker,
-and its LVS found no open and no short with the fill on the GDS. The project's
-own checks passed on both layouts, the density, fill timing and counted power
-with fill among them, and the stricter antenna deck found no marker in its 31
-rules. The hand-off views of each grade passed all 26 of their checks, and the
-two grades' LEF pin blocks are equal to each other and to release 1.6's (167
-pins, 218 rectangles). `signoff run --release` gave **SIGNOFF PASS** on both
-configurations (31 checks each, record 21 of 21) (run release-1.7). `.ci/run`
-passed on a clean clone of commit f9fc370 with an empty HOME in 873 s.
+`signoff/nettle_pse.toml` gave **SIGNOFF PASS** (29 checks, goals 5 of 5,
+faults 11 of 11) and `signoff/nettle_pse_138.toml` gave **SIGNOFF PASS** (29
+checks, goals 5 of 5, faults 11 of 11). These runs reported the lock check as
+not applicable where the clone lay; it passed when run alone on the same
+clone, and in the `--release` runs. The sign-off's DRC ran the kit's main and
+extra rules on the filled GDS of each grade with no marker, and its LVS found
+no open and no short with the fill on the GDS. The project's own checks
+passed on both layouts, and the stricter antenna deck found no marker in its
+31 rules. The hand-off views of each grade passed all 26 of their checks, and
+the two grades' LEF pin blocks are equal to each other (167 pins, 218
+rectangles). `signoff run --release` gave **SIGNOFF PASS** on both
+configurations (31 checks each, lock 3 of 3, record 21 of 21). `.ci/run`
+passed on a clean clone of commit 01b0c32 with an empty HOME in 1,074 s,
+beside the release run.
 
 The sign-off's extraction leaves the fill out (record fill-1), so the
 sign-off's timing, clock and power figures are those of the block without its
@@ -64,127 +85,110 @@ shape and on an unread report (fault `fill_removed`, the unfilled GDS). The
 sign-off's own power figure stays open as before
 (`nettle_pse*:sram_access_energy`), with the counted power in its place.
 
-Release 1.6 (commit e58f28d) and the earlier releases stay at their commits.
+Release 1.7 (commit f9fc370) and the earlier releases stay at their commits.
 The functional ECO's views were built in release 1.4 (commit 883f16c, views at
-aa33e06); `make eco-views` is gone, since an ECO's views need sign-off power
-runs and counts of their own.
+aa33e06). No script or patch of an earlier ECO or metal change is part of the
+build.
 
-### Density without and with fill
+### Density with fill
 
 The kit's density deck read each layer over the whole die as listed below
-(release 1.6 without fill, run release-1.6; release 1.7 with fill, run
-release-1.7). Every window of 800 x 800 um meets the deck's 25% minimum and
-75% maximum on Metal1 to Metal5; the lowest read 28.9% at 117.5 MHz and
-28.3% at 138.24 MHz, and the highest 61.2% (record release-1.7). The picture
-`doc/layout_fill.png` shows the fill beside banks 2 and 3, drawn from the
-117.5 MHz grade's GDS (`make fill-image`), since the layout picture above is
-drawn from the DEF without it.
+(own check `density`, release 1.7 from run release-1.7). `make density-pair`
+placed two instances of each grade at the chip's pitch: every window of
+800 x 800 um met the deck's 25% minimum and 75% maximum on Metal1 to Metal5,
+the lowest at 28.4% (117.5 MHz) and 27.6% (138.24 MHz), the highest at
+61.4%, and the deck found no marker of the block's rules on either pair. The
+picture `doc/layout_fill.png` shows the fill beside banks 2 and 3, drawn
+from the 117.5 MHz grade's GDS (`make fill-image`), since the layout picture
+above is drawn from the DEF without it.
 
-| Layer | 117.5 MHz, 1.6 | 117.5 MHz, 1.7 | 138.24 MHz, 1.6 | 138.24 MHz, 1.7 | Deck, min / max |
+| Layer | 117.5 MHz, 1.7 | 117.5 MHz, 1.8 | 138.24 MHz, 1.7 | 138.24 MHz, 1.8 | Deck, min / max |
 |---|---|---|---|---|---|
-| Metal1 | 36.04% | 38.97% | 36.18% | 39.15% | 35% / 60% |
-| Metal2 | 14.07% | 42.91% | 14.41% | 42.25% | 35% / 60% |
-| Metal3 | 16.74% | 43.59% | 16.97% | 43.08% | 35% / 60% |
-| Metal4 | 16.11% | 45.00% | 16.71% | 43.86% | 35% / 60% |
-| Metal5 | 9.84% | 46.47% | 10.05% | 45.96% | 35% / 60% |
-| TopMetal1 | 2.87% | 32.68% | 2.87% | 32.42% | 25% / 70% |
+| Metal1 | 38.97% | 38.93% | 39.15% | 39.15% | 35% / 60% |
+| Metal2 | 42.91% | 42.90% | 42.25% | 42.42% | 35% / 60% |
+| Metal3 | 43.59% | 43.52% | 43.08% | 43.07% | 35% / 60% |
+| Metal4 | 45.00% | 45.05% | 43.86% | 44.20% | 35% / 60% |
+| Metal5 | 46.47% | 46.35% | 45.96% | 46.64% | 35% / 60% |
+| TopMetal1 | 32.68% | 32.48% | 32.42% | 32.08% | 25% / 70% |
 | TopMetal2 | 0% | 0% | 0% | 0% | left to the chip |
 
-### Timing and power before and after fill
+### Timing and power against release 1.7
 
-The figures below are release 1.6's (no fill), and release 1.7's on the
-sign-off's parasitics without fill and on the parasitics with fill (run
-release-1.7).
+The figures below are release 1.7's with fill (run release-1.7) and release
+1.8's on the sign-off's parasitics without fill and on the parasitics with
+fill.
 
-| Figure | 117.5 MHz: 1.6 | 1.7 without fill | 1.7 with fill | 138.24 MHz: 1.6 | 1.7 without fill | 1.7 with fill | Target (117.5 / 138.24) |
+| Figure | 117.5 MHz: 1.7 with fill | 1.8 without fill | 1.8 with fill | 138.24 MHz: 1.7 with fill | 1.8 without fill | 1.8 with fill | Target (117.5 / 138.24) |
 |---|---|---|---|---|---|---|---|
-| Setup, slow, `func` | +0.818 ns | +0.941 ns | +0.916 ns | +0.311 ns | +0.388 ns | +0.344 ns | >= +0.8 / goal >= +0.2 |
-| Hold, fast | +0.121 ns | +0.160 ns | +0.158 ns | +0.206 ns | +0.212 ns | +0.212 ns | >= +0.1 |
-| Worst port path, setup, slow | +1.653 ns | +1.486 ns | +1.124 ns | +0.461 ns | +0.638 ns | +0.555 ns | >= 0 |
-| Clock-path slew, worst pin, slow | 0.136 ns | 0.143 ns | 0.144 ns | 0.134 ns | 0.140 ns | 0.140 ns | <= 0.150 ns |
-| Sustained power, counted | 50.53 mW | 50.23 mW | 50.55 mW | 51.41 mW | 51.04 mW | 51.35 mW | <= 51.4 / <= 54.0 |
-| Idle power, counted | 1.89 mW | 1.88 mW | 1.90 mW | 2.40 mW | 2.33 mW | 2.36 mW | <= 2.5 / <= 2.84 |
-| Whole run, counted | 31.33 mW | 31.15 mW | 31.35 mW | 32.50 mW | 32.24 mW | 32.45 mW | recorded |
+| Setup, slow, `func` | +0.916 ns | +0.960 ns | +0.928 ns | +0.344 ns | +0.374 ns | +0.335 ns | >= +0.8 / goal >= +0.2 |
+| Hold, fast | +0.158 ns | +0.161 ns | +0.161 ns | +0.212 ns | +0.161 ns | +0.166 ns | >= +0.1 |
+| Worst port path, setup, slow | +1.124 ns | +1.362 ns | +1.087 ns | +0.555 ns | +0.619 ns | +0.424 ns | >= 0 |
+| Clock-path slew, worst pin, slow | 0.144 ns | not read | 0.142 ns | 0.140 ns | not read | 0.142 ns | <= 0.150 ns |
+| Sustained power, counted | 50.55 mW | 49.74 mW | 50.03 mW | 51.35 mW | 51.45 mW | 51.76 mW | <= 51.4 / <= 54.0 |
+| Idle power, counted | 1.90 mW | 1.89 mW | 1.91 mW | 2.36 mW | 2.54 mW | 2.57 mW | <= 2.5 / <= 2.84 |
+| Whole run, counted | 31.35 mW | 30.88 mW | 31.07 mW | 32.45 mW | 32.60 mW | 32.79 mW | recorded |
 
-A trial that filled release 1.6's layouts unchanged cost 0.042 ns of setup at
-117.5 MHz, which then missed its goal, and 0.055 ns at 138.24 MHz (record
-fill-1). Release 1.7's routed repair reads the parasitics with fill, so its
-margins hold on the filled layout. The clock-path slew and SRAM advance of
-release 1.6 were read on the flow's nominal extraction, which read low on the
-tree's trunk nets; release 1.7 reads them on the sign-off's extraction at
-each corner.
+The hold of the 138.24 MHz grade reads 0.161 ns in the shift mode, which its
+shift session now repairs to 0.16 ns, and 0.165 ns in the functional mode,
+whose session repairs to 0.22 ns except where a hold cell would take the
+setup it protects. Its idle power rose by 0.21 mW with the new
+clock tree, within its target; the cause was not traced further.
 
 ## Targets and results
 
-The figures below come from run release-1.7 (`make signoff` on a clean
-clone of commit f9fc370), except where another run is named. Figures marked
+The figures below come from run release-1.8 (`make signoff` on a clean
+clone of commit 01b0c32), except where another run is named. Figures marked
 "with fill" read the parasitics with fill; the sign-off's slack and power are
 without it.
 
 | Target | 117.5 MHz grade: limit | 117.5 MHz grade: result | 138.24 MHz grade: limit | 138.24 MHz grade: result | Source |
 |---|---|---|---|---|---|
-| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.8 ns | +0.941 ns (`func`), +0.916 ns with fill | 7.234 ns, met, closure goal +0.2 ns | +0.388 ns (`func`), +0.344 ns with fill | sign-off slack and goals; own check `fill_timing` |
-| Hold at the fast corner, both modes | slack >= +0.1 ns | +0.160 ns, +0.158 ns with fill | slack >= +0.1 ns | +0.212 ns, +0.212 ns with fill | sign-off slack and goals; own check `fill_timing` |
-| Power, sustained load, counted with fill | <= 51.4 mW | 50.55 mW | <= 54.0 mW | 51.35 mW | own check `sustained_power` |
-| Power, idle, counted with fill | <= 2.5 mW | 1.90 mW | <= 2.84 mW | 2.36 mW | own check `idle_power` |
-| Power, whole workload run, counted with fill | recorded | 31.35 mW | recorded | 32.45 mW | own check `whole_power` |
+| Compute clock, setup at slow 1.08 V 125 C with 5% OCV | 8.510 ns, slack >= +0.8 ns | +0.960 ns (`func`), +0.928 ns with fill | 7.234 ns, met, closure goal +0.2 ns | +0.374 ns (`func`), +0.335 ns with fill | sign-off slack and goals; own check `fill_timing` |
+| Hold at the fast corner, both modes | slack >= +0.1 ns | +0.161 ns, +0.161 ns with fill | slack >= +0.1 ns | +0.161 ns, +0.166 ns with fill | sign-off slack and goals; own check `fill_timing` |
+| Permutation network: setup met with no timing exceptions on its paths | met, no exception | read crossbar +3.291 ns, write crossbar +1.701 ns with fill; no exception covers a path that starts in the network or passes through its logic | the same | +2.427 ns and +1.126 ns with fill; no exception | `make fill-report` (groups `xbar_read`, `xbar_write`); `scripts/list_exceptions.tcl` on both modes (record release-1.8, section 6); sign-off `exceptions` |
+| Power, sustained load, counted with fill | <= 51.4 mW | 50.03 mW | <= 54.0 mW | 51.76 mW | own check `sustained_power` |
+| Power, idle, counted with fill | <= 2.5 mW | 1.91 mW | <= 2.84 mW | 2.57 mW | own check `idle_power` |
+| Power, whole workload run, counted with fill | recorded | 31.07 mW | recorded | 32.79 mW | own check `whole_power` |
 | Segment work time | <= 7,800 cycles | 7,436 (segment 7,833) | <= 7,800 cycles | 7,436 (segment 9,216) | bench `test=workload` at each grade's clock |
 | Transform time | <= 1,350 cycles | 1,335 | <= 1,350 cycles | 1,335 | bench `test=workload` |
 | Fabric and shift clocks (`func`, `shift`) | 20 ns, 40 ns | met | 20 ns, 40 ns | met | sign-off slack |
-| Clock-tree transition, every pin, both modes, with fill | <= 0.150 ns | 0.144 ns slow, 0.068 ns fast | <= 0.150 ns | 0.140 ns slow, 0.089 ns fast | own clock-slew check |
-| SRAM clock advance with fill, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.626 to 0.657 / 0.165 to 0.196 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.803 to 0.831 / 0.300 to 0.342 ns | own clock-tree check |
-| `clk` register skew, slow, with fill | recorded | 0.214 ns | recorded | 0.174 ns | own clock-tree check |
-| Port budgets (samples 3.4 ns, report 3.8 ns, AHB 10 ns) | met | worst port path +1.486 ns, +1.124 ns with fill | met | +0.638 ns, +0.555 ns with fill | sign-off slack, `make fill-report` |
-| Metal density, block's layers | the kit's deck, no marker | met, Metal2 to Metal5 at 42.9 to 46.5% | the same | met, 42.3 to 46.0% | own check `density` |
-| Standard cells | about 34,000 | 36,296 synthesized, 45,236 placed | about 34,000 | 36,513 synthesized, 47,752 placed | sign-off size and placement |
-| Outline and pins | 3:1, die area <= 3,572,611 um2; pins of release 1.6 | die 3,273.81 x 1,091.27 um, 48.9% placed; LEF pin blocks equal to release 1.6's | the same | the same die, 49.6% placed; pin blocks equal to the other grade's and to release 1.6's | sign-off goals, own utilization check, `make views-pins` |
-| Static IR drop at the bound of the counted sustained load | <= 3% (2% at the block) | 0.148% at the straps | <= 3% | 0.222% | sign-off ir |
-| Supply current density at the bound | <= the kit's DC limit | 24.4% of the limit | <= the kit's DC limit | 30.4% of the limit | own current-density check |
+| Clock-tree transition, every pin, both modes, with fill | <= 0.150 ns | 0.142 ns slow, 0.072 ns fast | <= 0.150 ns | 0.142 ns slow, 0.089 ns fast | own clock-slew check |
+| SRAM clock advance with fill, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.644 to 0.672 / 0.261 to 0.293 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.785 to 0.818 / 0.282 to 0.319 ns | own clock-tree check |
+| `clk` register skew, slow, with fill | recorded | 0.122 ns | recorded | 0.172 ns | own clock-tree check |
+| Port budgets (samples 3.4 ns, report 3.8 ns, AHB 10 ns) | met | worst port path +1.362 ns, +1.087 ns with fill | met | +0.619 ns, +0.424 ns with fill | sign-off slack, `make fill-report` |
+| Metal density, block's layers | the kit's deck, no marker | met, Metal2 to Metal5 at 42.9 to 46.4% | the same | met, 42.4 to 46.6% | own check `density` |
+| Standard cells | about 34,000 | 36,296 synthesized, 45,501 placed | about 34,000 | 36,535 synthesized, 47,245 placed | sign-off size and placement |
+| Outline and pins | 3:1, die area <= 3,572,611 um2; pins of release 1.7 | die 3,273.81 x 1,091.27 um, 48.8% placed; LEF pin blocks equal to the other grade's, pin table unchanged in every row | the same | the same die, 49.5% placed; pin blocks equal to the other grade's | sign-off goals, own utilization check, `make views-pins`, `make pin-table` |
+| Static IR drop at the bound of the counted sustained load | <= 3% (2% at the block) | 0.173% at the straps | <= 3% | 0.216% | sign-off ir |
+| Supply current density at the bound | <= the kit's DC limit | 29.9% of the limit | <= the kit's DC limit | 34.8% of the limit | own current-density check |
 | Routing layers | Metal2 to Metal5, supply TopMetal1 | met | the same | met | sign-off routing |
 | DRC, LVS, antennas | clean, no waiver | 0 markers (main and extra rules, with fill), LVS clean; stricter antenna deck 0 markers | clean, no waiver | the same | sign-off drc, lvs, antenna; `make antenna-strict` in `make signoff` |
 | Coverage, lines and branches | >= 90% | 99.4%, 97.2% | the same RTL | 99.4%, 97.2% | sign-off coverage |
-| Mutants, all and control | >= 85%, >= 70% | 93.3%, 90% | the same RTL | 93.3%, 90% | sign-off mutants |
+| Mutants, all and control | >= 85%, >= 70% | 90.0%, 90.0% | the same RTL | 90.0%, 90.0% | sign-off mutants |
 
 ## What is closed and what is open
 
-Changed from release 1.6:
+Changed from release 1.7:
 
-- The block is filled on Metal1 to Metal5 and TopMetal1 in a flow stage of
-  its own (`flow/metal_fill.tcl`, `flow/fill_stage.tcl`), with rules that
-  `scripts/fill_rules.py` derives at build time from the kit's fill rules.
-  The kit's pattern reached about 32 to 36% of the die on Metal2 to Metal5,
-  and with closer shapes the lowest windows stayed at 21 to 24%, so those
-  layers take shapes 0.6 um apart and from other metal, with smaller shapes
-  in the gaps (specification, sections 21.1 and 21.2).
-- Keep-outs: a band at the outline of the kit's fill-to-metal spacing, 2.0 um
-  around the pins, and no fill within 2.0 um of a clock wire on its layer nor
-  within 1.0 um of it on the layers above and below (section 21.3). Clock
-  nets gain 2.0% of capacitance from the fill, all nets 9.2%.
-- The parasitics with fill, and without it, are extracted at each corner by
-  the sign-off's method in the final stage (`flow/extract_fill.tcl`,
-  `scripts/fill_ground_def.py`, `scripts/spef_corners.py`). The routed
-  repair extracts the same way inside its keyed stage: setup and power
-  recovery with fill, hold in each mode without it, and a last session for
-  the clock nets' slew with fill. Its last reading equals the final layout's.
-- The clock tree's wires between two cells are cut at 500 um, since upper
-  levels ran up to 1.7 mm from one buffer and reached 0.150 ns of slew with
-  no larger driver, and the 117.5 MHz grade's SRAM advance aim is 0.55 ns.
-- Own checks: `fill_timing` (both modes, both corners, with fill; fault
-  `fill_capacitance_doubled`), `density` (fault `fill_removed`), and the
-  clock and power checks on the parasitics with fill (the fill's power comes
-  from sta sessions of each window, `scripts/fill_power.py`).
-- `make signoff` runs the stricter antenna deck on each grade's GDS; the
-  views carry the GDS with fill and the parasitics and Liberty with fill, and
-  the typical power session reads the power run's SRAM models.
-- The gap between the repair's and the own check's clock slew in release 1.6
-  (0.147 against 0.154 ns) came from the hold repair rerouting that net, and
-  the own check read the nominal extraction with the platform's cut
-  resistances (record fill-1, section 3).
-- `make density-pair` checks two instances at the chip's pitch; the windows
-  across the seam read 54 to 58% on Metal2 to Metal5.
-- `make eco-views` is gone. `make eco-gds` starts from the database before
-  fill and fills again (specification, section 21.6).
-- The order's review findings are rows DR-64 to DR-68 of the design review.
+- The code generator, the reference model and the specification start the y
+  sequence at all ones, and the test cases are the model's with that state.
+  Before the change the bench failed all 12 runs on the new cases.
+- The last segment of a search is protected against an overrun as the others
+  are (`rtl/seg_sched.sv`, and the reference copy in `tb/gate_reference.sv`).
+  The bench's overrun run gained two cases, which fail on the earlier
+  scheduler with a whole report and OK set.
+- The functional ECO takes the grade's constraints and folder (`eco/eco.mk`).
+  `make eco-gds GRADE=138` with a comment-only patch timed the grade at
+  7.234 ns and left the final DEF bit-equal to the base layout's.
+- The routed repair's shift session keeps 0.16 ns (`ECO_SHIFT_HOLD_MARGIN` in
+  `flow/routed.mk`).
+- The model's correlation self-test takes code 0x1234's block 5, since block 3
+  saturates a product with the standard's code.
+- The documents give DONE's latency of eleven `clk` cycles, the edges at
+  which each domain leaves reset and what it drops there, that a fabric reset
+  keeps OVERRUN, the cycle in which a search is accepted, the resets of the
+  report stream and the bus, that `hclk` may stop between transfers, and the
+  pin channel of about 218 um.
 
 Open items and known weaknesses:
 
@@ -192,31 +196,39 @@ Open items and known weaknesses:
   the own checks on the parasitics with fill in their place.
 - Floating fill was not extracted: the grounded method is an upper bound on
   the fill's capacitance and its margin over floating fill was not measured.
+- The spectral product saturates at least one bin in most noise-like
+  segments (86 of 150 random segments in the model), as the specification's
+  datapath does; its effect on detection was not measured (record
+  release-1.8, section 7).
+- The sign-off's `rtl` check rests 676 of its 16,031 compare points
+  (`u_coh_accum.square_imag`) on random cycles rather than a proof; the
+  `equiv` check passed in full.
 - The slow and fast views' power takes the kit's SRAM models, under which
-  about 0.9% of the pins keep no workload activity; only the typical model is
-  held to the sign-off's power.
+  part of the pins keep no workload activity; only the typical model is held
+  to the sign-off's power.
 - The functional ECO's own repair (`flow/eco_functional.tcl`) extracts
-  without fill. `make eco-gds` ran through with a patch that changes a
-  comment only, and its fill equals the base layout's shape for shape; no
-  functional patch was run on the filled flow.
+  without fill, and the ECO flow ran only with comment-only patches.
+- The abstracts were compared between the two grades and the pin table was
+  written again, but not with release 1.7's abstracts, whose views were not
+  built again.
 - The sign-off's own power figure is not the block's power, and stands open
   as a `tool:` row, with the own counted power in its place.
 - The drop and current density are judged at an upper bound of the counted
   sustained load, from release 1.5's busiest count per macro.
-- The 117.5 MHz grade keeps 0.85 mW under its sustained target with the fill.
 - The count leaves glitches out, as the power check does.
 - Both grades are the cell `nettle_pse`; the views' folder and its
   `nettle_pse.grade` file tell them apart.
-- The sign-off's mutant draw lists 0, 7, 91 and 111 as survivors. 0 and 111
-  are killed by `make port-check`, 7 and 91 are proved unobservable
-  (`make proofs`).
+- The sign-off's mutant draw lists 0, 7, 10, 91 and 105 as survivors. 0 is
+  killed by `make port-check` and 10 by `make isolation-check`; 7, 91 and
+  105 are proved unobservable (`make proofs`).
 - A capture that a fabric reset withdraws holds BUSY with nothing running
   for at most four `clk` plus three `hclk` cycles after `hresetn` falls; the
   bounds DR-18, DR-20 and DR-21 remain (specification, section 10.4).
 - Power recovery after the tree recovered nothing in release 1.3, and the
   leaf floor was not reached (specification, section 17.7).
-- `make gate-check`, `make isolation-check` and `make port-check-bad` run
-  outside CI.
+- `make gate-check`, `make isolation-check`, `make port-check-bad` and
+  `make proofs` run outside CI; the first, second and fourth passed on the
+  release's RTL (record release-1.8, section 6).
 - The decoupling is derived for a pass cycle without credit for the grid's
   resupply or the SRAMs' own capacitance; the droop was not simulated.
 
@@ -256,7 +268,7 @@ equivalence tools that `tools/README.rst` names with their versions.
 | `make gate-check`, `make isolation-check` | checks of the clock gate enables and of the held operands and engine clock, built beside the bench |
 | `make port-check`, `make port-check-bad` | the check of the memory port enables beside the bench, and the same on five wrong designs that must fail |
 | `make spare-table` | the spare map of the integration notes |
-| `make eco-gds ECO_PATCHES=...` | a functional ECO from patches of the sources, on the database before fill, filled again (`eco/eco.mk`) |
+| `make eco-gds ECO_PATCHES=...` | a functional ECO from patches of the sources, on the database before fill, filled again (`eco/eco.mk`), in `build/eco` or, with `GRADE=138`, `build/eco-138` |
 
 ## Documents
 
