@@ -1141,7 +1141,9 @@ are all timed as single-cycle paths of ``clk``.
 ---------------
 
 The testbench's workload run measures the largest segment work time and the
-largest transform time. The limits are 7,800 and 1,350 cycles.
+largest transform time. The limits are 7,800 and 1,350 cycles. Every run that
+reads PERF after a search also holds the transform time to the 1,335 cycles of
+section 6.2, which every transform takes.
 
 16 Engineering change of release 1.2
 ====================================
