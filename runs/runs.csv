@@ -69,3 +69,4 @@ shift-hold-1,2026-12-26,48ddda4,first build of both grades with the standard's c
 shift-hold-1-order,2026-12-26,uncommitted,the same with the shift session first; 138.24 MHz (setup repair took back every move; with fill +0.125 ns),n/a,n/a,0.221,0,n/a,n/a
 release-1.8,2026-12-26,01b0c32,clean clone: make signoff of both grades with the shift session at 0.16 ns (SIGNOFF PASS on both; own checks passed with fill); 117.5 MHz 50.03 mW counted with fill,0.960,0.000,0.161,0,0,665549
 release-1.8-138,2026-12-26,01b0c32,the same run: 138.24 MHz grade (SIGNOFF PASS; with fill setup +0.335 ns; 51.76 mW counted with fill),0.374,0.000,0.161,0,0,690671
+bench-perf-1,2026-12-27,1b31454,bench with the exact transform time (16 of 16 passed; a copy without the transform timer's increment failed 8 of 16),n/a,n/a,n/a,n/a,n/a,n/a

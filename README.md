@@ -150,7 +150,7 @@ without it.
 | Power, idle, counted with fill | <= 2.5 mW | 1.91 mW | <= 2.84 mW | 2.57 mW | own check `idle_power` |
 | Power, whole workload run, counted with fill | recorded | 31.07 mW | recorded | 32.79 mW | own check `whole_power` |
 | Segment work time | <= 7,800 cycles | 7,436 (segment 7,833) | <= 7,800 cycles | 7,436 (segment 9,216) | bench `test=workload` at each grade's clock |
-| Transform time | <= 1,350 cycles | 1,335 | <= 1,350 cycles | 1,335 | bench `test=workload` |
+| Transform time | <= 1,350 cycles | 1,335 | <= 1,350 cycles | 1,335 | bench `test=workload`; every run that reads PERF holds it to 1,335 (record bench-perf-1) |
 | Fabric and shift clocks (`func`, `shift`) | 20 ns, 40 ns | met | 20 ns, 40 ns | met | sign-off slack |
 | Clock-tree transition, every pin, both modes, with fill | <= 0.150 ns | 0.142 ns slow, 0.072 ns fast | <= 0.150 ns | 0.142 ns slow, 0.089 ns fast | own clock-slew check |
 | SRAM clock advance with fill, slow / fast | 0.3 to 0.8 / 0.1 to 0.5 ns | 0.644 to 0.672 / 0.261 to 0.293 ns | 0.7 to 1.1 / 0.28 to 0.5 ns | 0.785 to 0.818 / 0.282 to 0.319 ns | own clock-tree check |
@@ -189,6 +189,17 @@ Changed from release 1.7:
   keeps OVERRUN, the cycle in which a search is accepted, the resets of the
   report stream and the bus, that `hclk` may stop between transfers, and the
   pin channel of about 218 um.
+
+Changed since release 1.8, in the testbench only (the layouts and their
+figures are release 1.8's):
+
+- Every bench run that reads PERF after a search holds the largest transform
+  time to the 1,335 cycles of the specification's section 6.2. A copy of the
+  RTL whose transform timer does not count fails the eight runs that read
+  PERF (record bench-perf-1). `.ci/run` passed on a clean clone of commit
+  1b31454 with an empty HOME in 1,362 s, over the 20 minutes aimed at; the
+  memory port check's bench build alone took 672 s, and the same build
+  took as long on commit 1169e6d, before the change (record bench-perf-1).
 
 Open items and known weaknesses:
 
@@ -229,6 +240,8 @@ Open items and known weaknesses:
 - `make gate-check`, `make isolation-check`, `make port-check-bad` and
   `make proofs` run outside CI; the first, second and fourth passed on the
   release's RTL (record release-1.8, section 6).
+- CI took 1,362 s on commit 1b31454 on the machine of record bench-perf-1,
+  over the 20 minutes aimed at, most of it in building the benches.
 - The decoupling is derived for a pass cycle without credit for the grid's
   resupply or the SRAMs' own capacitance; the droop was not simulated.
 
